@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the
+plan, and later a second time by reading the plan against the requirements. Each finding
+below has the failing case that was shown, the fix that the design carries, and the test
+or run that covers it. Bench runs are named as in :doc:`verification`. The state of each
+row is given in the last column; where a run named here has not been made yet, the row
+says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R1
+     - At a period of 4, requiring the three edges of a set to be two cycles apart with
+       the latest at P-2 leaves no legal set, so no run at periods 4 or 5 can start.
+     - high
+     - The toggle rule applies to successive toggles of one pad, within a vector and
+       across the boundary under any pair of sets. The strobe is exempt and different
+       pads may share a cycle, so an RZ set 0/0/2 is legal at period 4.
+     - bench ``test=workload`` (RZ 0/0/2 sets at period 4), ``test=periods`` (a pair
+       legal only at period 5), ``test=errors`` (an illegal set refuses the start)
+     - fixed
+   * - R2
+     - A pattern reset clears the response write pointer while the fabric side still
+       sees the old pointer, so a stale response is returned with OKAY; a fabric reset
+       alone repeats an old write.
+     - high
+     - Either reset clears both sides of both FIFOs, each side synchronously in its own
+       domain, and no side pushes or pops until both have seen both releases.
+     - bench ``test=reset_pat``, ``test=reset_fab``, ``test=reset_min`` (a reset of each
+       domain at every cycle of a transfer); sign-off ``crossings``
+     - fixed
+   * - R3
+     - A timing set that passed the start check is rewritten during the run, and the pad
+       toggles in consecutive cycles with no error.
+     - high
+     - While ``ctl_run`` is 1 the group refuses writes to timing sets, formats, masks and
+       its period with ``cfg_error``, decided at the edge that starts the check.
+     - bench ``test=config`` (write during a run answers ERROR, pads match the model)
+     - fixed
+   * - R4
+     - The plan put about 260 signals over the north SRAM stack, where TopMetal1 has
+       about 170 usable tracks, and the global router would not report it.
+     - high
+     - Bank-pair read data multiplexed in its channel, the thermal controller beside the
+       sensor, a 16-bit configuration bus in beats, test ports on the south edge.
+     - the top's floorplan check counts the signals that cross each stack
+       (``scripts/top_check_floorplan.tcl``); a top-level detailed route is still to be
+       made
+     - fixed in the plan; route open
+   * - R5
+     - A timing-set select or strobe mode that does not exist gives unknown edges at
+       every group's pads.
+     - medium
+     - The expander stops the run with the error status before issuing such a vector.
+     - bench ``test=errors`` (cases ``pattern_error_tset`` and ``pattern_error_strobe``)
+     - fixed
+   * - R6
+     - An asynchronous reset assertion inside the sensor's hold window leaves a
+       conversion started or not; an SRAM write cut so leaves a corrupt word.
+     - medium
+     - SRAM control pins and the sensor's ``EN`` and ``START`` come from flip-flops
+       cleared by a reset that is synchronized on both edges; the sensor's clock gate
+       closes only after ``EN`` low has been sampled.
+     - recovery and removal timing of the synchronized reset in both modes; bench
+       ``test=reset_pat`` (a reset in mid-write and mid-conversion)
+     - fixed
+   * - R7
+     - Channel 20 in NRZ at period 6 with its strobe field left at 0 is refused, though
+       that field drives nothing.
+     - medium
+     - Only the fields that the channel's format uses are judged; on channels 8 to 31
+       the strobe field is only the return edge.
+     - bench ``test=errors`` (case ``unused_strobe``)
+     - fixed
+   * - R8
+     - A one-vector loop reissues the same bits, so a level marker changes once and the
+       bench reports a 32-cycle gap or misses lost vectors.
+     - medium
+     - The workload marks every vector with an RZ pulse on a spare channel and counts
+       rising edges.
+     - bench ``test=workload``, line ``FIGURE vector_gap_cycles``
+     - fixed
+   * - R9
+     - The registers that the plan names already need about 3,030 flip-flops per group,
+       so the group was about 500 flip-flops and 3 points of utilization short.
+     - medium
+     - Estimates raised to 3,600 flip-flops and an outline of about 1,060 x 1,155 um,
+       with the outline set from measured areas at RTL freeze.
+     - the first synthesis's cell and flip-flop counts in ``runs/``
+     - fixed
+   * - R10
+     - A 40% rule would give the group's compare inputs 3.4 ns outside and 4.85 ns
+       inside, where the die allows 4.6 ns outside.
+     - medium
+     - The group's socket ports take the die's 4.6 ns plus the top's short route; 40% is
+       only the start for the spine-side ports.
+     - ``constraints/pgc_group_func.sdc``; the group's sign-off timing; flat timing
+       across both levels (not made yet)
+     - fixed; flat timing open
+   * - R11
+     - The top's utilization was computed over the spine alone and came out at 53%
+       where the die less the group outlines gives about 51.8%.
+     - medium
+     - The top's utilization is taken over the die less the group outlines, and its
+       shortfall against 56% is recorded with its cause, the SRAM width.
+     - the project's utilization script at RTL freeze (not made yet)
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - S1
+     - The groups never see the vector period, so during a thermal pause a window strobe
+       runs on until the next vector and every MISR takes thousands of extra samples.
+       The toggle check also needs the period.
+     - high
+     - Each group keeps its own copy of ``PERIOD``, written by the same transfer as the
+       top's and refused during a run. Windows and edges end when the phase reaches
+       P-1, and the check uses the copy.
+     - bench ``test=thermal`` (signatures of a paused run equal those of an unpaused
+       one), ``test=periods`` (period 5)
+     - fixed
+   * - S2
+     - A fabric reset falling about 100 ps before the edge at which the hub pops a
+       command clears the pattern-side read pointer asynchronously, so the hub loads a
+       mixed command and executes it.
+     - high
+     - Each FIFO side is cleared only synchronously in its own domain, by a reset
+       synchronized into that domain; a pop at an edge with the clear asserted is
+       blocked; pointer synchronizers have three stages against the reset's two.
+     - sign-off ``crossings`` (every path into the FIFO sides is a listed synchronizer);
+       setup and hold of the clear as an ordinary synchronous path; bench
+       ``test=reset_min``
+     - fixed
+   * - S3
+     - A reset synchronizer that passes the assertion through asynchronously changes the
+       SRAM and sensor control flip-flops' inputs and clears inside one clock edge, so a
+       write enable is captured with part of its address cleared.
+     - medium
+     - Both edges of each reset pass through two flip-flops, and the synchronized reset
+       is the only reset of the pattern domain, so assertion happens at a clock edge
+       and is timed by recovery and removal.
+     - recovery and removal timing of every reset pin in both modes; bench
+       ``test=reset_pat`` (mid-write)
+     - fixed
+   * - S4
+     - Holding only the first body word of each level leaves two cycles of SRAM latency
+       when a level's body is three single-pass loop begins and one vector, so one vector
+       per five cycles comes out and the FIFO drains.
+     - high
+     - The fetch holds each level's body words up to and including its first vector
+       word (at most four), which covers the four-edge redirect.
+     - bench ``test=workload`` (the case is part of the program)
+     - fixed

@@ -1,0 +1,347 @@
+dachstein-pgc implementation plan
+=================================
+
+dachstein-pgc is the pattern engine of a burn-in board driver chip: it expands
+compressed stimulus from a vector memory into one 54-bit vector per vector period,
+drives 32 channels in each of four socket groups with cycle-resolution edges, and
+compacts the 64 compare inputs of each group into eight MISRs with fail counters and a
+fail log. It is built in IHP SG13G2 for a pattern clock of 117.6 MHz (8.5 ns), met at the
+slow corner (1.08 V, 125 C) with hold met at the fast corner. What you see at the ports
+and registers is specified in :doc:`interface`. This document gives the structure, the
+pipeline, the clocks and resets, the floorplan, the power grid and the main sizes and
+margins, with how each was derived.
+
+Levels
+------
+
+There are two levels. The top is ``pgc_top``. The socket-group partition ``pgc_group``
+is hardened once and placed four times, as ``u_group0`` to ``u_group3``. The group has
+no parameter that differs between its copies, so the four copies are one netlist and one
+layout. The top holds the AHB-Lite slave, the clock crossing, the register hub, the
+vector memory (four SRAMs), the fetch and expander, the broadcast registers, the fail
+log (one SRAM), the thermal-sensor controller, run control, and the black-box sensor.
+
+The sizing parameter is ``TIMING_SETS`` in ``pgc_pkg``, the number of timing sets per
+drive channel. It may be 2 to 4. It is chosen after the first synthesis to bring the
+group nearest to 17,000 cells. The vector's timing-set select is 2 bits wide for every
+legal value.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - top
+     - ``pgc_ahb_slave``
+     - AHB-Lite slave in the fabric domain, word transfers, one transfer in flight
+   * - top
+     - ``pgc_async_fifo``
+     - command and response FIFOs across the crossing, Gray-coded pointers
+   * - top
+     - ``pgc_reg_hub``
+     - pattern-domain end of the crossing, decode, the configuration bus to the
+       center band and the groups, broadcast writes
+   * - top
+     - ``pgc_vector_memory``
+     - four 512x64 banks, host access while idle, one fetch read per cycle
+   * - top
+     - ``pgc_fetch``
+     - fetch, decode, four-level loop stack with the held body words of each level
+   * - top
+     - ``pgc_expander``
+     - literal, repeat and delta words to vectors, vector FIFO, period timer, issue,
+       select and strobe-mode check
+   * - top
+     - ``pgc_broadcast``
+     - one broadcast register for each group
+   * - top
+     - ``pgc_fail_log``
+     - fail-event merge, first 512 records, fail total
+   * - top
+     - ``pgc_thermal_ctrl``
+     - sensor control, alarm and release thresholds, pause request
+   * - top
+     - ``pgc_run_ctrl``
+     - run state, commands, status outputs, top registers, interrupt
+   * - group
+     - ``pgc_channel``
+     - one drive channel: timing sets, format, edge match, pad registers (32 copies)
+   * - group
+     - ``pgc_mask_table``
+     - two 512x64 mask SRAMs and the static per-socket mask
+   * - group
+     - ``pgc_compare``
+     - compare input registers, expect and mask, strobe qualification
+   * - group
+     - ``pgc_misr``
+     - one socket's MISR, fail counter and first-fail index (8 copies)
+   * - group
+     - ``pgc_group_regs``
+     - configuration decode, period copy, pipelined signature read mux
+   * - group
+     - ``pgc_tset_check``
+     - toggle-rule check of every ordered pair of timing sets at run start
+   * - both
+     - ``pgc_sram_512x64``, ``pgc_clock_gate``, ``pgc_sync2``, ``pgc_reset_sync``
+     - wrappers of the SRAM macro, the clock-gate cell and the synchronizers
+
+The units are described in more detail in :doc:`units/pattern_path`,
+:doc:`units/north_band` and :doc:`units/group`.
+
+Pipeline and latencies
+----------------------
+
+The drive latency is counted from the edge that loads the issue register to the edge
+that loads the pad registers, for an edge at offset 0. It is 5 cycles, one below the
+specification's limit of 6, and the same in every group because the four copies are one
+netlist and the top's broadcast stage is the same for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - register
+   * - T
+     - top, spine center
+     - issue register
+   * - T+1
+     - top, beside each group's pin cluster
+     - broadcast register, one copy per group
+   * - T+2
+     - group, at its pins
+     - vector input register
+   * - T+3
+     - group
+     - timing-set select
+   * - T+4
+     - group, toward the socket edge
+     - edge match against the vector-phase counter
+   * - T+5+e
+     - group, at the socket edge
+     - drive and enable pad registers, for an edge at offset e
+
+On the compare side a socket input is registered at the socket edge at the sample edge
+E, compared and masked at E+1, and taken by the MISR, fail counter and first-fail
+register at E+2. The compare pin to MISR latency is therefore 3 cycles, within the limit
+of 4. The fail events leave the group at E+2 and the top registers them at E+3.
+
+Throughput. The fetch decodes one word per cycle. A loop end redirects the memory to
+the body, and the redirected address needs four edges (address register, SRAM, read
+register, bank-pair register) before the word can be decoded. The fetch therefore keeps,
+for every open loop level, the body's words up to and including its first vector word.
+The worst body that a loop end can return to is three loop-begin words and a vector
+(levels 2 to 4 nested inside level 1), which is four words: the held copy covers exactly
+the four edges of the redirect. Every other case needs fewer words per vector, so one
+vector every 4 cycles is sustained for every legal program. The vector FIFO between the
+fetch and the issue absorbs the rest.
+
+Memories
+--------
+
+All 13 SRAMs are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um, pins on one
+long edge), behind ``pgc_sram_512x64``, which ties the BIST port off and ``A_DLY`` high.
+Four hold the vector memory and one the fail log in the top, and two in each group hold
+its 1,024-entry mask table.
+
+At the slow corner the macro's clock-to-output is 6.4 to 6.6 ns. Of the 8.5 ns period,
+0.25 ns is setup uncertainty and about 0.1 ns the capturing flip-flop's setup, and the
+5% late derate adds about 0.33 ns to the macro's delay, which leaves about 0.8 ns for
+the wire from the pin. Every read data pin therefore goes straight to a register placed
+against the macro's pin edge, with no logic between. The SRAM clock pins are planned to
+be clocked about 0.5 ns ahead of the register tree, which gives the read path margin;
+the macro's input hold (up to 1.05 ns at the slow corner and 0.41 ns at the fast one)
+then needs that margin back on its address and data pins, which come from flip-flops a
+short wire away. Every SRAM control, address and data pin is driven straight from a
+flip-flop cleared by the synchronized reset, so a reset cannot cut a write.
+
+Clocks, resets and the crossing
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in ``func``
+     - period in ``shift``
+   * - ``pat_clk``
+     - pad ring, north edge
+     - 8.5 ns
+     - 40 ns
+   * - ``fab_clk``
+     - AHB fabric, north edge
+     - 20 ns
+     - 40 ns
+
+The modes are ``func`` and ``shift``. In ``shift`` the scan enable is 1 and both clocks
+run at 25 MHz. Setup uncertainty is 250 ps and hold uncertainty 50 ps on every clock in
+both modes. The sensor is clocked from ``pat_clk`` through a clock gate.
+
+Each reset pin is synchronized on both edges by two flip-flops of its own domain, so both
+assertion and release happen at a clock edge and are timed by recovery and removal
+checks. The synchronized pattern reset also goes to the groups, whose reset port is
+therefore a true synchronous input. Each reset is also synchronized into the other
+domain, where it clears only that domain's side of the crossing FIFOs, synchronously.
+This keeps a clear from switching a FIFO's read mux under a register that is loading a
+command. The pointer synchronizers have three stages and the reset synchronizers two,
+so a cleared pointer is never seen before the clear. Neither side pushes or pops until
+both sides have seen both releases.
+
+The minimum reset length is 80 ns, four ``fab_clk`` cycles. The pattern domain sees a
+fabric reset within three ``pat_clk`` edges (25.5 ns) and the fabric domain sees a
+pattern reset within three ``fab_clk`` edges (60 ns), so an 80 ns reset is seen by both
+synchronizers of both domains with a cycle to spare, and each side's ready flag is low
+for at least one sampling edge of the other side.
+
+The synchronizer and Gray-pointer scheme follows A. Trost, "Digitalni elektronski
+sistemi" lecture notes, sections "Sinhronizacija z dvema D flip-flopoma" and
+"Sinhronizacija večbitnih signalov".
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.25:1. The four groups sit at the corners, the east
+pair mirrored, with the top's spine running north to south between them. Group 0
+(north-west) is placed R0, group 1 (south-west) MX, group 2 (north-east) MY and group 3
+(south-east) R180, so every group's spine-side pin cluster sits at the die's center and
+the vector bus runs about 400 um from the spine center to each group without crossing an
+SRAM.
+
+First estimates, to be replaced by measured areas at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - derivation
+   * - group flip-flops
+     - about 3,600
+     - timing sets 32 x 3 x 18 = 1,728, selected set 32 x 19 = 608, MISRs 256, SRAM
+       read 128, compare 128, pads 64, static mask 64, vector input 55, counters 128,
+       first-fail 200, phase, decode and read pipeline about 200
+   * - group standard-cell area
+     - 385,000 um2
+     - 3,600 scan flip-flops at 63.5 um2 and 13,400 other cells at about 11.7 um2
+   * - group macro area
+     - 300,200 um2
+     - two SRAMs at 150,102 um2
+   * - group outline at 56%
+     - about 1,060 x 1,155 um
+     - 685,200 um2 / 0.56 = 1.224 mm2
+   * - top standard-cell area
+     - 198,000 um2
+     - 1,500 flip-flops and 9,500 other cells
+   * - top macro area
+     - 769,700 um2
+     - five SRAMs and the 120 x 160 um sensor
+   * - spine width
+     - 795 um
+     - the SRAM width and two 5 um gaps
+   * - die
+     - about 2,915 x 2,335 um, 6.81 mm2
+     - two group widths and the spine; two group heights and a 25 um channel
+   * - top utilization
+     - about 51%
+     - 0.968 mm2 over the die less the four group outlines (1.910 mm2)
+
+The spine cannot be narrower than an SRAM, so at 1.25:1 the top lands near 51%, below
+the groups' 56%, unless its logic is larger than estimated. The outline is set from the
+measured areas at RTL freeze, and the utilization of each level is reported by the
+project's own script, the top's over the die less the group outlines.
+
+Inside a group, in its R0 frame, the socket pins run along the west edge, with the
+compare pins in the northern half and the drive pins in the southern half. The
+spine-side pins are on the east edge within 150 um of the south-east corner. The two mask
+SRAMs are stacked at the north-east corner with their pin edges facing each other across
+a shared channel. The channel slices lie along the west edge in pin order, each MISR
+beside its socket's compare pins, and the configuration decode at the pin cluster.
+
+The spine, from north to south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - content
+   * - north band, about 230 um
+     - the sensor at the edge center with a 20 um cell-free halo and no signal routing
+       over it, the thermal controller beside it, the AHB slave, the crossing and the
+       register hub west of it, the run-control input registers east of it
+   * - vector memory banks 0 and 1
+     - pin edges facing each other across a shared channel
+   * - center band, about 900 um
+     - fetch, expander, issue and broadcast registers, the configuration node, the fail
+       merge and the four groups' pin clusters
+   * - fail log SRAM
+     - pin edge facing the center band
+   * - vector memory banks 2 and 3
+     - pin edges facing each other across a shared channel
+   * - south band
+     - status output registers and the test ports
+
+SRAMs block Metal1 to Metal4 and Metal5 runs east and west, so every signal between
+bands crosses an SRAM stack on TopMetal1, which runs north and south. TopMetal1 is 1.64
+um wide with 1.64 um spacing, so of the 344 tracks of 2.28 um over a 784 um stack only
+every other one can be used, about 170. Each stack is therefore held under 160 crossing
+signals, counted from the placed netlist by the floorplan check:
+
+* each bank pair's read data is multiplexed in its channel, so one 64-bit bus, the word
+  address and the enables leave it (about 78 signals);
+* the thermal controller sits beside the sensor, so only the pause request and the alarm
+  cross;
+* the register hub's configuration bus runs south as a 16-bit bus in each direction that
+  carries a transfer in beats (about 35 signals) to a configuration node in the center
+  band;
+* the test ports are on the south edge, so only the group chains cross the south stack.
+
+That gives about 125 signals over banks 0 and 1 and about 155 over the fail log, with
+TopMetal1 over the stacks kept free of power straps.
+
+Power grid
+----------
+
+The group's grid is Metal1 rails, Metal5 stripes (which also cross the SRAMs' Metal4
+supply pins) and TopMetal1 straps that are its supply pins. The top adds Metal5 and
+TopMetal1 straps in the spine and TopMetal2 stripes over the whole die, power only,
+which join the groups' TopMetal1 pins. The top is fed at the ends of its TopMetal2
+stripes on the east and west edges. TopMetal2 lines wider than 5 um keep 5 um from any
+neighbour that runs beside them for over 50 um. The sensor's ``VDD`` and ``VSS`` pins
+reach the grid through their own short straps. The 3% static IR-drop limit per rail is
+shared out as 1.0% in the group and 2.0% in the top, and the sensor's pins are held to
+1% by the project's own script.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. Each group has four chains, and the top has two
+pattern-clock chains and one fabric-clock chain, 19 in all, each under about 1,000
+flip-flops. No chain crosses a clock domain or ends on a synchronizer's first stage. In
+``shift`` the clock gates are opened by the scan enable, and ``test_mode`` makes the
+reset synchronizers pass the reset pins straight through. Register banks that are
+written rarely (timing sets, formats, masks, top registers) and the MISRs outside strobes
+are clock-gated through ``pgc_clock_gate``.
+
+Clock tree
+----------
+
+The ``pat_clk`` trunk runs south from the north edge to the spine center, where the four
+groups' clock pins, the issue and broadcast registers and the configuration node are.
+The top's tree balances its center-band registers against each group's own insertion
+delay, taken from the group's timing views, and flat timing across both levels confirms
+it. The SRAM clock pins are taken early as described above. ``fab_clk`` has a small tree
+in the north band only.
+
+Port budgets of the group
+-------------------------
+
+The group's socket ports are the die's ports, so they take the die's 4.6 ns of outside
+delay plus an allowance for the top's short route from the group edge to the die edge.
+The spine-side ports start at 40% of the period (3.4 ns) for the side that launches and
+are rebudgeted from flat timing across both levels, as one set that holds in all four
+placed contexts.
