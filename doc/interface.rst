@@ -229,17 +229,24 @@ Pattern errors. The run ends with the error status, and ``ERROR_INFO`` gives the
 and the word address, for: an illegal opcode; a vector whose ``tset`` is at or above
 ``TIMING_SETS`` or whose ``strobe_mode`` is 3; a fifth open loop level; a loop-end
 count above the number of open levels or above 4; a loop or repeat count of 0; a repeat
-or pin-delta word before any vector of the run; a fetch beyond word 2,047. Every vector
-before the faulty word in program order is issued normally. The faulty word's vectors
-and nothing after them are issued, so no unknown edge reaches a pin.
+or pin-delta word before any vector of the run; a fetch beyond word 2,047 (reported as
+address 2,047). Every vector before the faulty word in program order is issued normally.
+None of the faulty word's vectors is issued, and nothing after them, so no unknown edge
+reaches a pin. When one word has several faults, the lowest cause number is reported.
 
-Throughput. Once the first vector is issued, the run issues one vector every P cycles,
-with no gap, for any program without pattern errors, at every period from 4 to 64. This
-holds through loop ends at every nesting depth, through loops whose count is 1, through
-one-vector loop bodies, and through nested loops that end on the same vector. The fetch
-keeps, for each open level, the body's words up to and including its first vector word
-(at most four), so a loop end is followed by the next vector without waiting for the
-memory.
+Throughput. The fetch reads one word per cycle. For each open level it keeps the
+body's words up to and including its first vector word (at most four), so a loop end is
+followed by the next vector without waiting for the memory, and words taken from that
+copy cost no memory read. Once the first vector is issued, the run issues one vector
+every P cycles, with no gap, at every period from 4 to 64, for every program without
+pattern errors in which at most three loop-begin words are read from memory between
+any two successive vector words. This holds through loop ends at every nesting depth,
+through loops whose count is 1, through one-vector loop bodies, and through nested loops
+that end on the same vector. The words before the run's first vector are not counted,
+since they are fetched while the groups check their timing sets. A program with four
+loop-begin words between two vectors (possible only with loops of count 1 that open
+and close again) needs five fetch cycles for that vector and can leave a gap at period
+4.
 
 Drive channels
 --------------
@@ -321,7 +328,10 @@ P = 5.
 Timing-set check. When ``ctl_run`` rises, each group checks every channel against the
 toggle rule with its own copy of the period. Within 64 cycles it raises ``evt_ready`` if
 all channels pass, or ``evt_error`` if any fails, and holds it until ``ctl_run`` falls.
-``GROUP_STATUS`` gives the first failing channel and pair. The run starts issuing only
+``GROUP_STATUS`` gives the first failing channel and pair, judging channels from 0
+upwards and pairs in the order (0,0), (0,1), ... (1,0), ..., and keeps the result after
+``ctl_run`` falls. A field at or above the period fails every pair that holds its set.
+The run starts issuing only
 when all four groups are ready, and ends with the error status if any group reports an
 error.
 
@@ -339,7 +349,9 @@ timing set:
 
 A sample takes the value of ``skt_compare[8*s + c]`` at that edge. It is masked when bit
 ``8*s + c`` of mask-table entry ``mask_index`` is 1 or bit c of ``STATIC_MASK[s]`` is 1.
-It fails when it is not masked and differs from ``expect[c]``. Samples end with the
+It fails when it is not masked and differs from ``expect[c]``. A masked sample is
+still a sample: it steps the MISR with a 0 bit and counts in ``evt_strobe`` and
+``STROBE_COUNT``, and it never fails. Samples end with the
 vector's period: a pause or the end of a run adds none. The mask-table entry and
 expected values are those of the vector being sampled.
 
@@ -605,6 +617,7 @@ Top registers
      - RW1C
      - 0
      - 0 done, 1 error, 2 fail, 3 thermal alarm, 4 stopped; each set by the event
+       (fail by the run's first fail record, thermal alarm when the alarm sets)
    * - 0x10
      - ``IRQ_ENABLE``
      - RW
@@ -666,9 +679,13 @@ Top registers
      - 1024
      - 15:0 cycles between conversion starts, 32 or more; smaller values are refused
 
-Reserved bits read 0 and ignore writes. ``PERIOD`` is also written to the ``PERIOD``
+Reserved bits read 0 and ignore writes. A write to a read-only or unlisted top
+register is answered ERROR. ``PERIOD`` and ``THERM_INTERVAL`` judge only the register's
+own bits (6:0 and 15:0). ``PERIOD`` is also written to the ``PERIOD``
 register of every group by the same transfer, so the copies are always equal.
-``ERROR_INFO`` causes: 1 illegal opcode, 2 timing-set select out of range, 3 illegal
+``ERROR_INFO`` bits 7:4 are 0 for a pattern error and bits 26:16 are 0 for cause 9.
+When the timing-set check fails, cause 9 is reported even if the first words are also
+faulty. ``ERROR_INFO`` causes: 1 illegal opcode, 2 timing-set select out of range, 3 illegal
 strobe mode, 4 fifth loop level, 5 loop-end count too high, 6 zero count, 7 repeat or
 delta with no previous vector, 8 fetch beyond the memory, 9 timing-set check failed.
 
