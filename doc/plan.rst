@@ -136,9 +136,11 @@ register, bank-pair register) before the word can be decoded. The fetch therefor
 for every open loop level, the body's words up to and including its first vector word.
 The worst body that a loop end can return to is three loop-begin words and a vector
 (levels 2 to 4 nested inside level 1), which is four words: the held copy covers exactly
-the four edges of the redirect. Every other case needs fewer words per vector, so one
-vector every 4 cycles is sustained for every legal program. The vector FIFO between the
-fetch and the issue absorbs the rest.
+the four edges of the redirect. Words read from memory cost one cycle each, so the
+promise holds for programs with at most three loop-begin words read from memory between
+two vectors. Four begins between two vectors are possible only with loops of count 1
+that open and close again; the specification states that such a program can leave a gap
+at period 4. The vector FIFO between the fetch and the issue absorbs the rest.
 
 Memories
 --------
