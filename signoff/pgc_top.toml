@@ -1,0 +1,40 @@
+# Top level pgc_top
+include = "signoff/pgc_top.limits.toml"
+design = "designs/pgc_top.json"
+
+[files]
+synth = "build/pgc_top/results/ihp-sg13g2/pgc_top/base/1_2_yosys.v"
+odb = "build/pgc_top/results/ihp-sg13g2/pgc_top/base/6_final.odb"
+gds = "build/pgc_top/results/ihp-sg13g2/pgc_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pgc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pgc_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "thermal_sensor"
+lef = "views/thermal_sensor.lef"
+lib = { slow = "views/thermal_sensor_slow.lib", typical = "views/thermal_sensor_typ.lib", fast = "views/thermal_sensor_fast.lib" }
+model = ["tb/thermal_sensor_model.sv"]
+
+[[macro]]
+name = "pgc_group"
+lef = "build/pgc_group/results/ihp-sg13g2/pgc_group/base/pgc_group.lef"
+gds = "build/pgc_group/results/ihp-sg13g2/pgc_group/base/6_final.gds"
+lib = { slow = "build/pgc_group/views/pgc_group_slow.lib", typical = "build/pgc_group/views/pgc_group_typ.lib", fast = "build/pgc_group/views/pgc_group_fast.lib" }
+
+[[timing.analog_port]]
+name = ["ts_ana_p", "ts_ana_n"]
+reason = "the sensor's analog pins go straight to the pad ring and carry no digital timing"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+reason = "scan chains are stitched after placement; the RTL declares the ports with the top's own outputs tied low"
