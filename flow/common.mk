@@ -1,0 +1,50 @@
+# Shared flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Run-time platform copy
+# The platform is copied under build/ so that the project's track and
+# global-route settings replace the stock ones without touching the install.
+export PLATFORM = ihp-sg13g2
+PLATFORM_SOURCE = $(FLOW_HOME)/platforms/$(PLATFORM)
+PLATFORM_OVERLAY = $(PROJECT_ROOT)/flow/platform
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/$(PLATFORM)
+PLATFORM_STAMP = $(PLATFORM_DIR)/.copied
+
+$(PLATFORM_STAMP): $(PLATFORM_OVERLAY)/make_tracks.tcl $(PLATFORM_OVERLAY)/fastroute.tcl
+	rm -rf $(PLATFORM_DIR).new
+	mkdir -p $(dir $(PLATFORM_DIR))
+	cp -r $(PLATFORM_SOURCE) $(PLATFORM_DIR).new
+	cp $^ $(PLATFORM_DIR).new/
+	rm -rf $(PLATFORM_DIR)
+	mv $(PLATFORM_DIR).new $(PLATFORM_DIR)
+	touch $@
+
+# Routing grid
+# Metal1 to Metal5 tracks sit on the cell grid (0.48 um sites, 3.78 um rows).
+export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+
+# Filler
+# Decap cells are left out of the filler list because they break Metal1
+# spacing when placed after routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Pad views
+# No level of this design holds pads, so the pad LEFs and Liberty stay out.
+export LOAD_ADDITIONAL_FILES = 0
+
+# SRAM views
+# The views come from the kit itself. The platform's copy of the Liberty gives
+# the read data pins a max_capacitance of 6.4e-14 in a pF library, which
+# stops the resizer (RSZ-0169). The kit's copy reads 0.064.
+PDK_ROOT ?= /opt/pdk
+SRAM_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_LEF = $(SRAM_VIEWS)/lef/$(SRAM_MACRO).lef
+SRAM_GDS = $(SRAM_VIEWS)/gds/$(SRAM_MACRO).gds
+SRAM_SLOW_LIB = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+SRAM_FAST_LIB = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
+SRAM_TYP_LIB = $(SRAM_VIEWS)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
