@@ -455,25 +455,25 @@ and the clock gates.
    * - 2
      - 3,050
      - 128
-     - 14,530
-     - 9,893
-     - 220,792
+     - 14,533
+     - 9,888
+     - 220,817
    * - 3
      - 3,748
      - 160
-     - 19,001
-     - 12,542
-     - 275,984
+     - 18,908
+     - 12,579
+     - 276,183
    * - 4
      - 4,446
      - 192
-     - 23,426
-     - 15,152
-     - 330,568
+     - 23,445
+     - 15,163
+     - 330,327
 
 Flip-flops by unit at ``TIMING_SETS`` = 3, from the same run with the hierarchy kept
 (``read_slang --keep-hierarchy``). These cell counts leave out the clock gates and the
-SRAMs, and they add up to 18,721 because the units are optimized separately.
+SRAMs, and they add up to 18,731 because the units are optimized separately.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +489,7 @@ SRAMs, and they add up to 18,721 because the units are optimized separately.
    * - ``pgc_misr``
      - 8
      - 584
-     - 3,009
+     - 3,008
    * - ``pgc_mask_table``
      - 1
      - 242
@@ -497,7 +497,7 @@ SRAMs, and they add up to 18,721 because the units are optimized separately.
    * - ``pgc_group_regs``
      - 1
      - 233
-     - 3,077
+     - 3,088
    * - ``pgc_compare``
      - 1
      - 187
