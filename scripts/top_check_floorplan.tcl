@@ -322,8 +322,10 @@ foreach bterm [$block getBTerms] {
   }
   if {$expected eq ""} {
     lappend misplaced "$name is not a known port"
-  } elseif {$edge ne $expected || !$region_ok} {
+  } elseif {$edge ne $expected} {
     lappend misplaced [format "%s on the %s edge at (%.2f %.2f), %s expected" $name $edge [um $x] [um $y] $expected]
+  } elseif {!$region_ok} {
+    lappend misplaced [format "%s at (%.2f %.2f) is not beside its block" $name [um $x] [um $y]]
   }
   dict incr edges $edge
 }
