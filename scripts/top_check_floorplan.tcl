@@ -348,6 +348,47 @@ foreach net [$block getNets] {
 }
 report [expr {![llength $on_top_metal2]}] "no signal wire on TopMetal2 ([llength $on_top_metal2] found: [lrange $on_top_metal2 0 4])"
 
+# TopMetal2 spacing beside wide lines
+# The kit asks 5 um beside a TopMetal2 line wider than 5 um where the two run side by side for
+# more than 50 um. Supply stripes and the feed pins on them are all the top's TopMetal2.
+set wide_lines {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach shape [wire_shapes $net] {
+    if {[[lindex $shape 0] getName] eq "TopMetal2"} {
+      lappend wide_lines [concat [list [$net getName]] [lrange $shape 1 end]]
+    }
+  }
+}
+set min_space [ord::microns_to_dbu 5.0]
+set min_run [ord::microns_to_dbu 50.0]
+set too_close {}
+for {set i 0} {$i < [llength $wide_lines]} {incr i} {
+  lassign [lindex $wide_lines $i] net_a ax1 ay1 ax2 ay2
+  for {set j [expr {$i + 1}]} {$j < [llength $wide_lines]} {incr j} {
+    lassign [lindex $wide_lines $j] net_b bx1 by1 bx2 by2
+    set x_run [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+    set y_run [expr {min($ay2, $by2) - max($ay1, $by1)}]
+    if {$x_run > 0 && $y_run > 0} {
+      if {$net_a ne $net_b} {
+        lappend too_close "$net_a and $net_b overlap at ([um $ax1] [um $ay1])"
+      }
+      continue
+    }
+    set wide [expr {min($ax2 - $ax1, $ay2 - $ay1) > $min_space || min($bx2 - $bx1, $by2 - $by1) > $min_space}]
+    if {$wide && $x_run > $min_run && -$y_run < $min_space} {
+      lappend too_close [format "%s and %s %.2f um apart at y %.2f" $net_a $net_b [um [expr {-$y_run}]] [um $ay1]]
+    }
+    if {$wide && $y_run > $min_run && -$x_run < $min_space} {
+      lappend too_close [format "%s and %s %.2f um apart at x %.2f" $net_a $net_b [um [expr {-$x_run}]] [um $ax1]]
+    }
+  }
+}
+report [expr {[llength $wide_lines] > 0 && ![llength $too_close]}] \
+  "[llength $wide_lines] TopMetal2 shapes keep 5 um beside lines wider than 5 um ([llength $too_close] too close: [lrange $too_close 0 4])"
+
 # Signals across each SRAM stack
 # A net crosses a stack, or an SRAM, if it has pins both north and south of it within the
 # spine. Over the SRAMs only TopMetal1 is free, and its 1.64 um spacing leaves every other
