@@ -1,0 +1,97 @@
+pgc_top through placement
+=========================
+
+This run took the top level from synthesis to detailed placement with ``make top-place``
+(``build/pgc_top``, variant ``base``, 4 threads). The RTL was that of commit ``e097408`` with the
+edits then open in the working tree of ``pgc_fetch``, ``pgc_expander``, ``pgc_vector_memory``,
+``pgc_broadcast``, ``pgc_reg_hub`` and ``pgc_run_ctrl``. The group's own views did not exist yet,
+so its abstract and Liberty were written from the group's placed database (``3_place.odb`` of
+the group flow) with ``write_abstract_lef -bloat_occupied_layers`` and ``write_timing_model``,
+one corner a session, from the group's functional SDC without its driving cells. These views
+have ideal clocks and placement parasitics, so every figure below that crosses a group pin is an
+estimate.
+
+Results
+-------
+
+All timing is at slow_1p08V_125C after ``estimate_parasitics -placement``, with ideal clocks.
+
+=============================================  ================
+figure                                         value
+=============================================  ================
+top standard cells after synthesis             14,859 (265,669 um2)
+of which buffers / inverters                   1,348 / 1,543
+flip-flops                                     3,293
+standard cells after placement                 17,141 (281,096 um2)
+utilization of the die less the group outlines 51.8 %
+worst setup slack                              +0.648 ns
+total negative setup slack                     0.000 ns
+worst hold slack before the clock tree         -0.786 ns
+=============================================  ================
+
+The flip-flops sit mostly in ``u_fetch`` (941), ``u_expander`` (593), ``u_vector_memory`` (494),
+``u_fail_log`` (274) and ``u_broadcast`` (228). The top's logic is about 1.35 times the 11,000
+cells planned and holds twice the 1,500 planned flip-flops.
+
+The worst paths all start at ``u_fetch/replaying_q`` and end in the vector memory's bank
+controls or in the fetch's own replay registers, 17 to 24 cells deep::
+
+     0.648     17  u_fetch   u_vector_memory  u_fetch/replaying_q -> u_vector_memory/bank_read_q[3]/D
+     0.859     24  u_fetch   u_vector_memory  u_fetch/replaying_q -> u_vector_memory/pair_addr_q[6]/D
+     0.867     18  u_fetch   u_fetch          u_fetch/replaying_q -> u_fetch/replay_q[24]/D
+
+Interface paths have room at this stage: SRAM read data to its registers +1.15 ns, the sensor's
+code +4.3 ns, socket compare inputs into the groups +2.9 ns, AHB inputs +7.9 ns (estimates,
+ideal clocks).
+
+Signals across the SRAM stacks, counted by ``scripts/top_check_floorplan.tcl`` from the placed
+netlist (nets with pins both north and south, within the spine):
+
+==============  =======  ====================================================
+span            signals  drivers
+==============  =======  ====================================================
+banks 0 and 1   8        buffers 5, thermal controller 2, configuration node 1
+bank 0          71       register hub 42, response FIFO 14, others 15
+bank 1          159      vector memory 106, configuration beats 40, others 13
+fail log        155      vector memory 105, buffers 35, group scan outputs 14
+bank 2          155      the same nets, ending in the bank 2 and 3 channel
+banks 2 and 3   39       buffers 25, group scan outputs 14
+==============  =======  ====================================================
+
+Bank 1 is one under the limit of 160. The vector memory's address, enable and write registers
+are shared by both pairs and placed in the center band, so the north pair's controls and data
+cross bank 1 as well as its read data, and the south pair's cross the fail log. Part of the
+register hub and the response FIFO was placed south of bank 0, in the channel of banks 0 and 1.
+
+Changes during the run
+----------------------
+
+With a stand-in abstract, whose TopMetal1 blockage stopped 0.9 um inside the outline, the grid
+was built. The group's own abstract blocks TopMetal1 over the whole outline, and pdngen then
+cut the edge-strip strap beside each group, so the port buffers' rails had no VSS or VDD
+(PDN-0178, PDN-0179). It also drops a rail's via stack within about 2 um of a port pin. The
+edge strips were widened and their straps moved:
+
+==========================  ===============  ===============
+                            before           after
+==========================  ===============  ===============
+edge strip                  12 um            14 um
+die                         2940 x 2355 um   2944 x 2355 um
+strap to port pins          2.4 um           2.45 um
+strap to group outline      2.8 um           3.5 um
+check_power_grid            not reached      VDD, VSS pass
+==========================  ===============  ===============
+
+Checks
+------
+
+``scripts/top_check_floorplan.tcl`` passed on this database and failed, with exit status 1,
+on a copy broken in six ways (group 1 turned to R0, a cell in the sensor halo, a socket port on
+the south edge, a status port on TopMetal2, bank 2 unfixed and a TopMetal2 strap 3 um beside a
+stripe): every one was reported. ``signoff run signoff/pgc_top.toml --early`` on the placed
+database of the stand-in run passed ``lock``, ``exceptions`` and ``constrained``. Its ``sdc``
+check failed only where the configuration has no ``[[timing.port]]`` entry: the scan ports in
+both modes, the clocks', resets' and test ports' drivers, and every port in shift mode.
+
+Not run or not judged: the clock tree, routing, hold at the fast corner, IR drop, and timing
+with the group's final views and clock insertion delay.
