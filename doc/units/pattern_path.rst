@@ -1,0 +1,354 @@
+Pattern path and run control
+============================
+
+The pattern path reads the compressed words of the vector memory, expands them into one
+vector per period at the issue register and copies each vector to the four groups. The
+fail log collects the groups' fail events behind it. Run control holds the run state, the
+commands and the top registers, and decides at each vector boundary whether a vector is
+issued. All six units run on ``pat_clk`` and are cleared by the synchronized pattern
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - band
+     - function
+   * - ``pgc_vector_memory``
+     - bank-pair channels and center
+     - four 512x64 banks ``u_bank0`` to ``u_bank3``, pin registers, read registers at the
+       macros, one bank-pair register in each pair's channel, host port
+   * - ``pgc_fetch``
+     - center
+     - prefetch queue, decode, four-level loop stack, held body words, pattern errors
+   * - ``pgc_expander``
+     - center
+     - literal, repeat and delta items to vectors, timing-set and strobe-mode check,
+       vector FIFO, period timer, issue register
+   * - ``pgc_broadcast``
+     - beside each group's pin cluster
+     - one register copy of the vector bus, ``ctl_run`` and ``ctl_clear`` per group
+   * - ``pgc_run_ctrl``
+     - center, with its pin registers in the north and south bands
+     - run state, commands, check hand-shake, drain, status pins, top registers, interrupt
+   * - ``pgc_fail_log``
+     - center, at the fail-log SRAM
+     - fail-event registers, vector tracker, records into ``u_log_ram``, ``FAIL_TOTAL``
+       and ``STROBE_COUNT``
+
+Fetch pipeline
+--------------
+
+The fetch reads one word per cycle from ``START_ADDR`` upwards. The address goes from the
+fetch straight into the SRAM pin registers, and the word reaches the fetch four edges
+later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - placed
+   * - N
+     - pin registers: one address and write-data set per bank pair, enable, write and
+       read per bank
+     - bank-pair channel
+   * - N+1
+     - the SRAM samples its pins
+     - macro
+   * - N+2
+     - read data register of every bank, loaded from the macro's pins with no logic between
+     - against the macro's pin edge
+   * - N+3
+     - bank-pair register, bank 0 or 1 (2 or 3) selected by address bit 9
+     - bank-pair channel
+   * - N+4
+     - fetch queue entry, the pair selected by address bit 10
+     - center band
+   * - N+5
+     - fetch item register
+     - center band
+   * - N+6
+     - vector FIFO entry
+     - center band
+
+The two pin-register sets hold the same values. Each is placed in its own pair's channel,
+and a keep attribute on each set stops synthesis from merging them.
+
+The fetch queue has five entries, which covers the four reads in flight and the word being
+decoded. A read is issued only when the queue entries and the reads in flight, less the
+word taken in the same cycle, leave room for it, so the queue never overflows. Reads stop
+at word 2,047. The fetch reads only while ``run_active`` is 1, and the register hub sends
+host accesses only while it is 0, so host and fetch reads never meet in the pin registers.
+
+Decode and loop stack
+---------------------
+
+The fetch decodes one word per cycle from the head of the queue, or from the replay
+register after a loop end. A begin word opens a level with its count. A vector word goes
+to the item register and, with a loop-end count L, takes the innermost L levels as the
+interface document describes: the innermost of them with iterations left starts its next
+iteration, and the levels inside it close. When none has iterations left, all L close and
+decoding goes on with the next word.
+
+Each open level holds its body's words up to and including the first vector word: up to
+three begin counts (16 bits each) and one vector word (opcode, loop-end count and 54-bit
+payload). A level's store fills while its body is decoded the first time, whether the
+words come from memory or from an outer level's replay. The vector-word store of each
+level runs on its own clock gate, which opens only when the level captures its vector word.
+
+At a loop end the fetch does three things at the same edge. It points the replay register
+at the first held word of the level, flushes the queue and the reads in flight, and sends
+the memory the address of the word after the held ones. The held words are decoded one per
+cycle from the replay register while the memory refills the queue. Four held words cover
+the four edges of the memory latency exactly, so a body of three begins and one vector
+that ends all four levels gives one vector every 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - program shape (outer level repeated, P forced to 2 in the unit bench)
+     - cycles per vector
+   * - begin L2, begin L3, begin L4 (count 1) and one vector ending all four levels
+     - 4.0
+   * - one vector, then begin L2 to L4 and a vector ending all four levels
+     - 4.0
+   * - one vector and an inner loop of count 2 over three begins and a vector
+     - 3.2
+   * - nested one-vector bodies
+     - 2.0
+
+Words taken from the held store cost a decode cycle but no memory read, so a vector is
+decoded at most 4 cycles after the one before it whenever at most three begin words are
+read from memory between two vector words. The vector FIFO absorbs the variation between
+successive vectors.
+
+Pattern errors
+~~~~~~~~~~~~~~
+
+The fetch checks every word as it decodes it and reports the lowest cause of the word:
+opcode (1), fifth level (4), loop-end count above the open levels (5), zero loop or repeat
+count (6), repeat or delta before the run's first vector (7). When the queue is empty and
+the next word would be word 2,048, it reports cause 8 with word address 2,047. A faulty
+word goes to the expander as an error item, and the fetch then stops. The words decoded
+from a held store never fail, because each was checked when it was first read.
+
+Items to the expander
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``item_valid``, ``item_ready``
+     - hand-shake; ``item_ready`` is a register of the expander
+   * - ``item_op[2:0]``
+     - the word's opcode: 0 literal, 1 repeat, 2 delta, 4 end of pattern
+   * - ``item_data[53:0]``
+     - the word's bits 53:0
+   * - ``item_addr[10:0]``
+     - the word address, used for an error
+   * - ``item_cause[3:0]``
+     - 0 for a good item, else the fetch's cause
+
+Expander and issue
+------------------
+
+The expander turns each item into FIFO entries. A literal is checked first: a ``tset`` at or
+above ``TIMING_SETS`` gives cause 2 and a ``strobe_mode`` of 3 gives cause 3, ahead of any
+cause from the fetch. A delta is the previous vector with ``drive`` XOR the mask, and a
+repeat of N pushes N copies of the previous vector, one per cycle. End of pattern and
+errors are pushed as marker entries, after which the expander takes no more items. The
+vector FIFO has 8 entries of 56 bits.
+
+The period timer is loaded with P - 1 at each issue and counts down. ``boundary_due`` is
+a register that is 1 from the edge before the boundary until the next issue, and is 1
+from the start of a run until the first issue. At an issue the FIFO head goes into the
+issue register, and ``vec_start`` is 1 for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``boundary_due``
+     - to run control
+     - the period of the last issued vector has ended
+   * - ``head_vector``, ``head_end``, ``head_error``
+     - to run control
+     - kind of the FIFO head; all 0 when the FIFO is empty
+   * - ``head_cause``, ``head_addr``
+     - to run control
+     - cause and word address of an error head
+   * - ``fill_done``
+     - to run control
+     - the FIFO is full, or the end or an error has been pushed
+   * - ``issue``
+     - from run control
+     - load the issue register from the head at this edge
+   * - ``vec_start``, ``vec_data``
+     - to the broadcast and the fail log
+     - the issue register, cycle 0
+
+Broadcast
+---------
+
+The issue register (edge T) is copied into four broadcast registers (T+1), so that each
+group's vector input register loads the vector at T+2. ``ctl_run`` and ``ctl_clear`` come
+from run-control registers and pass through the same stage. The copies load every cycle,
+because the issue register holds its value between vectors. A keep attribute on each
+copy's process keeps the four copies apart in synthesis.
+
+Run control
+-----------
+
+Commands
+~~~~~~~~
+
+The run pins are registered at the edge at which they are taken. A ``CTRL`` write loads a
+one-cycle command register at the edge that performs it. Both registers are merged and
+resolved (stop, then start, then resume) in the next cycle, so a command taken at edge S
+changes the state at S+1 and acts on every boundary from S+1. A new run raises ``ctl_run``
+and pulses ``ctl_clear`` at S+1. ``run_clear``, the same register as ``ctl_clear``, clears
+the fetch, the expander and the fail log at S+2, and the fetch's first read loads the pin
+registers at S+3.
+
+Check, run and drain
+~~~~~~~~~~~~~~~~~~~~
+
+The groups' ``evt_ready`` and ``evt_error`` are registered at the top. A group restarts its
+check when ``ctl_run`` rises or ``ctl_clear`` arrives, and its levels still show the previous
+check for a few cycles, so run control ignores them during the first eight cycles of the
+check state. It then waits until every group has answered. If any answered
+``evt_error``, the run enters error with cause 9 and the failing groups in
+``ERROR_INFO[7:4]``. Otherwise it enters run once the FIFO is full or the end of the
+pattern or an error is in the FIFO, and issues the first vector at the next edge.
+
+``issue`` is 1 at an edge when ``boundary_due`` is 1, the head is a vector, the pause
+request is 0 and no stop is taken, in run or in paused, or in stopped with a resume. A
+paused or resumed run therefore issues at the edge at which the pause request falls or
+the resume acts. ``sts_busy`` is loaded from ``issue`` at the same edge as the issue
+register.
+
+The 16-cycle drain starts at the boundary at which the head is the end of the pattern or
+an error, or, in stopping, at the boundary of the last vector's period (at once when that
+period has already ended). A pause request at a boundary whose head is the end or an error
+is ignored, since no vector is left to hold back.
+
+Status pins and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every status pin is a register loaded from the next state, so it changes at the edge at
+which its condition starts or ends. ``STATUS`` bits 0, 1, 2, 3 and 5 read the pins
+``sts_busy``, ``sts_done``, ``sts_fail``, ``sts_paused`` and ``sts_error``. Bit 4 is 1 in
+stopped only, so in stopped you read both bit 3 and bit 4 as 1.
+
+Register accesses are answered one cycle after the request. Run control answers ERROR for
+an offset it does not map, for a write to ``ID``, ``STATUS``, ``ERROR_INFO``,
+``VECTOR_COUNT``, ``FAIL_TOTAL`` or ``STROBE_COUNT``, for a ``START_ADDR`` or ``PERIOD``
+write while ``run_active`` is 1, and for a ``PERIOD`` write whose bits 6:0 are outside 4 to
+64. ``CTRL`` reads 0. ``VECTOR_COUNT`` counts one cycle after each issue. ``ERROR_INFO`` is
+loaded at the edge that enters error.
+
+The ``IRQ_STATUS`` events are the entry into done, error and stopped, the run's first fail
+record, and the rise of the thermal alarm. An event that meets a clearing write at the
+same edge sets its bit.
+
+Fail log
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what happens
+   * - T
+     - vector issued, ``vec_start`` loaded
+   * - T+8
+     - the tracker, fed by a seven-stage copy of ``vec_start``, steps the vector index and
+       restarts the sample offset at 0
+   * - E+3
+     - ``evt_strobe`` and ``evt_fail`` of a sample at edge E enter the input registers
+   * - E+4
+     - a failing cycle loads the SRAM pin registers with its record, ``FAIL_TOTAL`` and
+       ``sts_fail`` change, ``STROBE_COUNT`` counts a cycle with any strobe
+   * - E+5
+     - the SRAM writes the record
+
+A sample at edge E belongs to the vector issued at T with E = T + 5 + offset, so at E+3 the
+tracker holds that vector's index and the offset E - T - 5. The offset stops at 63 between
+vectors. Records 0 to 511 are written at their entry, and from the 513th record on
+``log_overflow`` is set. A host read is answered three cycles after its request, with the
+record read straight from the macro's read register.
+
+Host ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - acknowledgement after the request
+   * - ``reg`` (run control)
+     - 1 cycle
+   * - ``mem`` write (vector memory)
+     - 1 cycle
+   * - ``mem`` read (vector memory)
+     - 4 cycles
+   * - ``log`` read (fail log)
+     - 3 cycles
+
+Rules settled here
+------------------
+
+The interface document leaves these points to the implementation:
+
+* ``STATUS`` bit 3 follows the ``sts_paused`` pin, so it is 1 in paused and in stopped.
+* After a resume, ``sts_busy`` rises again at the edge that issues the next vector.
+* A pause request is not taken at a boundary whose FIFO head is the end of the pattern or
+  an error. The run drains and ends.
+* A stop during the drain that follows the end of the pattern leads to stopped. A resume
+  then drains again and ends in done (or error).
+* The check result is taken once all four groups have answered and at least eight cycles
+  after the check started, so ``ERROR_INFO[7:4]`` lists every failing group. A group must
+  drop ``evt_ready`` and ``evt_error`` within five edges of the edge at which its input
+  register loads ``ctl_run`` at 0 or ``ctl_clear`` at 1 (``pgc_group`` takes one).
+* ``VECTOR_COUNT`` lags the issue by one cycle.
+
+Size
+----
+
+Each unit was synthesized alone by Yosys (``read_slang``, ``synth``, mapped to the
+typical-corner standard cells with the SRAM macro as a black box). The flip-flop counts are
+exact. The cell counts come from a typical-corner area mapping before buffering and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - cells
+   * - ``pgc_fetch``
+     - 941 and 4 clock gates
+     - 4,212
+   * - ``pgc_vector_memory``
+     - 494
+     - 756
+   * - ``pgc_expander``
+     - 593
+     - 2,276
+   * - ``pgc_broadcast``
+     - 228
+     - 228
+   * - ``pgc_run_ctrl``
+     - 145
+     - 594
+   * - ``pgc_fail_log``
+     - 274
+     - 689
+   * - all six, synthesized together
+     - 2,674 and 4 clock gates
+     - 9,046
