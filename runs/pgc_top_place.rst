@@ -2,9 +2,9 @@ pgc_top through placement
 =========================
 
 This run took the top level from synthesis to detailed placement with ``make top-place``
-(``build/pgc_top``, variant ``base``, 4 threads). The RTL was that of commit ``e097408`` with the
-edits then open in the working tree of ``pgc_fetch``, ``pgc_expander``, ``pgc_vector_memory``,
-``pgc_broadcast``, ``pgc_reg_hub`` and ``pgc_run_ctrl``. The group's own views did not exist yet,
+(``build/pgc_top``, variant ``base``, 4 threads). The RTL was that of commit ``984e42e``, with a
+one-line edit of ``pgc_reg_hub`` open in the working tree; a rerun from a clean results folder
+gave the same figures. The group's own views did not exist yet,
 so its abstract and Liberty were written from the group's placed database (``3_place.odb`` of
 the group flow) with ``write_abstract_lef -bloat_occupied_layers`` and ``write_timing_model``,
 one corner a session, from the group's functional SDC without its driving cells. These views
