@@ -7,9 +7,11 @@ one-line edit of ``pgc_reg_hub`` open in the working tree; a rerun from a clean 
 gave the same figures. The group's own views did not exist yet,
 so its abstract and Liberty were written from the group's placed database (``3_place.odb`` of
 the group flow) with ``write_abstract_lef -bloat_occupied_layers`` and ``write_timing_model``,
-one corner a session, from the group's functional SDC without its driving cells. These views
-have ideal clocks and placement parasitics, so every figure below that crosses a group pin is an
-estimate.
+one corner a session, from the group's functional SDC without its driving cells, into
+``build/topflow/groupviews``. The abstract was given ``SYMMETRY X Y``, which the written one
+lacks and the mirrored groups need, and the run named these views with ``TOP_GROUP_LEF`` and
+``TOP_GROUP_LIB_SLOW``, ``_FAST`` and ``_TYP``. They have ideal clocks and placement parasitics,
+so every figure below that crosses a group pin is an estimate.
 
 Results
 -------
