@@ -333,7 +333,7 @@ estimates.
      - cells
    * - ``pgc_fetch``
      - 941 and 4 clock gates
-     - 4,212
+     - 4,187
    * - ``pgc_vector_memory``
      - 494
      - 756
@@ -345,10 +345,10 @@ estimates.
      - 228
    * - ``pgc_run_ctrl``
      - 145
-     - 594
+     - 636
    * - ``pgc_fail_log``
      - 274
      - 689
    * - all six, synthesized together
      - 2,674 and 4 clock gates
-     - 9,046
+     - 8,993
