@@ -298,11 +298,18 @@ exist, timing sets at or above ``TIMING_SETS``, format codes above 4, ``PERIOD``
 outside 4 to 64 and writes to read-only registers are refused too. A refused access
 changes nothing and reads 0.
 
-Each timing set of each channel, each format, each static mask, ``PERIOD``, the request
-register, the SRAM write word and each SRAM read data register is a bank behind its own
-clock gate. Every gate also opens while the reset is asserted, so a gated register takes
-its reset value at a clock edge even in a simulation where the reset never falls (a
-2-state start with the reset low).
+The group has 160 clock gates at ``TIMING_SETS`` = 3, one for each of these banks:
+
+* every timing set of every channel, and every channel's format
+* every socket's static mask, and ``PERIOD``
+* the request register, the channel and MISR tree registers and the read word register
+* the vector input register
+* the SRAM write word, and the read data register of each SRAM
+* every socket's MISR with its fail counter, and every socket's first-fail register
+
+Every gate also opens while the reset is asserted, so a gated register takes its reset
+value at a clock edge even in a simulation where the reset never falls (a 2-state start
+with the reset low).
 
 Reads of the channels go through one AND-OR tree: a channel drives its sets and format
 only when its select is 1, and the tree output is registered at R+2 in ``u_regs``. The
