@@ -30,14 +30,16 @@ group-place: platform
 	$(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/group_place_report.tcl \
 	  RUN_LOG_NAME_STEM=3_6_place_report
 
-GROUP_UTILIZATION ?= 56
-GROUP_UTILIZATION_TOLERANCE ?= 5
+# Floorplan check
+# The target is 385,000 um2 of standard cells over the 907,198 um2 of core
+# that the two SRAMs leave (42.4%), within 3 points.
+GROUP_UTILIZATION = 42.4 3.0
 
 group-check-floorplan: group-place
-	$(GROUP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=3_7_check_floorplan \
-	  CHECK_ODB=$(GROUP_RESULTS)/3_place.odb \
-	  CHECK_UTILIZATION="$(GROUP_UTILIZATION) $(GROUP_UTILIZATION_TOLERANCE)"
+	CHECK_ODB=$(GROUP_RESULTS)/3_place.odb CHECK_UTILIZATION="$(GROUP_UTILIZATION)" \
+	  openroad -no_init -exit -threads 1 \
+	  -log $(GROUP_WORK)/logs/$(PLATFORM)/pgc_group/$(GROUP_VARIANT)/3_7_check_floorplan.log \
+	  $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 
 # Top level
 -include flow/pgc_top/top.mk
