@@ -128,11 +128,11 @@ def test_nested_loops_same_word():
 
 
 def test_repeat_and_delta():
-    first = m.literal(drive=0x0F, expect=0x5A, tset=2, mask=7, strobe=m.STROBE_WINDOW)
+    first = m.literal(drive=0x0F, expect=0x5A, tset=m.TIMING_SETS - 1, mask=7, strobe=m.STROBE_WINDOW)
     program = [m.loop(2), first, m.repeat(2), m.delta(0xFF, loop_end=1), m.end()]
     vectors = expand(program).vectors
     assert [vector.drive for vector in vectors] == [0x0F, 0x0F, 0x0F, 0xF0] * 2
-    assert {(v.expect, v.tset, v.mask_index, v.strobe_mode) for v in vectors} == {(0x5A, 2, 7, 2)}
+    assert {(v.expect, v.tset, v.mask_index, v.strobe_mode) for v in vectors} == {(0x5A, m.TIMING_SETS - 1, 7, 2)}
 
 
 def test_pattern_errors():

@@ -19,6 +19,9 @@ RZ = m.FORMAT_RZ
 RO = m.FORMAT_RO
 IO = m.FORMAT_IO
 OFF = m.FORMAT_OFF
+
+# highest legal timing-set select
+LAST_SET = m.TIMING_SETS - 1
 MARKER = 1 << 31
 NO_MARKER = 0xFFFF_FFFF
 SIZE_LIMIT = 1_000_000
@@ -72,9 +75,13 @@ class Case:
             self.writes.append((m.group_address(group, word_address), value))
 
     def channel(self, channel, format_code, sets, group=None):
-        """sets is one (on, data, strobe) for every set, or one per set."""
+        """sets is one (on, data, strobe) for every set, or one per set.
+
+        Lists give three sets; a build with fewer timing sets takes the first ones.
+        """
         if isinstance(sets, tuple):
             sets = [sets] * m.TIMING_SETS
+        sets = sets[:m.TIMING_SETS]
         if len(sets) != m.TIMING_SETS:
             raise m.ModelError(f"{self.name}: channel {channel} needs {m.TIMING_SETS} sets")
         self.group_write(group, m.GADDR_FORMAT + channel, format_code)
@@ -323,7 +330,7 @@ def workload():
         literal(drive=MARKER | 0x1234_5678, expect=0xA5, tset=1, strobe=WINDOW, mask=1),
         repeat(3),
         delta(0x0000_FFFF),
-        literal(drive=MARKER | 0x0F0F_0F0F, expect=0x3C, tset=2, strobe=EDGE, mask=0x155),
+        literal(drive=MARKER | 0x0F0F_0F0F, expect=0x3C, tset=LAST_SET, strobe=EDGE, mask=0x155),
 
         # one-vector loop body
         loop(6),
@@ -340,7 +347,7 @@ def workload():
         loop(1),
         loop(1),
         loop(1),
-        literal(drive=MARKER | 0x7E7E_7E7E, expect=0x7E, tset=2, strobe=WINDOW, mask=0x3FF, loop_end=4),
+        literal(drive=MARKER | 0x7E7E_7E7E, expect=0x7E, tset=LAST_SET, strobe=WINDOW, mask=0x3FF, loop_end=4),
 
         # four levels with one-vector body
         loop(2),
@@ -357,7 +364,7 @@ def workload():
         loop(3),
         delta(0x1111_1111),
         literal(drive=MARKER | 0x2468_ACE0, expect=0x0F, tset=1, loop_end=1),
-        literal(drive=MARKER | 0x3333_3333, expect=0xF0, tset=2, strobe=WINDOW, loop_end=1),
+        literal(drive=MARKER | 0x3333_3333, expect=0xF0, tset=LAST_SET, strobe=WINDOW, loop_end=1),
 
         literal(drive=MARKER | 0x7FFF_FFFF, expect=0x81, tset=1),
         repeat(20),
@@ -400,13 +407,13 @@ def period64():
     case.program([
         literal(drive=0xFFFF_FFFF, expect=0xFF, tset=0, strobe=EDGE),
         literal(drive=0x0000_0000, expect=0x00, tset=1, strobe=EDGE),
-        literal(drive=0xA5A5_A5A5, expect=0xA5, tset=2, strobe=WINDOW, mask=5),
+        literal(drive=0xA5A5_A5A5, expect=0xA5, tset=LAST_SET, strobe=WINDOW, mask=5),
         literal(drive=0x5A5A_5A5A, expect=0x5A, tset=0, strobe=WINDOW),
         literal(drive=0xFFFF_0000, expect=0x0F, tset=1),
         repeat(2),
         delta(0xFFFF_FFFF),
         loop(3),
-        literal(drive=0x1234_5678, expect=0x78, tset=2, strobe=EDGE),
+        literal(drive=0x1234_5678, expect=0x78, tset=LAST_SET, strobe=EDGE),
         delta(0x0F0F_0F0F, loop_end=1),
         literal(drive=0x8000_0001, expect=0x81, tset=1, strobe=WINDOW),
         literal(drive=0x0000_0000, expect=0x00, tset=0, strobe=EDGE),
@@ -437,7 +444,7 @@ def period5():
         loop(6),
         literal(drive=0xFFFF_FFFF, expect=0xFF, tset=0, strobe=EDGE),
         literal(drive=0xFFFF_FFFF, expect=0x5A, tset=1, strobe=WINDOW, loop_end=1),
-        literal(drive=0x5555_5555, expect=0x55, tset=2),
+        literal(drive=0x5555_5555, expect=0x55, tset=LAST_SET),
         delta(0xFFFF_FFFF),
         literal(drive=0xFFFF_FFFF, expect=0xAA, tset=1, strobe=EDGE),
         end(),
@@ -504,7 +511,7 @@ def thermal():
         literal(drive=MARKER | 0x0000_0001, expect=0x78, tset=0, strobe=WINDOW),
         literal(drive=MARKER | 0x0000_0002, expect=0x69, tset=1, strobe=EDGE, mask=2),
         delta(0x0000_0F00, loop_end=1),
-        literal(drive=MARKER, expect=0x00, tset=2),
+        literal(drive=MARKER, expect=0x00, tset=LAST_SET),
         end(),
     ])
     case.log_entries = list(range(0, 512, 32)) + [511]
@@ -527,7 +534,7 @@ def pattern_error(name, period, words, what, start=0, start_by_write=False):
 
 
 def pattern_errors():
-    v = [literal(drive=0x0101_0101 * (index + 1), expect=0x11 * (index + 1), tset=index % 3, strobe=EDGE)
+    v = [literal(drive=0x0101_0101 * (index + 1), expect=0x11 * (index + 1), tset=index % m.TIMING_SETS, strobe=EDGE)
          for index in range(4)]
     after = [literal(drive=0xFFFF_FFFF, expect=0xFF, strobe=EDGE), end()]
     cases = [
@@ -601,15 +608,15 @@ def unused_strobe():
         loop(5),
         delta(0x00F0_0000),
         literal(drive=0x00A0_0000, expect=0x02, tset=1, strobe=WINDOW, loop_end=1),
-        literal(drive=0x0000_0000, expect=0x00, tset=2, strobe=EDGE),
+        literal(drive=0x0000_0000, expect=0x00, tset=LAST_SET, strobe=EDGE),
         end(),
     ])
     return case
 
 
 def main():
-    if m.TIMING_SETS != 3:
-        raise m.ModelError(f"the cases are written for TIMING_SETS = 3, the package has {m.TIMING_SETS}")
+    if not 2 <= m.TIMING_SETS <= 3:
+        raise m.ModelError(f"the cases are written for TIMING_SETS = 2 or 3, the package has {m.TIMING_SETS}")
     cases = [workload(), period64(), period5(), faillog(), thermal()]
     cases += pattern_errors()
     cases += [tset_illegal(), unused_strobe()]
