@@ -43,3 +43,6 @@ group-check-floorplan: group-place
 
 # Top level
 -include flow/pgc_top/top.mk
+
+# Continuous integration
+include flow/ci.mk

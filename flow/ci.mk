@@ -1,0 +1,54 @@
+# Continuous integration targets, included by the root Makefile
+
+CI_OUT = $(PROJECT_ROOT)/build/ci
+CI_SIGNOFF_CORES ?= 4
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+GROUP_PLACED_ODB = $(GROUP_RESULTS)/3_place.odb
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_synth.v
+
+.PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-group ci-top
+
+# Quick checks first, then sign-off benches and the flows side by side
+ci:
+	mkdir -p $(CI_OUT)
+	$(MAKE) --no-print-directory ci-model ci-views
+	$(MAKE) --no-print-directory -k -j 4 ci-signoff-group ci-signoff-top ci-group ci-top
+	@echo "ci: every step passed"
+
+# Model self-test, and the committed cases against a fresh generation
+ci-model:
+	python3 model/test_pgc_model.py
+	python3 tests/cases/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
+	python3 model/pgc_model.py tests/cases/*/
+
+ci-views:
+	openroad -no_init -exit -threads 1 scripts/check_sensor_views.tcl
+
+# Bench and design checks of both levels, each in a folder of its own
+ci-signoff-group:
+	signoff run signoff/pgc_group.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) \
+	  --out build/signoff/ci_pgc_group > $(CI_OUT)/signoff_group.log 2>&1; \
+	  status=$$?; tail -40 $(CI_OUT)/signoff_group.log; exit $$status
+
+ci-signoff-top:
+	signoff run signoff/pgc_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) \
+	  --out build/signoff/ci_pgc_top > $(CI_OUT)/signoff_top.log 2>&1; \
+	  status=$$?; tail -40 $(CI_OUT)/signoff_top.log; exit $$status
+
+# The group through global placement, its floorplan check and its constraints on the placed database
+ci-group:
+	$(MAKE) --no-print-directory group-check-floorplan > $(CI_OUT)/group_flow.log 2>&1; \
+	  status=$$?; tail -60 $(CI_OUT)/group_flow.log; exit $$status
+	signoff run signoff/pgc_group.toml --early $(GROUP_PLACED_ODB) -j 2 \
+	  --out build/signoff/ci_pgc_group_early > $(CI_OUT)/early_group.log 2>&1; \
+	  status=$$?; tail -40 $(CI_OUT)/early_group.log; exit $$status
+
+# The top's synthesis and its constraints on the synthesized netlist
+ci-top:
+	$(MAKE) --no-print-directory top-synth > $(CI_OUT)/top_synth.log 2>&1; \
+	  status=$$?; tail -30 $(CI_OUT)/top_synth.log; exit $$status
+	signoff run signoff/pgc_top.toml --early $(TOP_SYNTH_NETLIST) -j 2 \
+	  --out build/signoff/ci_pgc_top_early > $(CI_OUT)/early_top.log 2>&1; \
+	  status=$$?; tail -40 $(CI_OUT)/early_top.log; exit $$status
