@@ -75,8 +75,7 @@
   "flow": {
     "config": "flow/pgc_group/config.mk",
     "sdc": [
-      "constraints/pgc_group_func.sdc",
-      "constraints/pgc_group_shift.sdc"
+      "constraints/pgc_group_func.sdc"
     ]
   },
   "goal": {

@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/pgc_top/config.mk",
     "sdc": [
-      "constraints/pgc_top_func.sdc",
-      "constraints/pgc_top_shift.sdc"
+      "constraints/pgc_top_func.sdc"
     ]
   },
   "goal": {

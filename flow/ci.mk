@@ -4,7 +4,7 @@ CI_OUT = $(PROJECT_ROOT)/build/ci
 CI_SIGNOFF_CORES ?= 4
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 GROUP_PLACED_ODB = $(GROUP_RESULTS)/3_place.odb
-TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_synth.v
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 .PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-group ci-top
 

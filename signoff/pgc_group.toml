@@ -36,6 +36,23 @@ output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Shift mode at 25 MHz: the same socket budget, and 40% of the 40 ns period elsewhere
+[[timing.port]]
+name = "skt_*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 60
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

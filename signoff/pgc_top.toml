@@ -34,6 +34,57 @@ lib = { slow = "build/pgc_group/views/pgc_group_slow.lib", typical = "build/pgc_
 name = ["ts_ana_p", "ts_ana_n"]
 reason = "the sensor's analog pins go straight to the pad ring and carry no digital timing"
 
+# Test, clock and reset pins in functional mode, at the host block's budget
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Shift mode at 25 MHz: the die's socket budget, and 40% of the 40 ns period elsewhere
+[[timing.port]]
+name = "skt*"
+modes = ["shift"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_4"
+load_ff = 60
+
+# The shift SDC keeps the functional budgets of the AHB, run and status pins
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "run_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
