@@ -93,9 +93,9 @@ eight channels.
 
 Each channel compares all of its timing sets with the phase in every cycle and registers
 three match bits per set. The vector's set is selected from those bits at T+4. This
-replaces a register of the selected set's 18 edge bits and drive bit at T+3. For
-``TIMING_SETS`` = 3 a channel then has 73 flip-flops instead of 82, 288 fewer in the
-group. Synthesis of one channel to the slow-corner library (Yosys and ABC, no placement,
+replaces a register of the selected set's 18 edge bits and drive bit at T+3. A channel
+then has 52 flip-flops instead of 64 at ``TIMING_SETS`` = 2 (384 fewer in the group), and
+73 instead of 82 at ``TIMING_SETS`` = 3. Synthesis of one channel at 3 to the slow-corner library (Yosys and ABC, no placement,
 an estimate) gave 5,510 um2 against 5,662 um2 before scan insertion, which widens the
 difference by about 130 um2 per channel, and a longest path of 1.07 ns against 1.41 ns.
 It costs 9 more cells per channel and comparators that switch in every cycle.
@@ -298,7 +298,8 @@ exist, timing sets at or above ``TIMING_SETS``, format codes above 4, ``PERIOD``
 outside 4 to 64 and writes to read-only registers are refused too. A refused access
 changes nothing and reads 0.
 
-The group has 160 clock gates at ``TIMING_SETS`` = 3, one for each of these banks:
+The group has 128 clock gates at ``TIMING_SETS`` = 2 (160 at 3), one for each of these
+banks:
 
 * every timing set of every channel, and every channel's format
 * every socket's static mask, and ``PERIOD``
