@@ -31,9 +31,9 @@ group-place: platform
 	  RUN_LOG_NAME_STEM=3_6_place_report
 
 # Floorplan check
-# The target is 385,000 um2 of standard cells over the 907,198 um2 of core
-# that the two SRAMs leave (42.4%), within 3 points.
-GROUP_UTILIZATION = 42.4 3.0
+# At 56% of the 1,096,191 um2 core with the two SRAMs (300,205 um2), the
+# standard cells fill 39.4% of the core that the SRAMs leave, within 3 points.
+GROUP_UTILIZATION = 39.4 3.0
 
 group-check-floorplan: group-place
 	CHECK_ODB=$(GROUP_RESULTS)/3_place.odb CHECK_UTILIZATION="$(GROUP_UTILIZATION)" \
@@ -43,6 +43,9 @@ group-check-floorplan: group-place
 
 # Top level
 -include flow/pgc_top/top.mk
+
+# Group views for the top
+include flow/pgc_group/views.mk
 
 # Continuous integration
 include flow/ci.mk

@@ -6,13 +6,13 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench
 GROUP_PLACED_ODB = $(GROUP_RESULTS)/3_place.odb
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-group ci-top
+.PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-flow
 
 # Quick checks first, then sign-off benches and the flows side by side
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) --no-print-directory ci-model ci-views
-	$(MAKE) --no-print-directory -k -j 4 ci-signoff-group ci-signoff-top ci-group ci-top
+	$(MAKE) --no-print-directory -k -j 3 ci-signoff-group ci-signoff-top ci-flow
 	@echo "ci: every step passed"
 
 # Model self-test, and the committed cases against a fresh generation
@@ -37,18 +37,19 @@ ci-signoff-top:
 	  --out build/signoff/ci_pgc_top > $(CI_OUT)/signoff_top.log 2>&1; \
 	  status=$$?; tail -40 $(CI_OUT)/signoff_top.log; exit $$status
 
-# The group through global placement, its floorplan check and its constraints on the placed database
-ci-group:
+# The group through global placement, its floorplan check and its constraints on the
+# placed database; then the top from the placed group's views through placement, with the
+# top's floorplan check and its constraints on the synthesized netlist
+ci-flow:
 	$(MAKE) --no-print-directory group-check-floorplan > $(CI_OUT)/group_flow.log 2>&1; \
 	  status=$$?; tail -60 $(CI_OUT)/group_flow.log; exit $$status
 	signoff run signoff/pgc_group.toml --early $(GROUP_PLACED_ODB) -j 2 \
 	  --out build/signoff/ci_pgc_group_early > $(CI_OUT)/early_group.log 2>&1; \
-	  status=$$?; tail -40 $(CI_OUT)/early_group.log; exit $$status
-
-# The top's synthesis and its constraints on the synthesized netlist
-ci-top:
-	$(MAKE) --no-print-directory top-synth > $(CI_OUT)/top_synth.log 2>&1; \
-	  status=$$?; tail -30 $(CI_OUT)/top_synth.log; exit $$status
+	  status=$$?; tail -20 $(CI_OUT)/early_group.log; exit $$status
+	$(MAKE) --no-print-directory group-views > $(CI_OUT)/group_views.log 2>&1; \
+	  status=$$?; tail -20 $(CI_OUT)/group_views.log; exit $$status
+	$(MAKE) --no-print-directory top-place > $(CI_OUT)/top_flow.log 2>&1; \
+	  status=$$?; tail -80 $(CI_OUT)/top_flow.log; exit $$status
 	signoff run signoff/pgc_top.toml --early $(TOP_SYNTH_NETLIST) -j 2 \
 	  --out build/signoff/ci_pgc_top_early > $(CI_OUT)/early_top.log 2>&1; \
-	  status=$$?; tail -40 $(CI_OUT)/early_top.log; exit $$status
+	  status=$$?; tail -20 $(CI_OUT)/early_top.log; exit $$status

@@ -1,0 +1,25 @@
+# Group views for the top: abstract and one Liberty file per corner
+
+GROUP_VIEWS = $(PROJECT_ROOT)/build/pgc_group/views
+GROUP_VIEW_SOURCE ?= $(GROUP_RESULTS)/3_place.odb
+GROUP_LEF = $(GROUP_RESULTS)/pgc_group.lef
+GROUP_VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB)
+GROUP_VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYP_LIB)
+GROUP_VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIB)
+
+.PHONY: group-views
+
+# Views of the placed group are estimates: ideal clocks and placement parasitics
+group-views: platform
+	mkdir -p $(GROUP_VIEWS)
+	for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(GROUP_VIEW_LIBS_slow)";; typ) libs="$(GROUP_VIEW_LIBS_typ)";; fast) libs="$(GROUP_VIEW_LIBS_fast)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(GROUP_VIEW_SOURCE) \
+	    VIEW_SDC=$(PROJECT_ROOT)/constraints/pgc_group_func.sdc VIEW_DIR=$(GROUP_VIEWS) \
+	    VIEW_LEF=$(GROUP_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -exit -threads 2 -log $(GROUP_VIEWS)/write_$$corner.log \
+	    $(PROJECT_ROOT)/scripts/group_write_views.tcl || exit 1; \
+	done
+	# the mirrored copies need both symmetries, which the written abstract lacks
+	sed -i -e '/^\s*SYMMETRY /d' -e 's/^\(\s*\)CLASS BLOCK ;/&\n\1SYMMETRY X Y ;/' $(GROUP_LEF)
+	grep -q 'SYMMETRY X Y' $(GROUP_LEF)
