@@ -1,0 +1,237 @@
+Verification
+============
+
+The top-level testbench ``pgc_tb`` drives ``pgc_top`` through its ports alone and checks
+it against the document "Interface and registers" and the cases of the reference model
+(see "Reference model"). It is built with Verilator (``--binary --timing``) and has ten
+runs, each chosen by ``+test=NAME``. A run ends with ``BENCH PASS``, or with ``BENCH
+FAIL`` lines that name the step, the check, the edge and the values seen and expected,
+followed by a non-zero exit. Every step has a watchdog.
+
+Running the bench
+-----------------
+
+You run every test with ``tb/run_bench.sh``, or some of them by name
+(``tb/run_bench.sh commands reset_min``). The script builds the bench once in
+``build/tb/obj`` with four jobs, then prints the last line of each run, its ``FIGURE``
+lines and the total run time. Logs are kept in ``build/tb/logs``. Sign-off runs the same
+bench with ``signoff run signoff/pgc_top.toml --only design,bench``, which brings its own
+cell models.
+
+For the project's own runs the script compiles the kit's SRAM model with ``FUNCTIONAL``
+defined, the sensor model ``tb/thermal_sensor_model.sv`` in place of the synthesis stub,
+and ``tb/models/sg13g2_slgcp_1.v`` in place of the kit's clock gate model, which Verilator
+does not accept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - the run, as in the table of runs below
+   * - ``+period_ns=X``
+     - ``pat_clk`` period, 8.5 when absent
+   * - ``+seed=N``
+     - seed of the ``fab_clk`` phase and the random choices; a hash of the test name when absent
+   * - ``+trace_ahb``
+     - prints every AHB transfer with its response and edges
+
+Clocks, resets and sampling
+---------------------------
+
+``fab_clk`` runs at 20 ns with a phase offset against ``pat_clk`` of 0 to 20 ns taken from
+the seed, so each run meets the crossing at its own alignment. The offset is kept off the
+0.25 ns grid of the 8.5 ns ``pat_clk`` edges, so no two edges of the clocks coincide. Both
+resets are held low for 120 ns at the start and before every case.
+
+The bench samples the pattern-domain pins at the falling edge of ``pat_clk``, where they
+show the value after the rising edge before it, and drives the compare and run-control
+pins there for the next rising edge. The AHB-Lite master does the same at the falling edge
+of ``fab_clk``. It makes one word transfer at a time, with ``ahb_hready`` taken from the
+slave's ``ahb_hreadyout``, checks the two-cycle ERROR response, and fails a transfer that
+gets no response within 400 cycles.
+
+Checks made in every case
+-------------------------
+
+A case is run from the reset state: the bench applies ``writes.hex``, starts the run by
+the pin or by ``CTRL`` as the case's ``meta.hex`` says, and takes ``T0`` as the edge at
+which ``sts_busy`` rises. It then checks:
+
+* the four groups' drive and enable pads against ``drive_g<g>.hex`` at every edge from
+  ``T0``, the pads before ``T0`` against their values at the start, and after the trace
+  against its last entry;
+* that the first vector is issued within 80 cycles of a pin start;
+* that the run ends, with ``sts_done`` or ``sts_error`` rising and ``sts_busy`` falling, at
+  exactly ``T0 + VECTOR_COUNT * P + 16`` when it has no stop or pause;
+* that no pad changes from 5 cycles after ``sts_paused`` rises until 4 cycles after it
+  falls, since the last vector before a pause acts until 4 cycles after its boundary and
+  the next one at the earliest 5 cycles after the pause ends;
+* every read of ``reads.hex``, ``STATUS.state``, ``VECTOR_COUNT`` and the status pins.
+
+The compare pads get ``compare_g<g>.hex`` entry t at edge ``T0 + t`` (or the case's
+constant), 0 before ``T0`` and the last entry after the trace. Entry 0 is not applied,
+because the bench sees ``T0`` only after that edge and no sample can be taken before
+``T0 + 5``.
+
+Directed runs use programs written by the bench. Channel 31 of every group is an RZ marker
+(drive-on 0, data 0, return 2) driven high by every vector, and channels 0 to 15 carry a
+pattern that differs from vector to vector. At each rising edge of the marker the bench
+checks the pattern of the vector that is due, that the start is exactly P cycles after the
+previous one unless a pause or stop came between, that the marker (and RZ data channels)
+return to 0 two cycles later, and that all four groups show the same pads.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - run
+     - cases and steps
+     - what is checked
+   * - ``workload``
+     - case ``workload`` (period 4, nested loops, one-vector loops, repeats, deltas,
+       strobes and fails in all groups)
+     - pads cycle by cycle, expected reads, one marker pulse per vector, the three
+       ``FIGURE`` lines; its activity gives power
+   * - ``periods``
+     - cases ``period64`` and ``period5``; a directed program at period 4
+     - edges at offsets 0 and P - 1; a timing-set pair legal only at period 5; RZ sets
+       0/0/2 at period 4 on 17 channels, through four loop levels of count 1, a one-vector
+       loop of count 8, nested loops ending on one word, a repeat and a delta, with every
+       vector start 4 cycles after the one before
+   * - ``faillog``
+     - case ``faillog``; directed runs of exactly 512 and 513 fail records
+     - the log past 512 records, ``FAIL_TOTAL`` and ``FAIL_COUNT`` at 65,535; 512 records
+       written with ``log_overflow`` 0; a 513th record counted, flagged and not written over
+       entry 0
+   * - ``thermal``
+     - case ``thermal``, with the sensor's code raised and lowered as ``meta.hex`` says
+     - ``sts_paused`` rises after the raise and falls after the release, no pad changes
+       in the pause, the next vector within 4 cycles of its end, signatures equal to the
+       run without a pause
+   * - ``errors``
+     - cases ``tset_illegal``, ``unused_strobe`` and the eight ``pattern_error_*`` cases
+     - a run with an illegal timing set never starts and the pads stay; an unused strobe
+       field is not judged; each pattern error stops the run before the faulty vector with
+       its cause and word address
+   * - ``config``
+     - idle register checks; case ``period64`` with writes during its run; a directed run
+       at period 64 with accesses during it
+     - reset values, reserved bits, refused values, read-only and unlisted registers,
+       size and alignment errors, unmapped addresses, IDLE and BUSY transfers, broadcast
+       writes and refused broadcast reads, half-word writes to the vector memory, the
+       interrupt; during a run: timing set, format, static mask, mask table, ``PERIOD``,
+       ``START_ADDR`` and group ``PERIOD`` writes and memory accesses answered ERROR with
+       the pads still matching the case, result, thermal, interrupt and control registers
+       answered OKAY
+   * - ``commands``
+     - directed runs at periods 4, 16 and 64; case ``workload`` with a stop and a resume
+     - start, stop and resume at one edge from the pins and from ``CTRL``, and a held pin
+       against a ``CTRL`` write (precedence stop, start, resume); a stop one edge before a
+       boundary and at a boundary; stop in check and in stopped; resume within 4 cycles;
+       a pause and a stop at one boundary; resume into paused with the alarm active; an
+       alarm released while stopped; the workload's pads shifted by the stop, its end edge
+       and its reads
+   * - ``reset_pat``
+     - directed run and a read in flight; a write cut by the reset; resets during
+       conversions
+     - the cut read and every transfer in reset answered ERROR, a transfer in the first
+       ``fab_clk`` cycle after the reset ERROR and one 10 cycles later OKAY, pads and
+       status 0, registers at reset values, memories kept, every vector word but the cut
+       one intact, the sensor's next result correct
+   * - ``reset_fab``
+     - case ``workload`` with two fabric resets during its run
+     - pads still match the trace, the slave's outputs idle in reset, the first-cycle and
+       tenth-cycle transfers, a cut write done once or not at all, no response left from a
+       cut read
+   * - ``reset_min``
+     - each reset at 80 ns, alone and both, from a random state and a random point of a
+       run; a reset of each domain at every cycle of a write and a read
+     - after a pattern reset every register at its reset value, after a fabric reset the
+       random contents kept and the run finished on time; after every cut transfer distinct
+       values in three registers and the vector words, so a stale response, a repeated
+       write or a mixed command shows as a wrong read
+
+Figures
+-------
+
+The ``workload`` run prints three figures, measured on the marker channel given in the
+case's ``meta.hex``, whose every vector makes an RZ pulse with its data edge at offset 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - measurement
+   * - ``FIGURE vector_gap_cycles N``
+     - the longest interval between two successive rising edges of the marker in any group
+   * - ``FIGURE drive_latency_cycles N``
+     - edges from the ``sts_busy`` rise (the first issue) to the marker's first rising
+       edge, the largest over the four groups
+   * - ``FIGURE drive_latency_spread_cycles N``
+     - the largest minus the smallest of that latency over the groups
+
+Readings of the specification
+-----------------------------
+
+The bench relies on these readings where "Interface and registers" is not explicit:
+
+* ``sts_busy`` rises again at the issue edge of the first vector after a resume, which
+  is where the bench restarts a stopped trace. The marker confirms that edge.
+* The pads and status pins are 0 from the third rising edge of ``pat_clk`` after
+  ``pat_rst_n`` falls, since the group takes the synchronized reset as a synchronous
+  input.
+* A read of the broadcast range is answered ERROR.
+* A transfer cut by a pattern reset may end OKAY with correct data or ERROR. When it is
+  still ending as the reset ends, the first-cycle transfer cannot be made, so the bench
+  requires it after at least one of the resets of each loop.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time (s)
+     - result
+   * - ``workload``
+     - 1.7
+     - pass; ``vector_gap_cycles`` 4, ``drive_latency_cycles`` 5,
+       ``drive_latency_spread_cycles`` 0
+   * - ``periods``
+     - 1.3
+     - pass
+   * - ``faillog``
+     - 4.9
+     - pass
+   * - ``thermal``
+     - 0.6
+     - pass
+   * - ``errors``
+     - 4.4
+     - pass
+   * - ``config``
+     - 1.9
+     - pass
+   * - ``commands``
+     - 1.8
+     - fail: ``sts_paused`` falls one edge after the command that ends stopped
+   * - ``reset_pat``
+     - 1.2
+     - pass
+   * - ``reset_fab``
+     - 2.0
+     - pass
+   * - ``reset_min``
+     - 3.0
+     - pass
+
+The times are those of ``tb/run_bench.sh`` on the RTL with ``TIMING_SETS`` = 2, 22.8 s
+for the ten runs together, with the build of about 95 s not counted. The miss of
+``commands`` stands in ``tb/pending``. Gate-level runs, coverage and mutants are made by
+sign-off and are not part of these figures.
