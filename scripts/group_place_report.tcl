@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
   if {$lib_cell eq ""} {
-    continue
+    utl::error FLW 907 "[$master getName] has no Liberty cell."
   }
   if {[get_property $lib_cell is_buffer]} {
     incr buffers
@@ -54,19 +54,19 @@ set hold_wns [sta::worst_slack_scene [sta::find_scene fast] min]
 # Write the summary
 set out [open $summary_file w]
 puts $out "pgc_group after detailed placement, parasitics estimated from placement"
-puts $out [format "setup WNS (%s)          %8.3f ns" $corner [sta::time_sta_ui $wns]]
-puts $out [format "setup TNS (%s)          %8.3f ns" $corner [sta::time_sta_ui $tns]]
-puts $out [format "hold WNS (fast, before repair) %8.3f ns" [sta::time_sta_ui $hold_wns]]
-puts $out [format "standard cells           %8d" $cells]
-puts $out [format "  buffers                %8d" $buffers]
-puts $out [format "  inverters              %8d" $inverters]
-puts $out [format "  registers              %8d" $registers]
-puts $out [format "cell area                %10.0f um2" $cell_area]
-puts $out [format "  without buffers        %10.0f um2" [expr {$cell_area - $buffer_area}]]
-puts $out [format "macro area               %10.0f um2" $macro_area]
-puts $out [format "core area                %10.0f um2" $core_area]
-puts $out [format "cell utilization         %8.1f %% of the core outside macros" [expr {100.0 * $cell_area / $free_area}]]
-puts $out [format "total utilization        %8.1f %% of the core, macros included" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $out [format "%-34s %10.3f ns" "setup WNS ($corner)" [sta::time_sta_ui $wns]]
+puts $out [format "%-34s %10.3f ns" "setup TNS ($corner)" [sta::time_sta_ui $tns]]
+puts $out [format "%-34s %10.3f ns" "hold WNS (fast, before repair)" [sta::time_sta_ui $hold_wns]]
+puts $out [format "%-34s %10d" "standard cells" $cells]
+puts $out [format "%-34s %10d" "  buffers" $buffers]
+puts $out [format "%-34s %10d" "  inverters" $inverters]
+puts $out [format "%-34s %10d" "  registers" $registers]
+puts $out [format "%-34s %10.0f um2" "cell area" $cell_area]
+puts $out [format "%-34s %10.0f um2" "  without buffers" [expr {$cell_area - $buffer_area}]]
+puts $out [format "%-34s %10.0f um2" "macro area" $macro_area]
+puts $out [format "%-34s %10.0f um2" "core area" $core_area]
+puts $out [format "%-34s %10.1f %%" "cell utilization, core less macros" [expr {100.0 * $cell_area / $free_area}]]
+puts $out [format "%-34s %10.1f %%" "utilization with macros" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $out
 puts [exec cat $summary_file]
 
