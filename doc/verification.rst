@@ -33,7 +33,7 @@ does not accept.
    * - ``+period_ns=X``
      - ``pat_clk`` period, 8.5 when absent
    * - ``+seed=N``
-     - seed of the ``fab_clk`` phase and the random choices; a hash of the test name when absent
+     - seed of the ``fab_clk`` phase and the random choices, a hash of the test name when absent
    * - ``+trace_ahb``
      - prints every AHB transfer with its response and edges
 
@@ -55,20 +55,21 @@ gets no response within 400 cycles.
 Checks made in every case
 -------------------------
 
-A case is run from the reset state: the bench applies ``writes.hex``, starts the run by
+A case is run from the reset state. The bench applies ``writes.hex``, starts the run by
 the pin or by ``CTRL`` as the case's ``meta.hex`` says, and takes ``T0`` as the edge at
-which ``sts_busy`` rises. It then checks:
+which ``sts_busy`` rises. It then checks the following:
 
-* the four groups' drive and enable pads against ``drive_g<g>.hex`` at every edge from
-  ``T0``, the pads before ``T0`` against their values at the start, and after the trace
-  against its last entry;
-* that the first vector is issued within 80 cycles of a pin start;
-* that the run ends, with ``sts_done`` or ``sts_error`` rising and ``sts_busy`` falling, at
-  exactly ``T0 + VECTOR_COUNT * P + 16`` when it has no stop or pause;
-* that no pad changes from 5 cycles after ``sts_paused`` rises until 4 cycles after it
-  falls, since the last vector before a pause acts until 4 cycles after its boundary and
-  the next one at the earliest 5 cycles after the pause ends;
-* every read of ``reads.hex``, ``STATUS.state``, ``VECTOR_COUNT`` and the status pins.
+* The drive and enable pads of the four groups match ``drive_g<g>.hex`` at every edge
+  from ``T0``. Before ``T0`` they keep their values from the start, and after the trace
+  they keep its last entry.
+* The first vector is issued within 80 cycles of a start from the pin.
+* A run without a stop or pause ends at exactly ``T0 + VECTOR_COUNT * P + 16``, where
+  ``sts_done`` or ``sts_error`` rises and ``sts_busy`` falls.
+* No pad changes from 5 cycles after ``sts_paused`` rises until 4 cycles after it falls.
+  The last vector before a pause acts until 4 cycles after its boundary, and the next
+  one 5 cycles after the pause ends at the earliest.
+* Every read of ``reads.hex``, ``STATUS.state``, ``VECTOR_COUNT`` and the status pins
+  have their expected values.
 
 The compare pads get ``compare_g<g>.hex`` entry t at edge ``T0 + t`` (or the case's
 constant), 0 before ``T0`` and the last entry after the trace. Entry 0 is not applied,
@@ -93,68 +94,73 @@ Runs
      - cases and steps
      - what is checked
    * - ``workload``
-     - case ``workload`` (period 4, nested loops, one-vector loops, repeats, deltas,
-       strobes and fails in all groups)
-     - pads cycle by cycle, expected reads, one marker pulse per vector, the three
-       ``FIGURE`` lines; its activity gives power
+     - Case ``workload`` at period 4, with nested loops, one-vector loops, repeats,
+       deltas, strobes and fails in all groups.
+     - The pads in every cycle, the expected reads, one marker pulse per vector and the
+       three ``FIGURE`` lines. Its activity gives power.
    * - ``periods``
-     - cases ``period64`` and ``period5``; a directed program at period 4
-     - edges at offsets 0 and P - 1; a timing-set pair legal only at period 5; RZ sets
-       0/0/2 at period 4 on 17 channels, through four loop levels of count 1, a one-vector
-       loop of count 8, nested loops ending on one word, a repeat and a delta, with every
-       vector start 4 cycles after the one before
+     - Cases ``period64`` and ``period5``, and a directed program at period 4.
+     - Edges at offsets 0 and P - 1, and a pair of timing sets that is legal only at
+       period 5. The directed program runs RZ sets 0/0/2 at period 4 on 17 channels
+       through four loop levels of count 1, a one-vector loop of count 8, nested loops
+       that end on one word, a repeat and a delta, with every vector start 4 cycles
+       after the one before.
    * - ``faillog``
-     - case ``faillog``; directed runs of exactly 512 and 513 fail records
-     - the log past 512 records, ``FAIL_TOTAL`` and ``FAIL_COUNT`` at 65,535; 512 records
-       written with ``log_overflow`` 0; a 513th record counted, flagged and not written over
-       entry 0
+     - Case ``faillog``, and directed runs of exactly 512 and 513 fail records.
+     - The log past 512 records, with ``FAIL_TOTAL`` and ``FAIL_COUNT`` held at 65,535.
+       At 512 records all are written and ``log_overflow`` stays 0. A 513th record is
+       counted and flagged but not written over entry 0.
    * - ``thermal``
-     - case ``thermal``, with the sensor's code raised and lowered as ``meta.hex`` says
+     - Case ``thermal``, with the sensor's code raised and lowered as its ``meta.hex``
+       says.
      - ``sts_paused`` rises after the raise and falls after the release, no pad changes
-       in the pause, the next vector within 4 cycles of its end, signatures equal to the
-       run without a pause
+       in the pause, the next vector comes within 4 cycles of its end, and the
+       signatures equal those of the run without a pause.
    * - ``errors``
-     - cases ``tset_illegal``, ``unused_strobe`` and the eight ``pattern_error_*`` cases
-     - a run with an illegal timing set never starts and the pads stay; an unused strobe
-       field is not judged; each pattern error stops the run before the faulty vector with
-       its cause and word address
+     - Cases ``tset_illegal``, ``unused_strobe`` and the eight ``pattern_error_*``
+       cases.
+     - A run with an illegal timing set never starts and the pads stay. An unused strobe
+       field is not judged. Each pattern error stops the run before the faulty vector,
+       with its cause and word address.
    * - ``config``
-     - idle register checks; case ``period64`` with writes during its run; a directed run
-       at period 64 with accesses during it
-     - reset values, reserved bits, refused values, read-only and unlisted registers,
-       size and alignment errors, unmapped addresses, IDLE and BUSY transfers, broadcast
-       writes and refused broadcast reads, half-word writes to the vector memory, the
-       interrupt; during a run: timing set, format, static mask, mask table, ``PERIOD``,
-       ``START_ADDR`` and group ``PERIOD`` writes and memory accesses answered ERROR with
-       the pads still matching the case, result, thermal, interrupt and control registers
-       answered OKAY
+     - Register checks while idle, case ``period64`` with writes during its run, and a
+       directed run at period 64 with accesses during it.
+     - Reset values, reserved bits, refused values, read-only and unlisted registers,
+       size and alignment errors, unmapped addresses, IDLE and BUSY transfers,
+       broadcast writes, half-word writes to the vector memory and the interrupt. During
+       a run, writes to a timing set, format, static mask, mask table, ``PERIOD``,
+       ``START_ADDR`` or a group's ``PERIOD`` and memory accesses are answered ERROR
+       while the pads go on matching the case. Result, thermal, interrupt and control
+       registers are answered OKAY.
    * - ``commands``
-     - directed runs at periods 4, 16 and 64; case ``workload`` with a stop and a resume
-     - start, stop and resume at one edge from the pins and from ``CTRL``, and a held pin
-       against a ``CTRL`` write (precedence stop, start, resume); a stop one edge before a
-       boundary and at a boundary; stop in check and in stopped; resume within 4 cycles;
-       a pause and a stop at one boundary; resume into paused with the alarm active; an
-       alarm released while stopped; the workload's pads shifted by the stop, its end edge
-       and its reads
+     - Directed runs at periods 4, 16 and 64, and case ``workload`` with a stop and a
+       resume.
+     - Start, stop and resume at one edge from the pins and from ``CTRL``, and a held pin
+       against a ``CTRL`` write, in the precedence stop, start, resume. A stop one edge
+       before a boundary and at a boundary, a stop in check and in stopped, and the resume
+       within 4 cycles. A pause and a stop at one boundary, a resume into paused while the
+       alarm is active, and an alarm released while stopped. The workload's pads follow
+       the trace shifted by the stop, and its end edge and reads are checked.
    * - ``reset_pat``
-     - directed run and a read in flight; a write cut by the reset; resets during
-       conversions
-     - the cut read and every transfer in reset answered ERROR, a transfer in the first
-       ``fab_clk`` cycle after the reset ERROR and one 10 cycles later OKAY, pads and
-       status 0, registers at reset values, memories kept, every vector word but the cut
-       one intact, the sensor's next result correct
+     - A pattern reset in a directed run with a read in flight, resets that cut a
+       vector memory write, and resets during sensor conversions.
+     - The cut read and every transfer in reset are answered ERROR, a transfer in the
+       first ``fab_clk`` cycle after the reset gets ERROR and one 10 cycles later OKAY.
+       Pads and status pins are 0, registers return to their reset values, memories keep
+       their contents, every vector word but the cut one is intact, and the sensor's next
+       result is correct.
    * - ``reset_fab``
-     - case ``workload`` with two fabric resets during its run
-     - pads still match the trace, the slave's outputs idle in reset, the first-cycle and
-       tenth-cycle transfers, a cut write done once or not at all, no response left from a
-       cut read
+     - Case ``workload`` with two fabric resets during its run.
+     - The pads go on matching the trace, the slave's outputs are idle in reset, the
+       transfers in the first and tenth cycle after the reset get ERROR and OKAY, a cut
+       write is done once or not at all, and a cut read leaves no response behind.
    * - ``reset_min``
-     - each reset at 80 ns, alone and both, from a random state and a random point of a
-       run; a reset of each domain at every cycle of a write and a read
-     - after a pattern reset every register at its reset value, after a fabric reset the
-       random contents kept and the run finished on time; after every cut transfer distinct
-       values in three registers and the vector words, so a stale response, a repeated
-       write or a mixed command shows as a wrong read
+     - Each reset at 80 ns, alone and both, from a random state and a random point of a
+       run, then a reset of each domain at every cycle of a write and of a read.
+     - After a pattern reset every register is at its reset value. After a fabric reset
+       the random contents are kept and the run ends on time. After every cut transfer,
+       three registers and the vector words hold distinct values, so a stale response, a
+       repeated write or a mixed command shows as a wrong read.
 
 Figures
 -------
@@ -201,7 +207,7 @@ Results
      - result
    * - ``workload``
      - 1.7
-     - pass; ``vector_gap_cycles`` 4, ``drive_latency_cycles`` 5,
+     - pass, with ``vector_gap_cycles`` 4, ``drive_latency_cycles`` 5 and
        ``drive_latency_spread_cycles`` 0
    * - ``periods``
      - 1.3
