@@ -89,3 +89,32 @@ load_ff = 20
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; the RTL declares the ports with the top's own outputs tied low"
+
+# Clock-domain crossings between the AHB slave and the register hub
+[[crossing]]
+scheme = "reset"
+from = ["pat_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters only two-flop synchronizers, its own domain's and the other domain's, which clear the crossing's sides synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_fifo.write_gray_q", "u_command_fifo.read_gray_q", "u_response_fifo.write_gray_q", "u_response_fifo.read_gray_q"]
+stages = 3
+reason = "Gray-coded FIFO pointers, three stages so that a side's synchronous clear always arrives before a cleared pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.ready_q", "u_reg_hub.ready_q"]
+reason = "each side's ready flag of the alignment handshake that holds pushes and pops until both sides have left reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_command_fifo.storage_q", "u_response_fifo.storage_q"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["pat_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode passes both reset pins straight to the registers, and both clocks come from the tester in phase"
