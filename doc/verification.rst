@@ -238,6 +238,8 @@ Results
      - pass
 
 The times are those of ``tb/run_bench.sh`` on the RTL with ``TIMING_SETS`` = 2, 22.8 s
-for the ten runs together, with the build of about 95 s not counted. The miss of
-``commands`` stands in ``tb/pending``. Gate-level runs, coverage and mutants are made by
-sign-off and are not part of these figures.
+for the ten runs together, with the build of about 95 s not counted. The sign-off bench
+check on the same RTL gave the same results and figures, with 23.0 s of simulation. The
+miss of ``commands`` stands in ``tb/pending``. The reset, command, thermal and
+configuration runs also passed with seeds 11, 22, 33, 44 and 55, apart from that miss.
+Gate-level runs, coverage and mutants have not been run on this bench yet.
