@@ -434,6 +434,9 @@ which the pin is 1. A register command is taken at the edge that performs the wr
 Pin and register commands of the same kind at the same edge are one command. When
 commands of different kinds are taken at one edge, stop takes precedence over start, and
 start over resume: only the command with precedence acts, and the others are dropped.
+The run state changes at the edge after the one at which a command is taken. The
+command pins are registered beside the north edge and the state and status registers
+sit in the center and south bands, so the pins have a full cycle to reach them.
 
 .. list-table::
    :header-rows: 1
@@ -489,7 +492,9 @@ enters done (end of pattern), stopped (from stopping) or error (pattern error), 
 when the run enters done, stopped or error. A timing-set error ends the run from the
 check state directly.
 
-Status pins. Each is a register loaded at the edge at which its condition starts or ends.
+Status pins. Each is a register loaded at the edge at which its condition starts or
+ends, that is, at the edge at which the state changes. After a command that ends
+stopped, ``sts_paused`` therefore falls one edge after the command is taken.
 
 .. list-table::
    :header-rows: 1

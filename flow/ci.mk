@@ -37,18 +37,20 @@ ci-signoff-top:
 	  --out build/signoff/ci_pgc_top > $(CI_OUT)/signoff_top.log 2>&1; \
 	  status=$$?; tail -40 $(CI_OUT)/signoff_top.log; exit $$status
 
+# The flow's own make runs serially (-j1), since its stage files are not all declared
+# as targets and a parallel make reaches a stage before its inputs exist.
 # The group through global placement, its floorplan check and its constraints on the
 # placed database; then the top from the placed group's views through placement, with the
 # top's floorplan check and its constraints on the synthesized netlist
 ci-flow:
-	$(MAKE) --no-print-directory group-check-floorplan > $(CI_OUT)/group_flow.log 2>&1; \
+	$(MAKE) -j1 --no-print-directory group-check-floorplan > $(CI_OUT)/group_flow.log 2>&1; \
 	  status=$$?; tail -60 $(CI_OUT)/group_flow.log; exit $$status
 	signoff run signoff/pgc_group.toml --early $(GROUP_PLACED_ODB) -j 2 \
 	  --out build/signoff/ci_pgc_group_early > $(CI_OUT)/early_group.log 2>&1; \
 	  status=$$?; tail -20 $(CI_OUT)/early_group.log; exit $$status
-	$(MAKE) --no-print-directory group-views > $(CI_OUT)/group_views.log 2>&1; \
+	$(MAKE) -j1 --no-print-directory group-views > $(CI_OUT)/group_views.log 2>&1; \
 	  status=$$?; tail -20 $(CI_OUT)/group_views.log; exit $$status
-	$(MAKE) --no-print-directory top-place > $(CI_OUT)/top_flow.log 2>&1; \
+	$(MAKE) -j1 --no-print-directory top-place > $(CI_OUT)/top_flow.log 2>&1; \
 	  status=$$?; tail -80 $(CI_OUT)/top_flow.log; exit $$status
 	signoff run signoff/pgc_top.toml --early $(TOP_SYNTH_NETLIST) -j 2 \
 	  --out build/signoff/ci_pgc_top_early > $(CI_OUT)/early_top.log 2>&1; \
