@@ -1,0 +1,72 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (setup) and the fast
+corner (hold), after placement with estimated parasitics and ideal clocks unless the
+stage says otherwise. Areas are standard cells without the SRAMs. A dash is a figure that
+the stage does not give. The records beside this file give each run's cause, fix and
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, RTL
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - group first placement
+     - pgc_group, 444bec6, 3 sets
+     - placement
+     - +1.054
+     - 0
+     - -0.196
+     - 2,430 (trial route)
+     - -
+     - 392,798
+     - ``pgc_group_first_place.rst``
+   * - group SRAM channel
+     - pgc_group, 444bec6
+     - trial global route
+     - -
+     - -
+     - -
+     - 2,430 to 270
+     - -
+     - -
+     - ``pgc_group_sram_channel.rst``
+   * - group timing sets
+     - pgc_group, 444bec6, 2 and 3 sets
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 260,736 / 330,645
+     - ``pgc_group_timing_sets.rst``
+   * - group outline
+     - pgc_group, 616c50b, 2 sets
+     - placement
+     - +0.735
+     - 0
+     - -0.188
+     - 425 (trial route)
+     - -
+     - 313,957
+     - ``pgc_group_outline.rst``
+   * - top first placement
+     - pgc_top, 984e42e, estimated group views
+     - placement
+     - +0.702
+     - 0
+     - -0.79
+     - -
+     - -
+     - 281,096
+     - ``pgc_top_place.rst``
