@@ -22,9 +22,10 @@ vector memory (four SRAMs), the fetch and expander, the broadcast registers, the
 log (one SRAM), the thermal-sensor controller, run control, and the black-box sensor.
 
 The sizing parameter is ``TIMING_SETS`` in ``pgc_pkg``, the number of timing sets per
-drive channel. It may be 2 to 4. It is chosen after the first synthesis to bring the
-group nearest to 17,000 cells. The vector's timing-set select is 2 bits wide for every
-legal value.
+drive channel. It may be 2 to 4, and it was chosen at the first synthesis to bring the
+group nearest to 17,000 cells: 15,202 cells without buffers at 2, 19,536 at 3
+(``runs/pgc_group_timing_sets.rst``). It is 2. The vector's timing-set select is 2 bits
+wide for every legal value, so selects 2 and 3 are pattern errors.
 
 Units
 -----
@@ -214,7 +215,7 @@ pair mirrored, with the top's spine running north to south between them. Group 0
 the vector bus runs about 400 um from the spine center to each group without crossing an
 SRAM.
 
-First estimates, to be replaced by measured areas at RTL freeze:
+The first estimates, made before the RTL, were these:
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +258,45 @@ the groups' 56%, unless its logic is larger than estimated. The outline is set f
 measured areas at RTL freeze, and the utilization of each level is reported by the
 project's own script, the top's over the die less the group outlines.
 
+Measured at the first placements (estimates until the levels are routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - measured
+     - run
+   * - group flip-flops
+     - 3,050 (timing sets 32 x 2 x 18 = 1,152)
+     - ``pgc_group_outline.rst``
+   * - group cells, placed
+     - 17,543, 313,957 um2 (298,269 without buffers)
+     - ``pgc_group_outline.rst``
+   * - group outline at 56% with its SRAMs
+     - 1,060.32 x 1,050.84 um
+     - ``pgc_group_outline.rst``
+   * - top's own cells, synthesized
+     - 14,728, 3,293 flip-flops
+     - ``pgc_top_place.rst``
+
+The top holds about 1.35 times the planned cells and twice the planned flip-flops,
+mostly in the fetch's held loop words and prefetch queue, the expander's vector FIFO and
+the four broadcast copies.
+
 Inside a group, in its R0 frame, the socket pins run along the west edge, with the
 compare pins in the northern half and the drive pins in the southern half. The
 spine-side pins are on the east edge within 150 um of the south-east corner. The two mask
 SRAMs are stacked at the north-east corner with their pin edges facing each other across
 a shared channel. The channel slices lie along the west edge in pin order, each MISR
 beside its socket's compare pins, and the configuration decode at the pin cluster.
+
+Two features were added at the first placements. The SRAMs block Metal1 to Metal4 and
+the group routes no higher than Metal5, which runs east and west, so no signal can cross
+the stack north to south: a 40 um corridor is left east of the stack so that the
+channel opens towards the spine-side pins, and the cells on the SRAM pins are packed
+into the channel beside their pins. A placement region keeps the compare registers and
+MISRs beside the compare pins. Together they cut a trial global route's overflow from
+3,071 to 270 (``runs/pgc_group_sram_channel.rst``).
 
 The spine, from north to south:
 
