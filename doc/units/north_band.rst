@@ -161,7 +161,8 @@ Configuration bus
 -----------------
 
 The bus between the hub and the node has 35 signals and crosses the north SRAM stack on
-TopMetal1. Both ends drive it from flip-flops and capture it into flip-flops.
+TopMetal1. Both ends drive it from flip-flops and capture it into flip-flops, and the
+vector memory's tap in the channel of banks 0 and 1 also loads the down beats.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +201,11 @@ Header beat:
      - AHB byte address bits 13:2
 
 Address bits 13:2 serve every target. The node drives ``reg_addr`` from bits 5:0 with two
-zero bits below, ``mem_addr`` from bits 11:0, ``log_addr`` from bits 9:0 and ``cfg_addr``
-from bits 11:0 with bit 12 at 0. The hub refuses group word addresses of 0x1000 and up,
+zero bits below, ``log_addr`` from bits 9:0 and ``cfg_addr`` from bits 11:0 with bit 12 at
+0. The vector memory takes the address and write data of a host access from the beats
+itself, in each bank-pair channel, and the node sends it only ``mem_req`` and
+``mem_write`` and selects the half of the word that it returns (see "Vector memory host
+port" in :doc:`pattern_path`). The hub refuses group word addresses of 0x1000 and up,
 which the group would refuse in the same way. The node keeps one set of write, address and
 write-data registers for all its ports and raises one request at a time.
 

@@ -17,7 +17,8 @@ reset.
    * - ``pgc_vector_memory``
      - bank-pair channels and center
      - four 512x64 banks ``u_bank0`` to ``u_bank3``, pin registers, read registers at the
-       macros, one bank-pair register in each pair's channel, host port
+       macros, one bank-pair register in each pair's channel, host port with a tap of the
+       configuration beats in each channel
    * - ``pgc_fetch``
      - center
      - prefetch queue, decode, four-level loop stack, held body words, pattern errors
@@ -50,8 +51,7 @@ later.
      - register
      - placed
    * - N
-     - pin registers: one address and write-data set per bank pair, enable, write and
-       read per bank
+     - pin registers: one address set per bank pair, enable, write and read per bank
      - bank-pair channel
    * - N+1
      - the SRAM samples its pins
@@ -72,8 +72,11 @@ later.
      - vector FIFO entry
      - center band
 
-The two pin-register sets hold the same values. Each is placed in its own pair's channel,
-and a keep attribute on each set stops synthesis from merging them.
+The two address sets hold the same fetch address. Each is placed in its own pair's
+channel, and a keep attribute on each set stops synthesis from merging them. The
+bank-pair register selects its bank with a copy of address bit 9 that travels with the
+read in the same channel, and only the pair select (address bit 10) is tracked in the
+center band.
 
 The fetch queue has five entries, which covers the four reads in flight and the word being
 decoded. A read is issued only when the queue entries and the reads in flight, less the
@@ -300,6 +303,156 @@ Host ports
    * - ``log`` read (fail log)
      - 3 cycles
 
+Vector memory host port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The node sends the vector memory only ``mem_req`` and ``mem_write``. The word address,
+the half and the write data come from the configuration beats, which pass the channel of
+banks 0 and 1 on their way from the hub to the node. Each bank pair has a tap in its
+channel that follows the beats of every transfer (the header, and for a write the low and
+the high data beat) and keeps the header's word address and half and the write data. The
+tap's data and half-mask registers drive the SRAM pins directly. Its address register
+feeds the pair's address pin register, which loads the host address in place of the fetch
+address while ``mem_req`` is 1. The south pair's tap takes the beats from a copy that is
+registered in the center band, one cycle later than the north tap. The read word returns
+whole on ``mem_rdata``, and the node selects the half.
+
+The node raises ``mem_req`` at the edge after it has taken the last beat of the transfer,
+which is the edge at which the south tap takes that beat, so both taps hold the whole
+transfer when the request arrives. An assertion in ``pgc_vector_memory`` checks that both
+taps are waiting for a header whenever ``mem_req`` is 1. For a write whose header the hub
+drives at edge h:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - hub
+     - node
+     - north tap
+     - south tap
+   * - h
+     - header
+     -
+     -
+     -
+   * - h+1
+     - low beat
+     - header
+     - header
+     -
+   * - h+2
+     - high beat
+     - low beat
+     - low beat
+     - header
+   * - h+3
+     -
+     - high beat
+     - high beat
+     - low beat
+   * - h+4
+     -
+     - ``mem_req``
+     -
+     - high beat
+   * - h+5
+     -
+     -
+     -
+     - pin registers load the write
+
+A read has the header only, so the node raises ``mem_req`` at h+2, the south tap takes
+the header at h+2 and the pin registers load the read at h+3.
+
+Signals over the SRAM stacks
+----------------------------
+
+Every signal between bands crosses an SRAM on TopMetal1, where about 170 tracks are
+usable, and each SRAM is held under 160 crossing signals. The table counts, from the RTL,
+the nets that have a driver on one side of an SRAM and a load on the other. It places the
+units in the bands of the plan: a pair's tap, pin, read and bank-pair registers in its
+channel, the fetch, the node, run control, the south beat copy and the pair select in the
+center band, the hub and the run pin registers in the north band, and the status
+registers and test ports in the south band. Bank 1 is crossed by the nets between the
+north channel and the center band. The fail log and bank 2 are crossed by the same nets
+between the center band and the south channel or the south edge. The buffers that
+placement adds are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - bank 1, before
+     - bank 1, after
+     - fail log and bank 2, before
+     - fail log and bank 2, after
+   * - configuration beats, 17 down and 18 up
+     - 35
+     - 35
+     - 0
+     - 17 (the south copy, down only)
+   * - word address to the pair's pin registers
+     - 9
+     - 11
+     - 9
+     - 11
+   * - bank controls, then fetch read, ``mem_req`` and ``mem_write``
+     - 6
+     - 3
+     - 6
+     - 3
+   * - host write data and half
+     - 33
+     - 0
+     - 33
+     - 0
+   * - read data of the pair
+     - 64
+     - 64
+     - 64
+     - 64
+   * - read select (bank bit, then pair bit)
+     - 1
+     - 0
+     - 1
+     - 1
+   * - run command pins, thermal pause and alarm
+     - 5
+     - 5
+     - 0
+     - 0
+   * - status pins
+     - 0
+     - 0
+     - 6
+     - 6
+   * - group scan outputs
+     - 0
+     - 0
+     - 16
+     - 16
+   * - ``pat_clk``, the pattern reset, ``scan_en``, ``test_mode``
+     - 4
+     - 4
+     - 4
+     - 4
+   * - total
+     - 157
+     - 122
+     - 139
+     - 122
+
+The placed top of the run "pgc_top through placement" counted 161 signals over bank 1
+and 155 over the fail log and bank 2, a few more than the RTL count because placement
+splits and buffers some of these nets. The change removes 35 nets from bank 1 and 17
+from the fail log and bank 2, so the next placement should count about 126 and 138. The
+status count assumes that each status register drives its pin from the center band. If
+the registers are placed at the south edge, the read-back into ``STATUS`` and the next
+state adds up to five nets there. Bank 0 keeps its 44 nets (configuration beats, run
+command pins, thermal pause and alarm, clock, reset and test), since the taps load the
+beat bus where it already runs.
+
 Rules settled here
 ------------------
 
@@ -335,8 +488,8 @@ estimates.
      - 941 and 4 clock gates
      - 4,187
    * - ``pgc_vector_memory``
-     - 494
-     - 756
+     - 541
+     - 901
    * - ``pgc_expander``
      - 593
      - 2,276
@@ -350,5 +503,5 @@ estimates.
      - 274
      - 689
    * - all six, synthesized together
-     - 2,674 and 4 clock gates
-     - 8,993
+     - 2,721 and 4 clock gates
+     - 9,105
