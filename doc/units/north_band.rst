@@ -40,7 +40,8 @@ synchronizers of the two domains.
      - ``pat_clk``
      - center
      - refusals that depend on ``run_active``, the register ports of the center band and
-       the groups, broadcast writes, the ``PERIOD`` copy into the groups
+       the groups, broadcast writes, the ``PERIOD`` copy into the groups, the hold on
+       run starts
 
 A transfer
 ----------
@@ -225,10 +226,11 @@ all four acknowledgements and answers ERROR if any group answered ERROR.
 
 When run control accepts a ``PERIOD`` write (ack without error), the node writes the
 same value to word 0x8A8 of all four groups by a broadcast write before it replies, and
-the reply is ERROR if a group refuses it. A group refuses it only when a run has started
-between the two writes, which takes a run command on the pins within a few cycles of the
-``PERIOD`` write. Run control then already holds the new value, so you should write
-``PERIOD`` again once the run has ended if such a write is answered ERROR.
+the reply is ERROR if a group refuses it. From the edge before the write reaches run
+control until the last group has acknowledged the copy, the node raises ``start_hold``,
+and run control keeps a run start from the pins waiting until it falls (see "Held start"
+in :doc:`pattern_path`). No run can therefore start between the two writes, and the
+groups take the copy whenever run control has taken the write.
 
 Thermal controller
 ------------------

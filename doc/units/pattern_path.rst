@@ -218,6 +218,31 @@ and pulses ``ctl_clear`` at S+1. ``run_clear``, the same register as ``ctl_clear
 the fetch, the expander and the fail log at S+2, and the fetch's first read loads the pin
 registers at S+3.
 
+Held start
+~~~~~~~~~~
+
+A ``PERIOD`` write reaches run control first and the groups after it, as a broadcast
+write of the node. The node holds off run starts with ``start_hold`` from the edge before
+it sends the write to run control until every group has acknowledged the copy. A start
+that run control takes while ``start_hold`` is 1, in a state in which it would start a
+run, waits in ``start_held_q`` and acts at the first edge at which ``start_hold`` is 0, as if
+it had been taken there. A stop taken while it waits drops it, as a stop taken together
+with the start would have. The run state and status pins stay as they are while a start
+waits.
+
+Every group therefore holds the same period as run control when a run starts, and a
+``PERIOD`` write answered ERROR is one that run control itself refused, so it changes
+nothing. Two other orders were rejected. Writing the groups before run control leaves the
+groups changed when run control then refuses the write. Committing run control's value
+only after the copy needs a second request to run control, which a start can still
+overtake. Holding the start needs one signal, stays inside run control and never
+refuses a transfer that would otherwise succeed. A start waits at most for the run
+control acknowledgement and the groups' 2 to 8 cycles, about 12 cycles, which the limit of
+80 cycles from the command to the first vector absorbs. In a unit bench that started runs
+from the pins at every cycle of a ``PERIOD`` write, the longest time from the command to
+the first vector went from 44 to 54 cycles, and every group started its check with the
+period of run control.
+
 Check, run and drain
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -469,6 +494,8 @@ The interface document leaves these points to the implementation:
   drop ``evt_ready`` and ``evt_error`` within five edges of the edge at which its input
   register loads ``ctl_run`` at 0 or ``ctl_clear`` at 1 (``pgc_group`` takes one).
 * ``VECTOR_COUNT`` lags the issue by one cycle.
+* A run start taken during a ``PERIOD`` write waits until the groups hold the new
+  period, and a stop taken meanwhile drops it (see "Held start").
 
 Size
 ----
@@ -497,11 +524,11 @@ estimates.
      - 228
      - 228
    * - ``pgc_run_ctrl``
-     - 145
-     - 636
+     - 146
+     - 672
    * - ``pgc_fail_log``
      - 274
      - 689
    * - all six, synthesized together
-     - 2,721 and 4 clock gates
-     - 9,105
+     - 2,722 and 4 clock gates
+     - 9,294
