@@ -56,6 +56,7 @@ class Case:
         self.words = {}
         self.compare = None
         self.flip_rate = 0.0
+        self.masked_differ = False
         self.seed = 1
         self.marker = NO_MARKER
         self.thermal = None
@@ -119,7 +120,11 @@ class Case:
 # compare traces
 
 def noisy_compare(case, chip, vectors, length):
-    """Random pins, with sampled channels at their expected value except for some flips."""
+    """Random pins, with sampled channels at their expected value except for some flips.
+
+    With masked_differ, every masked sample is set against its expected value, so a mask
+    that does not act shows as a fail.
+    """
     traces = []
     flips = masked_flips = 0
     for group, config in enumerate(chip.groups):
@@ -145,6 +150,11 @@ def noisy_compare(case, chip, vectors, length):
                     flips += 1
                     if (entry >> (8 * socket + channel) & 1) or (config.static_mask[socket] >> channel & 1):
                         masked_flips += 1
+                if case.masked_differ:
+                    for socket in range(m.SOCKETS):
+                        masked = (entry >> (8 * socket) | config.static_mask[socket]) & sampled & 0xFF
+                        against = ~vector.expect & masked
+                        value = value & ~(masked << (8 * socket)) | against << (8 * socket)
                 values[cycle] = value
         traces.append(values)
     return traces, flips, masked_flips
@@ -290,6 +300,26 @@ def workload_channels(case):
     case.channel(31, RZ, (0, 0, 2))
 
 
+def rotate_byte(value, amount):
+    amount %= 8
+    return (value << amount | value >> (8 - amount)) & 0xFF
+
+
+def mask_walk(case, inverted):
+    """Entries 6 and 7 mask alternate channels, and each socket masks four channels of its own.
+
+    The static masks of one case are the complement of the other's, so every socket-channel
+    pair is masked by the table alone in one case and by the static mask in the other.
+    """
+    case.masked_differ = True
+    case.mask(6, 0x5555_5555_5555_5555)
+    case.mask(7, 0xAAAA_AAAA_AAAA_AAAA)
+    for group in range(m.GROUPS):
+        for socket in range(m.SOCKETS):
+            value = rotate_byte(0x0F, group + socket)
+            case.static_mask(group, socket, value ^ 0xFF if inverted else value)
+
+
 def plain_channels(case):
     for channel in range(32):
         case.channel(channel, NRZ, [(0, 0, channel % 4), (0, 1, (channel + 1) % 4), (1, 2, 3)])
@@ -378,7 +408,12 @@ def workload():
 def period64():
     case = Case("period64", 64, """
         Period 64 with drive and enable edges at offset 0 and at the last legal offset 63,
-        and edge strobes at 63 and at 0, in NRZ, RO and I/O formats.""", start_by_write=True)
+        and edge strobes at 63 and at 0, in NRZ, RO and I/O formats. Each socket has four
+        channels masked statically, and vectors 1 and 3 mask the even and the odd channels
+        through the table. Every masked sample differs from its expected value. Group 2 runs
+        every channel RZ or RO and group 3 every channel I/O, with edge offsets whose bits
+        are 1 in one timing set and 0 in the other.""",
+        start_by_write=True)
     case.seed = 64
     case.flip_rate = 0.05
     case.channel(0, NRZ, [(0, 0, 63), (0, 0, 0), (63, 0, 31)])
@@ -400,15 +435,21 @@ def period64():
         else:
             case.channel(channel, NRZ, [(63, 0, 0), (0, 62, 0), (0, 0, 0)])
     case.channel(17, IO, (0, 0, 0), group=2)
+
+    # every bit of the data and return offsets set in some set of group 2, and of the
+    # drive-on and data offsets of group 3
+    for channel in range(32):
+        case.channel(channel, RZ if channel % 2 else RO, [(0, 21, 42), (0, 42, 61)], group=2)
+        case.channel(channel, IO, [(21, 42, 10), (42, 21, 53)], group=3)
     case.mask(0, 0)
     case.mask(5, 0x0000_00FF_0000_0001)
-    case.static_mask(1, 6, 0x80)
+    mask_walk(case, inverted=False)
 
     case.program([
         literal(drive=0xFFFF_FFFF, expect=0xFF, tset=0, strobe=EDGE),
-        literal(drive=0x0000_0000, expect=0x00, tset=1, strobe=EDGE),
+        literal(drive=0x0000_0000, expect=0x00, tset=1, strobe=EDGE, mask=6),
         literal(drive=0xA5A5_A5A5, expect=0xA5, tset=LAST_SET, strobe=WINDOW, mask=5),
-        literal(drive=0x5A5A_5A5A, expect=0x5A, tset=0, strobe=WINDOW),
+        literal(drive=0x5A5A_5A5A, expect=0x5A, tset=0, strobe=WINDOW, mask=7),
         literal(drive=0xFFFF_0000, expect=0x0F, tset=1),
         repeat(2),
         delta(0xFFFF_FFFF),
@@ -416,7 +457,7 @@ def period64():
         literal(drive=0x1234_5678, expect=0x78, tset=LAST_SET, strobe=EDGE),
         delta(0x0F0F_0F0F, loop_end=1),
         literal(drive=0x8000_0001, expect=0x81, tset=1, strobe=WINDOW),
-        literal(drive=0x0000_0000, expect=0x00, tset=0, strobe=EDGE),
+        literal(drive=0x0000_0000, expect=0x00, tset=0),
         end(),
     ])
     return case
@@ -425,9 +466,12 @@ def period64():
 def period5():
     case = Case("period5", 5, """
         Period 5 with timing sets that are legal only at 5: a return at 3 is followed by data at
-        0 in the next vector, two cycles later. At period 4 the same sets are illegal.""")
+        0 in the next vector, two cycles later. At period 4 the same sets are illegal. The
+        static masks are the complement of those of period64, the loop's two vectors mask the
+        even and the odd channels through the table, and every masked sample differs from its
+        expected value.""")
     case.seed = 5
-    case.flip_rate = 0.05
+    case.flip_rate = 0.25
     pair = [(0, 1, 3), (0, 0, 2), (0, 1, 3)]
     for channel in range(32):
         kind = channel % 3
@@ -438,12 +482,13 @@ def period5():
         else:
             case.channel(channel, IO, [(3, 3, 0), (0, 0, 4), (1, 1, 2)])
     case.mask(0, 0)
+    mask_walk(case, inverted=True)
 
     case.program([
         literal(drive=0x0000_0000, expect=0x00, tset=1, strobe=EDGE),
         loop(6),
-        literal(drive=0xFFFF_FFFF, expect=0xFF, tset=0, strobe=EDGE),
-        literal(drive=0xFFFF_FFFF, expect=0x5A, tset=1, strobe=WINDOW, loop_end=1),
+        literal(drive=0xFFFF_FFFF, expect=0xFF, tset=0, strobe=EDGE, mask=6),
+        literal(drive=0xFFFF_FFFF, expect=0x5A, tset=1, strobe=WINDOW, mask=7, loop_end=1),
         literal(drive=0x5555_5555, expect=0x55, tset=LAST_SET),
         delta(0xFFFF_FFFF),
         literal(drive=0xFFFF_FFFF, expect=0xAA, tset=1, strobe=EDGE),
@@ -595,7 +640,9 @@ def unused_strobe():
         Channel 20 is NRZ at period 6 with drive-on 0, data 2 and strobe field 0. On channels 8
         to 31 the strobe field is only the return edge, so NRZ does not use it and the set is
         legal. Channels 21 to 23 carry strobe fields at or above the period that are unused as
-        well. The run is normal.""")
+        well. Channels 7 and 24 are off with every offset at 5 in set 0 and 0 in set 1, and
+        channel 25 is NRZ with drive-on offsets 5 and 0, pairs that only the rules of other
+        formats would refuse. The run is normal.""")
     case.seed = 20
     case.flip_rate = 0.05
     plain_channels(case)
@@ -603,6 +650,9 @@ def unused_strobe():
     case.channel(21, NRZ, (0, 2, 63))
     case.channel(22, IO, (1, 3, 40))
     case.channel(23, OFF, (50, 50, 50))
+    case.channel(7, OFF, [(5, 5, 5), (0, 0, 0)])
+    case.channel(24, OFF, [(5, 5, 5), (0, 0, 0)])
+    case.channel(25, NRZ, [(5, 1, 0), (0, 1, 0)])
     case.program([
         literal(drive=0x0010_0000, expect=0x01, tset=0, strobe=EDGE),
         loop(5),
