@@ -161,7 +161,12 @@ Checks
 ``make top-place`` passed, with the floorplan check, from a clean ``build/pgc_top`` in 3 min
 10 s. ``signoff run signoff/pgc_top.toml --early`` on the synthesized netlist passed
 ``lock``, ``constrained``, ``exceptions`` and ``sdc`` (SIGNOFF PARTIAL, as an early run
-gives). The floorplan check failed, with exit status 1, on the run of ``911e383`` without
+gives).
+
+A fresh clone of commit ``1cd207a`` was built in a scratch folder with its own ``build/``.
+There ``make group-views`` stopped at once with an error, because the group had not been
+placed yet. After ``make group-place`` (6 threads, 9 min 3 s), ``make group-views
+top-place`` passed in 4 min 10 s and gave the figures above exactly. The floorplan check failed, with exit status 1, on the run of ``911e383`` without
 the regions (160 over bank 1).
 
 Not run or not judged: the clock tree, routing, hold at the fast corner, IR drop, and
