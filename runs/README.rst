@@ -70,3 +70,13 @@ figures.
      - -
      - 281,096
      - ``pgc_top_place.rst``
+   * - top on the shorter groups
+     - pgc_top, 6783d64, group views from ``make group-views``
+     - placement
+     - +1.024
+     - 0
+     - -0.802
+     - -
+     - -
+     - 283,948
+     - ``pgc_top_place_2.rst``

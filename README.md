@@ -22,16 +22,17 @@ run have not been made yet, so no figure below is a sign-off figure.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| pattern clock | 8.5 ns at slow, hold at fast | group +0.735 ns, top +0.702 ns setup WNS at placement (ideal clocks, estimated parasitics) | 616c50b `pgc_group` base; 984e42e `pgc_top` base |
+| pattern clock | 8.5 ns at slow, hold at fast | group +0.735 ns, top +1.024 ns setup WNS at placement (ideal clocks, estimated parasitics, group views estimated); hold not repaired yet | 616c50b `pgc_group` base; 6783d64 `pgc_top` base |
 | vector gap at period 4 | at most 4 cycles | 4 (`FIGURE vector_gap_cycles`) | d547a51, bench `test=workload` |
 | drive latency at offset 0 | at most 6 cycles | 5 (`FIGURE drive_latency_cycles`) | d547a51, bench `test=workload` |
 | latency spread over groups | 0 | 0 (`FIGURE drive_latency_spread_cycles`) | d547a51, bench `test=workload` |
 | compare pin to MISR | at most 4 cycles | 3 (by design, `doc/plan.rst`) | RTL |
 | group cells | about 17,000 | 15,763 synthesized (15,202 without buffers), 17,543 placed | 616c50b `pgc_group` base |
-| top's own cells | about 11,000 | 14,728 synthesized, 17,042 placed | 984e42e `pgc_top` base |
-| total cells | about 79,000 | 87,214 placed (4 x 17,543 + 17,042) | as above |
-| utilization | 56% in partitions and top | group 56.0% with its SRAMs; top 51.8% over the die less the group outlines | as above |
-| SRAM stack crossings | under 160 signals per SRAM (TopMetal1) | 71, 161, 155, 155 over banks 0 and 1, the fail log and bank 2 | 984e42e `pgc_top` base |
+| top's own cells | about 11,000 | 17,156 placed, 3,348 flip-flops | 6783d64 `pgc_top` base |
+| total cells | about 79,000 | 87,328 placed (4 x 17,543 + 17,156) | as above |
+| utilization | 56% in partitions and top | group 56.0% with its SRAMs; top 56.8% over the die less the group outlines | as above |
+| outline | rectangle of about 1.25:1 | die 2,944 x 2,143.5 um (6.31 mm2), 1.37:1; group 1,060.32 x 1,050.84 um | as above |
+| SRAM stack crossings | under 160 signals per SRAM (TopMetal1) | 50, 134, 140, 140, 40 over banks 0 and 1, the fail log, banks 2 and 3 | 6783d64 `pgc_top` base |
 | static IR drop | 3% per rail, 1% at the sensor | not run | |
 
 ## Closed and open
@@ -50,7 +51,10 @@ Closed at this stage:
 
 Open:
 
-- The signal count over vector-memory bank 1 is one over its limit of 160.
+- The die is 1.37:1, not about 1.25:1: its width is two group outlines and a spine no
+  narrower than an SRAM, and its height is two of the shorter group outlines. A narrower,
+  taller group outline would bring it nearer 1.25:1; that is left for the outline at
+  RTL freeze.
 - The group's trial global route overflows by 425 over the lower mask SRAM.
 - Scan stitching, clock trees, timing repair, routing, GDS, extraction, IR drop, the
   sensor's record, flat timing across both levels, coverage and the full `signoff` run.
