@@ -275,9 +275,20 @@ Measured at the first placements (estimates until the levels are routed):
    * - group outline at 56% with its SRAMs
      - 1,060.32 x 1,050.84 um
      - ``pgc_group_outline.rst``
-   * - top's own cells, synthesized
-     - 14,728, 3,293 flip-flops
-     - ``pgc_top_place.rst``
+   * - top's own cells, placed
+     - 17,156, 283,948 um2, 3,348 flip-flops
+     - ``pgc_top_place_2.rst``
+   * - die
+     - 2,944 x 2,143.5 um, 6.31 mm2, 1.37:1
+     - ``pgc_top_place_2.rst``
+   * - top utilization over the die less the group outlines
+     - 56.8%
+     - ``pgc_top_place_2.rst``
+
+With the shorter groups the die's height is set by the groups and its width by the
+SRAM-wide spine, so the die is 1.37:1 rather than about 1.25:1. Holding 1.25:1 at this
+width would leave the top at 42.5%; a narrower and taller group outline would bring the
+ratio nearer without that loss, and is left for the outline at RTL freeze.
 
 The top holds about 1.35 times the planned cells and twice the planned flip-flops,
 mostly in the fetch's held loop words and prefetch queue, the expander's vector FIFO and
