@@ -221,7 +221,8 @@ offsets go to run control, which answers ERROR for the offsets it does not map.
 
 The node refuses vector-memory and fail-log accesses while ``run_active`` is 1. It
 decides at the edge that would raise ``mem_req`` or ``log_req``, so ``run_active`` is never
-older than the request. A broadcast write raises ``cfg_req`` of all four groups, waits for
+older than the request. A vector memory access that it sends raises ``start_hold`` until it
+is acknowledged, so no run starts under it. A broadcast write raises ``cfg_req`` of all four groups, waits for
 all four acknowledgements and answers ERROR if any group answered ERROR.
 
 When run control accepts a ``PERIOD`` write (ack without error), the node writes the

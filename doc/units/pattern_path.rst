@@ -81,8 +81,13 @@ center band.
 The fetch queue has five entries, which covers the four reads in flight and the word being
 decoded. A read is issued only when the queue entries and the reads in flight, less the
 word taken in the same cycle, leave room for it, so the queue never overflows. Reads stop
-at word 2,047. The fetch reads only while ``run_active`` is 1, and the register hub sends
-host accesses only while it is 0, so host and fetch reads never meet in the pin registers.
+at word 2,047. The fetch reads only while ``run_active`` is 1, and the node sends host
+accesses only while it is 0. The node also holds off run starts from the edge before a
+vector memory request until it takes the acknowledgement (see "Held start"), so a host
+access ends before a run can start. A write is then done and a read has its word, and the
+fetch's first read loads the pin registers at least three edges after the hold ends. An
+assertion in ``pgc_vector_memory`` checks that no host request, host read or
+acknowledgement is in the pipeline when the fetch reads.
 
 Decode and loop stack
 ---------------------
@@ -221,14 +226,22 @@ registers at S+3.
 Held start
 ~~~~~~~~~~
 
-A ``PERIOD`` write reaches run control first and the groups after it, as a broadcast
-write of the node. The node holds off run starts with ``start_hold`` from the edge before
-it sends the write to run control until every group has acknowledged the copy. A start
-that run control takes while ``start_hold`` is 1, in a state in which it would start a
-run, waits in ``start_held_q`` and acts at the first edge at which ``start_hold`` is 0, as if
-it had been taken there. A stop taken while it waits drops it, as a stop taken together
+The node holds off run starts with ``start_hold`` while it has one of two transfers open:
+
+* a ``PERIOD`` write, from the edge before it sends the write to run control until every
+  group has acknowledged the copy, which the node sends after run control has taken the
+  write;
+* a vector memory access, from the edge before it raises ``mem_req`` until it takes the
+  acknowledgement (3 cycles for a write, 6 for a read), so that the access ends before
+  the fetch owns the memory ports.
+
+A start that run control takes while ``start_hold`` is 1, in a state in which it would start
+a run, waits in ``start_held_q`` and acts at the first edge at which ``start_hold`` is 0, as
+if it had been taken there. A stop taken while it waits drops it, as a stop taken together
 with the start would have. The run state and status pins stay as they are while a start
-waits.
+waits. The hold starts one edge before the request, so a start taken at the same edge as
+the node's decision still finds the run idle, and a start taken one edge earlier raises
+``run_active`` in time for the node to refuse the access.
 
 Every group therefore holds the same period as run control when a run starts, and a
 ``PERIOD`` write answered ERROR is one that run control itself refused, so it changes
@@ -241,7 +254,9 @@ control acknowledgement and the groups' 2 to 8 cycles, about 12 cycles, which th
 80 cycles from the command to the first vector absorbs. In a unit bench that started runs
 from the pins at every cycle of a ``PERIOD`` write, the longest time from the command to
 the first vector went from 44 to 54 cycles, and every group started its check with the
-period of run control.
+period of run control. Started at every cycle of a vector memory write and read back, the
+runs issued the word that the memory held afterwards, with at most 50 cycles to the first
+vector.
 
 Check, run and drain
 ~~~~~~~~~~~~~~~~~~~~
@@ -494,8 +509,8 @@ The interface document leaves these points to the implementation:
   drop ``evt_ready`` and ``evt_error`` within five edges of the edge at which its input
   register loads ``ctl_run`` at 0 or ``ctl_clear`` at 1 (``pgc_group`` takes one).
 * ``VECTOR_COUNT`` lags the issue by one cycle.
-* A run start taken during a ``PERIOD`` write waits until the groups hold the new
-  period, and a stop taken meanwhile drops it (see "Held start").
+* A run start taken during a ``PERIOD`` write or a vector memory access waits until the
+  transfer is done, and a stop taken meanwhile drops it (see "Held start").
 
 Size
 ----
@@ -516,7 +531,7 @@ estimates.
      - 4,187
    * - ``pgc_vector_memory``
      - 541
-     - 901
+     - 904
    * - ``pgc_expander``
      - 593
      - 2,276
@@ -531,4 +546,4 @@ estimates.
      - 689
    * - all six, synthesized together
      - 2,722 and 4 clock gates
-     - 9,294
+     - 9,189
