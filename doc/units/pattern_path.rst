@@ -103,7 +103,13 @@ Each open level holds its body's words up to and including the first vector word
 three begin counts (16 bits each) and one vector word (opcode, loop-end count and 54-bit
 payload). A level's store fills while its body is decoded the first time, whether the
 words come from memory or from an outer level's replay. The vector-word store of each
-level runs on its own clock gate, which opens only when the level captures its vector word.
+level runs on its own clock gate, which opens when the level captures its vector word and
+while the pattern reset is asserted. The second term lets the store take its reset values
+at a clock edge when the synchronized reset has no falling edge, as in a simulation that
+starts in reset, as the group's gated banks do. Apart from these four, the top has two
+gates, both in the thermal controller: the gate of its register bank, which is also open
+during reset, and the sensor clock gate, which clocks only the sensor and stays closed
+during reset.
 
 At a loop end the fetch does three things at the same edge. It points the replay register
 at the first held word of the level, flushes the queue and the reads in flight, and sends
