@@ -174,7 +174,33 @@ above ``TIMING_SETS`` gives cause 2 and a ``strobe_mode`` of 3 gives cause 3, ah
 cause from the fetch. A delta is the previous vector with ``drive`` XOR the mask, and a
 repeat of N pushes N copies of the previous vector, one per cycle. End of pattern and
 errors are pushed as marker entries, after which the expander takes no more items. The
-vector FIFO has 8 entries of 56 bits.
+vector FIFO has 4 entries of 56 bits.
+
+The FIFO only has to cover the short deficits after a loop end whose held copy has fewer
+than four words: the replay then ends before the memory's refill arrives, and the next
+vector comes up to three cycles late, which the held vector, decoded early, has already
+made up. Four entries were chosen from a unit bench of the fetch and the expander, with a
+memory model of the same four-edge latency and issue at every boundary at P = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - programs
+     - FIFO depth 8, 4, 2
+   * - 200 random programs (10 to 40 chunks of nested loops of counts 1 to 4, four levels,
+       literal, repeat and delta words, at most three begin words between two vector words),
+       221,757 vectors
+     - longest gap 4 at every depth, FIFO never below 2 entries at an issue
+   * - six built cases: three begins of count 1 before every vector, held copies of one
+       and two words followed by three begins, four nested levels each returning to a
+       one-vector copy, mixed copies
+     - longest gap 4 at every depth
+   * - four begins of count 1 before every vector, outside the rule
+     - longest gap 5 at every depth, as the interface document allows
+
+The same programs at P = 5, 7 and 64 with 4 entries had no gap above P. The top-level
+workload run still reports ``vector_gap_cycles`` 4. Depth 2 also passed, and 4 keeps two
+entries in reserve. The change saves 227 flip-flops and about 940 cells in the expander.
 
 The period timer is loaded with P - 1 at each issue and counts down. ``boundary_due`` is
 a register that is 1 from the edge before the boundary until the next issue, and is 1
@@ -534,13 +560,13 @@ estimates.
      - cells
    * - ``pgc_fetch``
      - 941 and 4 clock gates
-     - 4,187
+     - 4,125
    * - ``pgc_vector_memory``
      - 541
      - 904
    * - ``pgc_expander``
-     - 593
-     - 2,276
+     - 366
+     - 1,324
    * - ``pgc_broadcast``
      - 228
      - 228
@@ -551,5 +577,5 @@ estimates.
      - 274
      - 689
    * - all six, synthesized together
-     - 2,722 and 4 clock gates
-     - 9,189
+     - 2,495 and 4 clock gates
+     - 8,031
