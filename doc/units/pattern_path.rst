@@ -515,15 +515,15 @@ placement adds are not counted.
      - 139
      - 122
 
-The placed top of the run "pgc_top through placement" counted 161 signals over bank 1
-and 155 over the fail log and bank 2, a few more than the RTL count because placement
-splits and buffers some of these nets. The change removes 35 nets from bank 1 and 17
-from the fail log and bank 2, so the next placement should count about 126 and 138. The
-status count assumes that each status register drives its pin from the center band. If
-the registers are placed at the south edge, the read-back into ``STATUS`` and the next
-state adds up to five nets there. Bank 0 keeps its 44 nets (configuration beats, run
-command pins, thermal pause and alarm, clock, reset and test), since the taps load the
-beat bus where it already runs.
+The tap removes 35 nets from bank 1 and 17 from the fail log and bank 2. The placed top
+counts a few more than the RTL because placement splits and buffers some of these nets.
+Before the tap, the run "pgc_top through placement" counted 161 over bank 1 and 155 over
+the fail log and bank 2. With it, the run "pgc_top: die re-estimated on the shorter
+groups" counted 134 and 140, against 122 from the RTL. The status count assumes that each
+status register drives its pin from the center band. If the registers are placed at the
+south edge, the read-back into ``STATUS`` and the next state adds up to five nets there.
+Bank 0 keeps its 44 nets (configuration beats, run command pins, thermal pause and alarm,
+clock, reset and test), since the taps load the beat bus where it already runs.
 
 Rules settled here
 ------------------
