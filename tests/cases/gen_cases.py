@@ -305,15 +305,15 @@ def rotate_byte(value, amount):
     return (value << amount | value >> (8 - amount)) & 0xFF
 
 
-def mask_walk(case, inverted):
-    """Entries 6 and 7 mask alternate channels, and each socket masks four channels of its own.
+def mask_walk(case, inverted, entries):
+    """Two entries mask alternate channels, and each socket masks four channels of its own.
 
     The static masks of one case are the complement of the other's, so every socket-channel
     pair is masked by the table alone in one case and by the static mask in the other.
     """
     case.masked_differ = True
-    case.mask(6, 0x5555_5555_5555_5555)
-    case.mask(7, 0xAAAA_AAAA_AAAA_AAAA)
+    case.mask(entries[0], 0x5555_5555_5555_5555)
+    case.mask(entries[1], 0xAAAA_AAAA_AAAA_AAAA)
     for group in range(m.GROUPS):
         for socket in range(m.SOCKETS):
             value = rotate_byte(0x0F, group + socket)
@@ -443,7 +443,7 @@ def period64():
         case.channel(channel, IO, [(21, 42, 10), (42, 21, 53)], group=3)
     case.mask(0, 0)
     case.mask(5, 0x0000_00FF_0000_0001)
-    mask_walk(case, inverted=False)
+    mask_walk(case, inverted=False, entries=(6, 7))
 
     case.program([
         literal(drive=0xFFFF_FFFF, expect=0xFF, tset=0, strobe=EDGE),
@@ -468,8 +468,8 @@ def period5():
         Period 5 with timing sets that are legal only at 5: a return at 3 is followed by data at
         0 in the next vector, two cycles later. At period 4 the same sets are illegal. The
         static masks are the complement of those of period64, the loop's two vectors mask the
-        even and the odd channels through the table, and every masked sample differs from its
-        expected value.""")
+        even and the odd channels through table entries 600 and 900 in turn, and every masked
+        sample differs from its expected value.""")
     case.seed = 5
     case.flip_rate = 0.25
     pair = [(0, 1, 3), (0, 0, 2), (0, 1, 3)]
@@ -482,13 +482,13 @@ def period5():
         else:
             case.channel(channel, IO, [(3, 3, 0), (0, 0, 4), (1, 1, 2)])
     case.mask(0, 0)
-    mask_walk(case, inverted=True)
+    mask_walk(case, inverted=True, entries=(600, 900))
 
     case.program([
         literal(drive=0x0000_0000, expect=0x00, tset=1, strobe=EDGE),
         loop(6),
-        literal(drive=0xFFFF_FFFF, expect=0xFF, tset=0, strobe=EDGE, mask=6),
-        literal(drive=0xFFFF_FFFF, expect=0x5A, tset=1, strobe=WINDOW, mask=7, loop_end=1),
+        literal(drive=0xFFFF_FFFF, expect=0xFF, tset=0, strobe=EDGE, mask=600),
+        literal(drive=0xFFFF_FFFF, expect=0x5A, tset=1, strobe=WINDOW, mask=900, loop_end=1),
         literal(drive=0x5555_5555, expect=0x55, tset=LAST_SET),
         delta(0xFFFF_FFFF),
         literal(drive=0xFFFF_FFFF, expect=0xAA, tset=1, strobe=EDGE),
