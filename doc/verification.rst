@@ -14,7 +14,8 @@ Running the bench
 You run every test with ``tb/run_bench.sh``, or some of them by name
 (``tb/run_bench.sh commands reset_min``). The script builds the bench once in
 ``build/tb/obj`` with four jobs, then prints the last line of each run, its ``FIGURE``
-lines and the total run time. Logs are kept in ``build/tb/logs``. Sign-off runs the same
+lines and the total run time. Logs are kept in ``build/tb/logs``, or in the folder that
+``BENCH_OUT`` names (``BENCH_OUT=build/mine tb/run_bench.sh``). Sign-off runs the same
 bench with ``signoff run signoff/pgc_top.toml --only design,bench``, which brings its own
 cell models.
 
@@ -76,6 +77,10 @@ constant), 0 before ``T0`` and the last entry after the trace. Entry 0 is not ap
 because the bench sees ``T0`` only after that edge and no sample can be taken before
 ``T0 + 5``.
 
+Some directed steps drive the compare pads from a script instead, entry k at edge ``T0 + 5 +
+k``, where ``T0`` is the ``sts_busy`` rise, and compute the expected signatures and counters
+themselves from the MISR polynomial.
+
 Directed runs use programs written by the bench. Channel 31 of every group is an RZ marker
 (drive-on 0, data 0, return 2) driven high by every vector, and channels 0 to 15 carry a
 pattern that differs from vector to vector. At each rising edge of the marker the bench
@@ -104,12 +109,23 @@ Runs
        period 5. The directed program runs RZ sets 0/0/2 at period 4 on 17 channels
        through four loop levels of count 1, a one-vector loop of count 8, nested loops
        that end on one word, a repeat and a delta, with every vector start 4 cycles
-       after the one before.
+       after the one before. In both cases every socket-channel pair of every group is
+       masked once by the table alone and once by its static mask, with a compare value
+       that differs from the expected one, and is sampled unmasked elsewhere. The table
+       entries used lie in both of the table's SRAMs. Group 2 of ``period64`` runs every
+       channel in RZ or RO and group 3 every channel in I/O, with offsets whose bits are
+       1 in one timing set and 0 in the other.
    * - ``faillog``
-     - Case ``faillog``, and directed runs of exactly 512 and 513 fail records.
+     - Case ``faillog``, directed runs of exactly 512 and 513 fail records, then three
+       runs with no reset between them: two that set each signature to a chosen value
+       and its complement, and one of 3,072 vectors whose only fail is in vector 3,071.
      - The log past 512 records, with ``FAIL_TOTAL`` and ``FAIL_COUNT`` held at 65,535.
        At 512 records all are written and ``log_overflow`` stays 0. A 513th record is
-       counted and flagged but not written over entry 0.
+       counted and flagged but not written over entry 0. Every ``MISR``, ``FAIL_COUNT``,
+       ``FIRST_FAIL`` and ``VECTOR_INDEX`` of every group after each of the three runs,
+       where sockets 2i and 2i + 1 hold complementary signatures, so every bit of every
+       signature is read at 1 beside a register that holds 0. A first fail at an index
+       above 2,047.
    * - ``thermal``
      - Case ``thermal``, with the sensor's code raised and lowered as its ``meta.hex``
        says.
@@ -118,16 +134,21 @@ Runs
        signatures equal those of the run without a pause.
    * - ``errors``
      - Cases ``tset_illegal``, ``unused_strobe`` and the eight ``pattern_error_*``
-       cases.
-     - A run with an illegal timing set never starts and the pads stay. An unused strobe
-       field is not judged. Each pattern error stops the run before the faulty vector,
-       with its cause and word address.
+       cases, and eight directed starts with one more illegal channel in each group, by
+       the NRZ data rule and the RZ pulse rule in turn.
+     - A run with an illegal timing set never starts and the pads stay. Fields that a
+       format does not use are not judged, on off channels either. Each pattern error
+       stops the run before the faulty vector, with its cause and word address. Every
+       channel of every group is named once in ``GROUP_STATUS`` as the first failing one.
    * - ``config``
      - Register checks while idle, case ``period64`` with writes during its run, and a
        directed run at period 64 with accesses during it.
      - Reset values, reserved bits, refused values, read-only and unlisted registers,
        size and alignment errors, unmapped addresses, IDLE and BUSY transfers,
-       broadcast writes, half-word writes to the vector memory and the interrupt. During
+       broadcast writes, half-word writes to the vector memory and the interrupt. Every
+       timing set, format and static mask of every group read back at a value and at its
+       complement, threshold writes that leave ``THERM_CTRL`` as it was, and a read whose
+       address phase is held through the wait states of the write before it. During
        a run, writes to a timing set, format, static mask, mask table, ``PERIOD``,
        ``START_ADDR`` or a group's ``PERIOD`` and memory accesses are answered ERROR
        while the pads go on matching the case. Result, thermal, interrupt and control
@@ -142,13 +163,15 @@ Runs
        alarm is active, and an alarm released while stopped. The workload's pads follow
        the trace shifted by the stop, and its end edge and reads are checked.
    * - ``reset_pat``
-     - A pattern reset in a directed run with a read in flight, resets that cut a
-       vector memory write, and resets during sensor conversions.
+     - A pattern reset in a directed run with a read in flight, resets at each of the four
+       phases of a period-4 vector, resets that cut a vector memory write, and resets
+       during sensor conversions.
      - The cut read and every transfer in reset are answered ERROR, a transfer in the
        first ``fab_clk`` cycle after the reset gets ERROR and one 10 cycles later OKAY.
        Pads and status pins are 0, registers return to their reset values, memories keep
        their contents, every vector word but the cut one is intact, and the sensor's next
-       result is correct.
+       result is correct. After a reset at each phase, every group's ``VECTOR_INDEX`` and
+       results are at reset and the next run counts its vectors from 0.
    * - ``reset_fab``
      - Case ``workload`` with two fabric resets during its run.
      - The pads go on matching the trace, the slave's outputs are idle in reset, the
@@ -206,40 +229,135 @@ Results
      - time (s)
      - result
    * - ``workload``
-     - 1.7
+     - 1.8
      - pass, with ``vector_gap_cycles`` 4, ``drive_latency_cycles`` 5 and
        ``drive_latency_spread_cycles`` 0
    * - ``periods``
-     - 1.3
+     - 2.0
      - pass
    * - ``faillog``
-     - 4.9
+     - 6.2
      - pass
    * - ``thermal``
      - 0.6
      - pass
    * - ``errors``
-     - 4.4
+     - 4.8
      - pass
    * - ``config``
-     - 1.9
+     - 5.2
      - pass
    * - ``commands``
-     - 1.8
-     - fail: ``sts_paused`` falls one edge after the command that ends stopped
+     - 1.9
+     - pass
    * - ``reset_pat``
-     - 1.2
+     - 1.1
      - pass
    * - ``reset_fab``
-     - 2.0
+     - 1.3
      - pass
    * - ``reset_min``
-     - 3.0
+     - 2.6
      - pass
 
-The times are those of ``tb/run_bench.sh`` on the RTL with ``TIMING_SETS`` = 2, 22.8 s
-for the ten runs together, with the build of about 95 s not counted. The sign-off bench
-check on the same RTL gave the same results and figures, with 23.0 s of simulation. The
-miss of ``commands`` stands in ``tb/pending``. The reset, command, thermal and
-configuration runs also passed with seeds 11, 22, 33, 44 and 55, apart from that miss.
-Gate-level runs, coverage and mutants have not been run on this bench yet.
+The times are those of ``tb/run_bench.sh`` on the RTL with ``TIMING_SETS`` = 2, 27.5 s
+for the ten runs together, with the build of about 150 s not counted, on a machine shared
+with other jobs. The same runs took 24.0 s before the checks of the next section were
+added, measured the same way. The sign-off bench check gave the same results and figures,
+with 27.2 s of simulation in its last top-level run and from 23.5 s to 32.5 s in the other
+sign-off runs, as the load of the machine varied. The periods, faillog, thermal, errors,
+config, commands and the three reset runs also passed with seeds 11, 22, 33, 44 and 55.
+Gate-level runs and coverage have not been run on this bench yet.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level
+(``signoff run signoff/NAME.toml --only lock,design,bench,mutants``), and needs 26 and
+14 of them caught. The group's mutants are tested through the top's bench. Each survivor
+of the earlier draws was answered by one of the checks below, written from "Interface and
+registers" and not from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it covers
+   * - configuration read-back (``config``)
+     - every bit of every timing set, format and static mask read at 1 and at 0 in every
+       group, beside registers that hold the opposite value
+   * - threshold writes (``config``)
+     - ``THERM_CTRL`` kept by writes to the thresholds and the interval, at every
+       setting of its two bits
+   * - pipelined transfers (``config``)
+     - an address phase held through the wait states of the transfer before it is taken
+       once, at the edge that ends that transfer
+   * - signatures (``faillog``)
+     - every ``MISR`` bit at 1 and at 0 beside a register that holds the opposite, every
+       ``FAIL_COUNT``, ``FIRST_FAIL`` and ``VECTOR_INDEX`` after runs with no reset
+       between them, and the offset field of the fail log
+   * - first fail at vector 3,071 (``faillog``)
+     - vector indices above 2,047 in ``FIRST_FAIL``, ``VECTOR_INDEX`` and the fail log
+   * - timing-set check of every channel (``errors``)
+     - the check visits every channel of every group and names the first failing one and
+       its pair, for the NRZ data rule and the RZ pulse rule
+   * - case ``unused_strobe`` (``errors``)
+     - off channels, among them a compare channel, whose fields break the rules of other
+       formats
+   * - cases ``period64`` and ``period5`` (``periods``, ``config``)
+     - every socket-channel pair masked by the table and by the static mask against a
+       differing compare value, entries in both mask SRAMs, and in groups 2 and 3 edge
+       offsets whose bits are 1 in one timing set and 0 in the other
+   * - pattern reset at each phase (``reset_pat``)
+     - results, vector index and pads after a reset in every cycle of a vector period,
+       and a full run after it
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - survivors after
+   * - top, all modules
+     - 25 of 30
+     - 28 of 30
+     - broadcast ``vec_start`` register of group 2 without its reset, vector index of
+       group 1 cleared to 2,048
+   * - top, control
+     - 17 of 20
+     - 19 of 20
+     - read clock-gate enable of group 2 held on
+   * - top, all modules, ``--seed 2``
+     - 27 of 30
+     - 29 of 30
+     - ``hreadyout`` decode of the AHB slave taking every cycle as an address phase
+   * - top, control, ``--seed 2``
+     - 20 of 20
+     - 20 of 20
+     - none
+   * - group, all modules
+     - 26 of 30
+     - 28 of 30
+     - read data register loaded with 2,048 in place of 0, an off channel judged
+       by the data rule
+   * - group, control
+     - 18 of 20
+     - 19 of 20
+     - an error flag of the register block inverted
+
+The "before" column of the ``--seed 2`` draw is the run with every check above except the
+pipelined transfers, the RZ pulse rule and the upper mask entries, which answered its
+survivors in the timing-set check of group 1 and the mask table of group 0.
+
+The survivors left were run alone with ``+trace_ahb`` in all ten runs. Every AHB transfer,
+its response, data and edges, was the same as without the mutant, and every pin check
+passed, so none of them changed what the ports show in these runs. The mutants of the
+group's read data register and error flag changed no response of the configuration bus
+that reaches the AHB slave, and "Interface and registers" gives the group's response only
+in its acknowledge cycle. The off channels of case ``unused_strobe`` break the data rule
+on purpose, and the check still passes them with the mutant in place. The read clock gate
+held on changes power only. The broadcast register without its reset and the cleared
+vector index were met by the resets at every phase and by the runs without a reset
+between them, and neither showed at the ports.
