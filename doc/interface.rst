@@ -803,6 +803,9 @@ Requests that meet
      - not written, counted in ``FAIL_TOTAL``, ``log_overflow`` 1
    * - ``FAIL_TOTAL`` or ``FAIL_COUNT`` at 65,535
      - stays at 65,535; ``FIRST_FAIL`` and the log are unaffected
+   * - a start while a ``PERIOD`` write or a vector-memory access is in progress
+     - the start is held until the period is copied into every group or the memory
+       access has ended (at most 12 cycles), then acts; a stop taken meanwhile drops it
    * - accesses while either domain is in reset
      - see "Resets"
 

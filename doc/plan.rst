@@ -291,8 +291,9 @@ width would leave the top at 42.5%; a narrower and taller group outline would br
 ratio nearer without that loss, and is left for the outline at RTL freeze.
 
 The top holds about 1.35 times the planned cells and twice the planned flip-flops,
-mostly in the fetch's held loop words and prefetch queue, the expander's vector FIFO and
-the four broadcast copies.
+mostly in the fetch's held loop words and prefetch queue, the vector memory's pin and
+tap registers, and the four broadcast copies. The expander's vector FIFO was cut from
+8 to 4 entries after a measurement showed no gap above P at either depth.
 
 Inside a group, in its R0 frame, the socket pins run along the west edge, with the
 compare pins in the northern half and the drive pins in the southern half. The
