@@ -264,7 +264,7 @@ The times are those of ``tb/run_bench.sh`` on the RTL with ``TIMING_SETS`` = 2, 
 for the ten runs together, with the build of about 150 s not counted, on a machine shared
 with other jobs. The same runs took 24.0 s before the checks of the next section were
 added, measured the same way. The sign-off bench check gave the same results and figures,
-with 27.2 s of simulation in its last top-level run and from 23.5 s to 32.5 s in the other
+with 26.5 s of simulation in its last top-level run and from 23.5 s to 32.5 s in the other
 sign-off runs, as the load of the machine varied. The periods, faillog, thermal, errors,
 config, commands and the three reset runs also passed with seeds 11, 22, 33, 44 and 55.
 Gate-level runs and coverage have not been run on this bench yet.
