@@ -43,8 +43,10 @@ Closed at this stage:
   (`doc/design_review.rst`) and the reference model (`model/`, `doc/model.rst`).
 - The RTL of every unit, at full size, with `TIMING_SETS` = 2 chosen at the first
   synthesis (`runs/pgc_group_timing_sets.rst`).
-- The testbench: ten runs, all ending in BENCH PASS on the RTL, 25 s of run time
-  (`doc/verification.rst`).
+- The testbench: ten runs, all ending in BENCH PASS on the RTL, about 31 s of run time
+  (`doc/verification.rst`). Mutants, in CI: 28 of 30 and 19 of 20 caught at the top, 28 of
+  30 and 19 of 20 at the group; the survivors change nothing at the ports that the
+  specification defines (listed in `doc/verification.rst`).
 - Constraints for `func` and `shift` at both levels; `signoff run --early` passes on the
   placed group and the synthesized top.
 - Both levels placed at 8.5 ns with positive slack at the slow corner.
@@ -58,9 +60,8 @@ Open:
 - The group's trial global route overflows by 425 over the lower mask SRAM.
 - Scan stitching, clock trees, timing repair, routing, GDS, extraction, IR drop, the
   sensor's record, flat timing across both levels, coverage and the full `signoff` run.
-- Mutants have not been run in CI yet.
 
-Open items that sign-off reads stand in `signoff/pending` and `tb/pending`.
+Open items that sign-off reads stand in `signoff/pending`, one row per check with its reason.
 
 ## Test
 
