@@ -80,3 +80,13 @@ figures.
      - -
      - 283,948
      - ``pgc_top_place_2.rst``
+   * - CI on 124748c
+     - both levels, 124748c, group views from ``make group-views``
+     - placement
+     - group +0.735, top +0.087
+     - 0
+     - group -0.188, top -0.795
+     - -
+     - -
+     - group 313,957, top 266,142
+     - ``make ci`` log (not kept); the group's figures equal ``pgc_group_outline.rst``

@@ -10,7 +10,7 @@ sensor, in two levels: the group is hardened once and placed four times.
 
 ![placed top](doc/images/pgc_top_placed.png)
 
-The picture is the placed top (run `pgc_top` placement, see `runs/`): the four groups at
+The picture is the placed top (run `pgc_top` placement on 6783d64, `runs/pgc_top_place_2.rst`): the four groups at
 the corners as abstracts, the SRAM stacks and the sensor down the spine.
 
 ## State
@@ -22,17 +22,17 @@ run have not been made yet, so no figure below is a sign-off figure.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| pattern clock | 8.5 ns at slow, hold at fast | group +0.735 ns, top +1.024 ns setup WNS at placement (ideal clocks, estimated parasitics, group views estimated); hold not repaired yet | 616c50b `pgc_group` base; 6783d64 `pgc_top` base |
+| pattern clock | 8.5 ns at slow, hold at fast | group +0.735 ns, top +0.087 ns setup WNS at placement (ideal clocks, estimated parasitics, group views estimated); hold not repaired yet (group -0.188 ns, top -0.795 ns before the tree) | `make ci` on 124748c |
 | vector gap at period 4 | at most 4 cycles | 4 (`FIGURE vector_gap_cycles`) | d547a51, bench `test=workload` |
 | drive latency at offset 0 | at most 6 cycles | 5 (`FIGURE drive_latency_cycles`) | d547a51, bench `test=workload` |
 | latency spread over groups | 0 | 0 (`FIGURE drive_latency_spread_cycles`) | d547a51, bench `test=workload` |
 | compare pin to MISR | at most 4 cycles | 3 (by design, `doc/plan.rst`) | RTL |
-| group cells | about 17,000 | 15,763 synthesized (15,202 without buffers), 17,543 placed | 616c50b `pgc_group` base |
-| top's own cells | about 11,000 | 17,156 placed, 3,348 flip-flops | 6783d64 `pgc_top` base |
-| total cells | about 79,000 | 87,328 placed (4 x 17,543 + 17,156) | as above |
-| utilization | 56% in partitions and top | group 56.0% with its SRAMs; top 56.8% over the die less the group outlines | as above |
+| group cells | about 17,000 | 15,763 synthesized (15,202 without buffers), 17,543 placed | `make ci` on 124748c (group RTL as at 616c50b) |
+| top's own cells | about 11,000 | 16,306 placed, 3,121 flip-flops | `make ci` on 124748c |
+| total cells | about 79,000 | 86,478 placed (4 x 17,543 + 16,306) | as above |
+| utilization | 56% in partitions and top | group 56.0% with its SRAMs; top 55.9% over the die less the group outlines | as above |
 | outline | rectangle of about 1.25:1 | die 2,944 x 2,143.5 um (6.31 mm2), 1.37:1; group 1,060.32 x 1,050.84 um | as above |
-| SRAM stack crossings | under 160 signals per SRAM (TopMetal1) | 50, 134, 140, 140, 40 over banks 0 and 1, the fail log, banks 2 and 3 | 6783d64 `pgc_top` base |
+| SRAM stack crossings | under 160 signals per SRAM (TopMetal1) | 54, 139, 140, 140, 40 over banks 0 and 1, the fail log, banks 2 and 3 | `make ci` on 124748c |
 | static IR drop | 3% per rail, 1% at the sensor | not run | |
 
 ## Closed and open
@@ -49,7 +49,9 @@ Closed at this stage:
   specification defines (listed in `doc/verification.rst`).
 - Constraints for `func` and `shift` at both levels; `signoff run --early` passes on the
   placed group and the synthesized top.
-- Both levels placed at 8.5 ns with positive slack at the slow corner.
+- Both levels placed at 8.5 ns with positive slack at the slow corner. The top's worst
+  path at 124748c runs from the fetch's replay flag to a south-pair SRAM write enable
+  (+0.087 ns, 21 cells deep); the next ones have +0.54 ns or more.
 
 Open:
 
