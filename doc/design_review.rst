@@ -98,7 +98,8 @@ First review
      - medium
      - Estimates raised to 3,600 flip-flops and an outline of about 1,060 x 1,155 um,
        with the outline set from measured areas at RTL freeze.
-     - the first synthesis's cell and flip-flop counts in ``runs/``
+     - the first synthesis's cell and flip-flop counts in ``runs/`` (3,050 flip-flops at
+       two timing sets, outline re-estimated to 1,060.32 x 1,050.84 um)
      - fixed
    * - R10
      - A 40% rule would give the group's compare inputs 3.4 ns outside and 4.85 ns
@@ -115,8 +116,10 @@ First review
      - medium
      - The top's utilization is taken over the die less the group outlines, and its
        shortfall against 56% is recorded with its cause, the SRAM width.
-     - the project's utilization script at RTL freeze (not made yet)
-     - open
+     - ``scripts/top_place_report.tcl`` reports the utilization of the die less the group
+       outlines at every top placement (55.9% at 124748c, ``runs/README.rst``); the
+       final figure is taken at RTL freeze
+     - fixed
 
 Second review
 -------------
