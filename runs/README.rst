@@ -90,3 +90,13 @@ figures.
      - -
      - group 313,957, top 266,142
      - ``make ci`` log (not kept); the group's figures equal ``pgc_group_outline.rst``
+   * - top, write enables from the host address
+     - pgc_top, c4d5e82
+     - placement
+     - +0.903
+     - 0
+     - -0.793
+     - -
+     - -
+     - 266,325
+     - this table; the path it removed is in the row above

@@ -22,17 +22,17 @@ run have not been made yet, so no figure below is a sign-off figure.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| pattern clock | 8.5 ns at slow, hold at fast | group +0.735 ns, top +0.087 ns setup WNS at placement (ideal clocks, estimated parasitics, group views estimated); hold not repaired yet (group -0.188 ns, top -0.795 ns before the tree) | `make ci` on 124748c |
+| pattern clock | 8.5 ns at slow, hold at fast | group +0.735 ns, top +0.903 ns setup WNS at placement (ideal clocks, estimated parasitics, group views estimated); hold not repaired yet (group -0.188 ns, top -0.793 ns before the tree) | group: `make ci` on 124748c; top: `make top-place` on c4d5e82 |
 | vector gap at period 4 | at most 4 cycles | 4 (`FIGURE vector_gap_cycles`) | d547a51, bench `test=workload` |
 | drive latency at offset 0 | at most 6 cycles | 5 (`FIGURE drive_latency_cycles`) | d547a51, bench `test=workload` |
 | latency spread over groups | 0 | 0 (`FIGURE drive_latency_spread_cycles`) | d547a51, bench `test=workload` |
 | compare pin to MISR | at most 4 cycles | 3 (by design, `doc/plan.rst`) | RTL |
 | group cells | about 17,000 | 15,763 synthesized (15,202 without buffers), 17,543 placed | `make ci` on 124748c (group RTL as at 616c50b) |
-| top's own cells | about 11,000 | 16,306 placed, 3,121 flip-flops | `make ci` on 124748c |
-| total cells | about 79,000 | 86,478 placed (4 x 17,543 + 16,306) | as above |
+| top's own cells | about 11,000 | 16,326 placed, 3,121 flip-flops | `make top-place` on c4d5e82 |
+| total cells | about 79,000 | 86,498 placed (4 x 17,543 + 16,326) | as above |
 | utilization | 56% in partitions and top | group 56.0% with its SRAMs; top 55.9% over the die less the group outlines | as above |
 | outline | rectangle of about 1.25:1 | die 2,944 x 2,143.5 um (6.31 mm2), 1.37:1; group 1,060.32 x 1,050.84 um | as above |
-| SRAM stack crossings | under 160 signals per SRAM (TopMetal1) | 54, 139, 140, 140, 40 over banks 0 and 1, the fail log, banks 2 and 3 | `make ci` on 124748c |
+| SRAM stack crossings | under 160 signals per SRAM (TopMetal1) | 53, 129, 139, 139, 40 over banks 0 and 1, the fail log, banks 2 and 3 | `make top-place` on c4d5e82 |
 | static IR drop | 3% per rail, 1% at the sensor | not run | |
 
 ## Closed and open
@@ -49,9 +49,10 @@ Closed at this stage:
   specification defines (listed in `doc/verification.rst`).
 - Constraints for `func` and `shift` at both levels; `signoff run --early` passes on the
   placed group and the synthesized top.
-- Both levels placed at 8.5 ns with positive slack at the slow corner. The top's worst
-  path at 124748c runs from the fetch's replay flag to a south-pair SRAM write enable
-  (+0.087 ns, 21 cells deep); the next ones have +0.54 ns or more.
+- Both levels placed at 8.5 ns with positive slack at the slow corner. At 124748c the
+  top's worst path ran from the fetch's replay flag to a south-pair SRAM write enable
+  (+0.087 ns); c4d5e82 decodes the write enables from the host address alone, and the
+  worst path is now run control's clear into the north pair's address (+0.903 ns).
 
 Open:
 
