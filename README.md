@@ -76,7 +76,7 @@ This is what `.ci/run` calls. It runs the model's self-test and regenerates the 
 checks the sensor views, runs `signoff run --only lock,design,bench` on both levels, takes
 the group through placement with its floorplan check and `signoff run --early`, writes the
 group's views, and takes the top through placement with its floorplan check and `signoff
-run --early` on its synthesized netlist. It needs about 20 minutes on 15 cores.
+run --early` on its synthesized netlist. A clean clone took 14 minutes on this machine (15 cores).
 
 Required tools, as installed on the build machine: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
