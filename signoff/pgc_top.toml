@@ -2,9 +2,12 @@
 include = "signoff/pgc_top.limits.toml"
 design = "designs/pgc_top.json"
 
-# The flow's variant; -D variant=NAME reads another
+# The flow's variant and the group's views; -D NAME=VALUE reads others
 [vars]
 variant = "base"
+group_lef = "build/pgc_group/results/ihp-sg13g2/pgc_group/base/pgc_group.lef"
+group_gds = "build/pgc_group/results/ihp-sg13g2/pgc_group/eco/6_final.gds"
+group_views = "build/pgc_group/views"
 
 [files]
 synth = "build/pgc_top/results/ihp-sg13g2/pgc_top/$variant/1_2_yosys.v"
@@ -30,9 +33,9 @@ model = ["tb/thermal_sensor_model.sv"]
 
 [[macro]]
 name = "pgc_group"
-lef = "build/pgc_group/results/ihp-sg13g2/pgc_group/base/pgc_group.lef"
-gds = "build/pgc_group/results/ihp-sg13g2/pgc_group/eco/6_final.gds"
-lib = { slow = "build/pgc_group/views/pgc_group_slow.lib", typical = "build/pgc_group/views/pgc_group_typ.lib", fast = "build/pgc_group/views/pgc_group_fast.lib" }
+lef = "$group_lef"
+gds = "$group_gds"
+lib = { slow = "$group_views/pgc_group_slow.lib", typical = "$group_views/pgc_group_typ.lib", fast = "$group_views/pgc_group_fast.lib" }
 
 [[timing.analog_port]]
 name = ["ts_ana_p", "ts_ana_n"]
