@@ -64,10 +64,10 @@ define run_check
 endef
 
 # Commands of the checks
-# $(1) corner
+# $(1) corner, and for the sensor's timing $(2) mode
 LAYOUT_CHECK = $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/final_checks.tcl
 PARASITICS_ENV = CHECK_PARASITICS=$(CHECK_PARASITICS) CHECK_RC_FILE=$(PLATFORM_DIR)/setRC.tcl
-SENSOR_TIMING = CHECK_ODB=$(CHECK_TOP_ODB) CHECK_CORNER=$(1) $(PARASITICS_ENV) CHECK_SPEF=$(CHECK_TOP_SPEF_$(1)) \
+SENSOR_TIMING = CHECK_ODB=$(CHECK_TOP_ODB) CHECK_CORNER=$(1) CHECK_MODE=$(2) $(PARASITICS_ENV) CHECK_SPEF=$(CHECK_TOP_SPEF_$(1)) \
   CHECK_GROUP_LIB=$(GROUP_VIEWS)/pgc_group_$(1).lib $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/sensor_timing.tcl
 SENSOR_IR = CHECK_ODB=$(CHECK_TOP_ODB) $(PARASITICS_ENV) CHECK_SPEF=$(CHECK_TOP_SPEF_typ) \
   CHECK_GROUP_LIB=$(GROUP_VIEWS)/pgc_group_typ.lib CHECK_GROUP_POWER=$(GROUP_POWER_FILE) \
@@ -77,12 +77,12 @@ FLAT_TIMING = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_GROUP_NETLIST=$(CHECK_G
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_GROUP_SPEF=$(FLAT_GROUP_SPEF_$(1)) \
   $(CHECKS_STA) $(CHECKS_SCRIPTS)/flat_timing.tcl
 
-SENSOR_CORNERS = slow fast
+SENSOR_RUNS = func-slow func-fast shift-slow shift-fast
 FLAT_RUNS = func-slow shift-slow func-fast shift-fast
 
 .PHONY: checks checks-group checks-group-layout checks-group-power checks-top checks-top-layout \
   checks-sensor-ir checks-flat checks-placed checks-placed-views checks-selftest \
-  $(addprefix checks-sensor-timing-,$(SENSOR_CORNERS)) $(addprefix checks-flat-,$(FLAT_RUNS))
+  $(addprefix checks-sensor-timing-,$(SENSOR_RUNS)) $(addprefix checks-flat-,$(FLAT_RUNS))
 
 # Each check runs with 4 threads, so the checks of one target run one after another.
 .NOTPARALLEL: checks checks-group checks-top checks-flat checks-placed checks-selftest
@@ -100,15 +100,15 @@ checks-group-power: platform
 	  CHECK_SPEF=$(CHECK_GROUP_SPEF_typ) CHECK_POWER_OUT=$(GROUP_POWER_FILE) \
 	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/sensor_ir.tcl)
 
-# Top: layout, the sensor's interface at both corners and the sensor's IR drop
+# Top: layout, the sensor's interface at both corners in both modes and the sensor's IR drop
 # The IR drop takes each group's power from the group's own layout.
-checks-top: checks-top-layout $(addprefix checks-sensor-timing-,$(SENSOR_CORNERS)) checks-sensor-ir
+checks-top: checks-top-layout $(addprefix checks-sensor-timing-,$(SENSOR_RUNS)) checks-sensor-ir
 
 checks-top-layout: platform
 	$(call run_check,top_layout,CHECK_ODB=$(CHECK_TOP_ODB) $(LAYOUT_CHECK))
 
-$(addprefix checks-sensor-timing-,$(SENSOR_CORNERS)): checks-sensor-timing-%: platform
-	$(call run_check,sensor_timing_$*,$(call SENSOR_TIMING,$*))
+$(addprefix checks-sensor-timing-,$(SENSOR_RUNS)): checks-sensor-timing-%: platform
+	$(call run_check,sensor_timing_$(subst -,_,$*),$(call SENSOR_TIMING,$(word 2,$(subst -, ,$*)),$(word 1,$(subst -, ,$*))))
 
 checks-sensor-ir: platform checks-group-power
 	$(call run_check,sensor_ir,CHECK_OUT=$(CHECKS_STAGE_OUT)/ir $(SENSOR_IR))
@@ -161,7 +161,7 @@ checks-selftest: platform checks-group-power
 	$(call expect_fail,sensor_wire,CHECK_FAULT=sensor_wire CHECK_ODB=$(CHECK_TOP_ODB) $(LAYOUT_CHECK),no signal wire over the sensor.* [1-9][0-9]* found)
 	$(call expect_fail,sensor_strap,CHECK_FAULT=sensor_strap CHECK_ODB=$(CHECK_TOP_ODB) $(LAYOUT_CHECK),no supply wire over the sensor)
 	$(call expect_fail,top_metal2,CHECK_FAULT=top_metal2 CHECK_ODB=$(CHECK_TOP_ODB) $(LAYOUT_CHECK),TopMetal2 keeps)
-	$(call expect_fail,sensor_slack,CHECK_SLACK_LIMIT=8.0 $(call SENSOR_TIMING,slow),u_sensor CODE)
+	$(call expect_fail,sensor_slack,CHECK_SLACK_LIMIT=8.0 $(call SENSOR_TIMING,slow,func),u_sensor CODE)
 	$(call expect_fail,sensor_ir,CHECK_IR_LIMIT_PCT=0.01 CHECK_OUT=$(SELFTEST_OUT)/ir $(SENSOR_IR),u_sensor/VDD drop)
 	$(call expect_fail,flat_slack,FLAT_SLACK_LIMIT=30.0 FLAT_MODE=shift $(call FLAT_TIMING,slow),setup WNS)
 	$(call expect_fail,flat_inputs,FLAT_ROOT=$(SELFTEST_OUT)/empty FLAT_MODE=func $(call FLAT_TIMING,slow),.*input files readable)

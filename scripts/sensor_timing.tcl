@@ -19,6 +19,7 @@ if {[catch {
   set root [file dirname [file dirname [file normalize [info script]]]]
   set odb_file [setting CHECK_ODB]
   set corner [setting CHECK_CORNER]
+  set mode [setting CHECK_MODE func]
   set parasitics [setting CHECK_PARASITICS spef]
   set slack_limit [setting CHECK_SLACK_LIMIT 0.0]
   set sensor_name u_sensor
@@ -38,13 +39,18 @@ if {[catch {
       finish
     }
   }
+  if {$mode ni {func shift}} {
+    item 0 "CHECK_MODE is '$mode', func or shift expected"
+    finish
+  }
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
   set libraries [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib \
     $root/views/thermal_sensor_$corner.lib \
     [setting CHECK_GROUP_LIB]]
-  set inputs [concat $libraries [list $odb_file]]
+  set sdc constraints/pgc_top_$mode.sdc
+  set inputs [concat $libraries [list $odb_file $root/$sdc]]
   switch -- $parasitics {
     spef {
       set spef [setting CHECK_SPEF]
@@ -59,7 +65,7 @@ if {[catch {
       finish
     }
   }
-  puts "Sensor interface of pgc_top in $odb_file, mode func, corner $cell_corner"
+  puts "Sensor interface of pgc_top in $odb_file, mode $mode, corner $cell_corner"
   require_files $inputs
 
   # Load the layout with its parasitics and the functional constraints
@@ -73,7 +79,7 @@ if {[catch {
     read_spef $spef
     set ::clock_tree_built 1
   }
-  read_constraints $root constraints/pgc_top_func.sdc func $cell_corner $corner
+  read_constraints $root $sdc $mode $cell_corner $corner
   if {$parasitics eq "spef"} {
     foreach clock [all_clocks] {
       if {![$clock is_virtual]} {
