@@ -177,3 +177,86 @@ Second review
        word (at most four), which covers the four-edge redirect.
      - bench ``test=workload`` (the case is part of the program)
      - fixed
+
+Outline review at RTL freeze
+----------------------------
+
+At RTL freeze the outline joined the limits (die area at both levels, and the top's width to
+height between 1.20 and 1.30), which the first outline (group 1,060.32 x 1,050.84 um, die
+2,945.2 x 2,177.1 um, 1.35:1) did not meet. A narrower and taller group, 1,026.24 x 1,099.98
+um in a die of 2,880.4 x 2,243.96 um (1.284:1), was reviewed before it was built by a reader
+who had the requirements, the plan and the flow scripts, with the area, the pin counts on
+each edge, the SRAM corridor and the crossings at the top. The reader ran no flow and
+measured the crossings of the stack's south edge on the routed group of the first outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - O1
+     - The count of about 239 usable TopMetal1 tracks over an SRAM assumes a 3.28 um pitch,
+       but the flow put the tracks on 2.28 um, so only every other one is usable (about
+       171). The placed top has 134 signals over bank 1 and 140 over the fail log stack,
+       82% of that, and the first detailed route stopped at 1,673 markers there. The new
+       outline changes none of it.
+     - high
+     - TopMetal1 and TopMetal2 tracks on their width plus spacing (3.28 um and 4 um,
+       ``flow/platform/make_tracks.tcl``), so that global routing counts only tracks that
+       detailed routing can use side by side.
+     - top global route (TopMetal1 use over each SRAM) and detailed route (markers over
+       the stacks), top DRC
+     - see the runs
+   * - O2
+     - West of the stack 191.5 um are left (225.6 um before). The compare region at the old
+       rule (100 um south of the core middle) would hold its cells at 63%, over the
+       placement density of 0.60, and the 307 nets that cross the stack's south edge west
+       of it would use 66% of the tracks there rather than 56%.
+     - medium
+     - The compare region reaches south from the north edge as far as its cells need
+       at 55% density (``flow/pgc_group/macros.tcl``).
+     - group placement (the region's fill in the floorplan log) and global route overflow
+     - see the runs
+   * - O3
+     - The outline leaves almost no area: 3,156 um2 in the group, less than one row, and
+       about 2.2 um of die height. The next step of the group width that keeps the east
+       pins' routing cells breaks both area limits.
+     - medium
+     - The outline holds at the freeze area (322,960 um2 of placed cells in the group).
+       Area for later fixes must come from inside it, and a group RTL change is measured
+       again before the limit is judged.
+     - ``die_area_um2`` at each level's sign-off, utilization in both floorplan checks
+     - open, by nature
+   * - O4
+     - Figures of the proposal were stated loosely: the core is 1,110,598 um2, the west
+       strip of the first outline was 225.6 um, the center band must be exactly 830.26 um
+       to keep the south band, and the group floorplan check's utilization target
+       followed the old core.
+     - low
+     - The exact figures are in the flow settings and ``doc/plan.rst``, and the check's
+       target is 39.7% of the core less the SRAMs.
+     - ``make group-check-floorplan``, ``make top-place`` (its floorplan check)
+     - fixed
+   * - O5
+     - Alternative B (group 1,010.4 x 1,118.88 um) leaves about 8 um at the north and south
+       edges of the die, which puts the bottom row within the 2 um row cut beside the
+       groups and removes the row of the tie cells, as an earlier run showed (PSM-0069).
+       A 10 um margin breaks the top's area limit.
+     - medium
+     - B is not used as written.
+     - top floorplan and grid stage
+     - not built
+   * - O6
+     - Alternative C (the mask SRAM stack at the south-east corner beside the spine-side
+       pins) changes the architecture: the group floorplan check and the plan assume a
+       north-east stack, and its pin plan and channel are not written down.
+     - low
+     - C is tried only after its own pin plan and review, and after the compare region
+       fix on the reviewed outline.
+     - group placement and global route
+     - not built
