@@ -18,6 +18,49 @@ proc load_count {pin} {
   return $count
 }
 
+# Name the budget class of a spine-side group port, or nothing for the rest
+proc port_class {name} {
+  switch -glob -- $name {
+    vec_* {return vector}
+    ctl_* {return control}
+    pat_rst_n {return reset}
+    cfg_req - cfg_write - cfg_addr* - cfg_wdata* {return request}
+    cfg_ack - cfg_error - cfg_rdata* {return response}
+    evt_* {return event}
+    scan_* - test_mode {return scan}
+  }
+  return ""
+}
+
+# Keep the later (max) or earlier (min) of two figures, either of which may be missing
+proc worst {old new side} {
+  if {$new eq ""} {
+    return $old
+  }
+  if {$old eq ""} {
+    return $new
+  }
+  return [expr {$side eq "max" ? max($old, $new) : min($old, $new)}]
+}
+
+# Return a pin's latest or earliest pat_clk data arrival in ns, or nothing when none reaches it
+proc arrival {pin side {edges {rise fall}}} {
+  set found ""
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge $edges {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [$path tag]
+      if {[lindex $tag 3] eq "pat_clk" && ![string match "*(clock *" $tag]} {
+        set found [worst $found [sta::time_sta_ui [$path arrival]] $side]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
 # Run the checks, and fail on any error on the way
 if {[catch {
   # Read the session's settings
@@ -119,29 +162,57 @@ if {[catch {
     }
   }
 
-  # Check that every driven net has parasitics
-  # A port with nothing on it has no wire and is left out.
+  # Check that every loaded net has parasitics
+  # A driver with none at all, and one whose SPEF reaches only some of its loads, both fail. A pin
+  # with nothing on it has no wire and is left out.
+  set bare {}
+  set details {}
   if {$parasitics eq "spef"} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set report [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
+    if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
       item 0 "report_parasitic_annotation could not be read"
       finish
     }
-    set bare {}
-    foreach line [lrange [split $report \n] 1 end] {
+    set section none
+    foreach line [split $report \n] {
+      if {[string match "Found * partially unannotated*" $line]} {
+        set section partial
+        continue
+      } elseif {[string match "Found * unannotated*" $line]} {
+        set section bare
+        continue
+      }
       set name [string trim $line]
-      if {$name eq "" || [string match Found* $name]} {
+      if {$name eq ""} {
+        continue
+      }
+      if {$section eq "partial"} {
+        # Loads under a partly annotated driver are indented one step further
+        if {[string match "  *" $line]} {
+          lappend details "  load without a wire: $name"
+        } else {
+          lappend bare $name
+          lappend details "$name (partly annotated)"
+        }
         continue
       }
       set port [get_ports -quiet $name]
       set pin [expr {$port eq "" ? [get_pins -quiet $name] : [sta::get_port_pin $port]}]
       if {$pin eq "" || [$pin net] ne "NULL" && [load_count $pin] > 0} {
         lappend bare $name
+        lappend details "$name (no parasitics)"
       }
     }
-    item [expr {![llength $bare]}] "parasitics on every driven net ($count drivers without, [llength $bare] with loads: [lrange $bare 0 4])"
+    set listing [open $out/${mode}_${corner}_unannotated.txt w]
+    puts $listing [join $details \n]
+    close $listing
+    item [expr {![llength $bare]}] "parasitics on every loaded net ($unannotated drivers without and $partial partly annotated, [llength $bare] of them loaded: [lrange $bare 0 9])"
+    if {[llength $bare]} {
+      puts "drivers without parasitics: $out/${mode}_${corner}_unannotated.txt"
+    }
   } else {
     puts "note: no parasitics read, so wire delays are left out; figures are estimates"
   }
@@ -151,13 +222,17 @@ if {[catch {
 
   # Report the worst and the total negative slack, the corner's own check first
   # Each corner is held to both checks, although setup binds at slow and hold at fast.
+  set summary [dict create]
   foreach {other_side other_check} [list $side $check [expr {$side eq "max" ? "min" : "max"}] \
     [expr {$check eq "setup" ? "hold" : "setup"}]] {
     set worst [ns [sta::worst_slack_cmd $other_side]]
     set total [ns [sta::total_negative_slack_cmd $other_side]]
     set count [llength [find_timing_paths -path_delay $other_side -group_path_count 1]]
     item [expr {$count && $worst >= $slack_limit}] "$other_check WNS $worst ns (at least $slack_limit), TNS $total ns"
+    dict set summary $other_check [expr {$count ? "$worst ns (TNS $total)" : "missing"}]
   }
+  puts [format "summary %-5s %-4s setup %s, hold %s, %d loaded nets without parasitics" $mode $corner \
+    [dict get $summary setup] [dict get $summary hold] [llength $bare]]
   set ends [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
   set ends [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $ends]
 
@@ -259,6 +334,149 @@ if {[catch {
     }
     item $passed "u_group$index boundary $check slack [join $parts {, }]"
   }
+
+  # Measure each group port as the group's SDC budgets it
+  # Each figure is an input or output delay against the copy's own mean pat_clk arrival at its
+  # registers, which is where the group's SDC counts its budgets from. An input takes its pat_clk
+  # arrivals at the loads inside the copy. An output takes the required time that the loads
+  # outside leave at its driver inside, less the clock's uncertainty, which the group's SDC sets
+  # again.
+  set setup_uncertainty [setting FLAT_SETUP_UNCERTAINTY 0.25]
+  set hold_uncertainty [setting FLAT_HOLD_UNCERTAINTY 0.05]
+  set period [get_property [get_clocks pat_clk] period]
+  set latencies [::clock_arrival::latencies [list RM_IHPSG13_1P_512x64_c2_bm_bist]]
+  set budgets [open $out/${mode}_${corner}_port_delays.tsv w]
+  puts $budgets "group\tport\tdirection\tmean_clock_ns\tdelay_max_ns\tdelay_min_ns"
+  set class_worst [dict create]
+  foreach index {0 1 2 3} {
+    set prefix u_group$index/
+    set sum 0.0
+    set sinks 0
+    dict for {pin corners} [dict get $latencies pat_clk] {
+      if {[string match $prefix* [get_full_name $pin]]} {
+        set sum [expr {$sum + [lindex $corners 1]}]
+        incr sinks
+      }
+    }
+    if {!$sinks} {
+      item 0 "u_group$index: no pat_clk register to take the mean arrival from"
+      continue
+    }
+    set mean [sta::time_sta_ui [expr {$sum / $sinks}]]
+    puts [format "u_group%d mean pat_clk arrival %.3f ns at %d registers" $index $mean $sinks]
+    foreach port [get_pins u_group$index/*] {
+      set name [string range [get_full_name $port] [string length $prefix] end]
+      set direction [get_property $port direction]
+      set class [port_class $name]
+      if {$class eq "" || $direction ni {input output}} {
+        continue
+      }
+      set late ""
+      set early ""
+      set drivers {}
+      set slacks [dict create]
+      set connected [[$port net] connected_pin_iterator]
+      while {[$connected has_next]} {
+        set pin [$connected next]
+        if {[$pin is_top_level_port] || ![$pin is_leaf]} {
+          continue
+        }
+        set inside [string match $prefix* [get_full_name $pin]]
+        set pin_direction [sta::pin_direction $pin]
+        if {$direction eq "input" && $inside && $pin_direction eq "input"} {
+          set late [worst $late [arrival $pin max] max]
+          set early [worst $early [arrival $pin min] min]
+        } elseif {$direction eq "output" && $inside && $pin_direction eq "output"} {
+          lappend drivers $pin
+        } elseif {$direction eq "output" && !$inside && $pin_direction eq "input"} {
+          foreach side {max min} {
+            foreach edge {rise fall} {
+              set value [get_property $pin slack_${side}_$edge]
+              if {[string is double -strict $value] && abs($value) < 1e6} {
+                set key [list $side $edge]
+                dict set slacks $key [worst [expr {[dict exists $slacks $key] ? [dict get $slacks $key] : ""}] $value min]
+              }
+            }
+          }
+        }
+      }
+      $connected finish
+
+      # An output's required time at its driver is the driver's arrival plus the worst slack
+      # beyond it, edge by edge
+      if {$direction eq "input"} {
+        set delay_max [expr {$late eq "" ? "" : $late - $mean}]
+        set delay_min [expr {$early eq "" ? "" : $early - $mean}]
+      } else {
+        set delay_max ""
+        set delay_min ""
+        foreach driver $drivers {
+          foreach edge {rise fall} {
+            set driver_late [arrival $driver max $edge]
+            if {$driver_late ne "" && [dict exists $slacks [list max $edge]]} {
+              set required [expr {$driver_late + [dict get $slacks [list max $edge]]}]
+              set delay_max [worst $delay_max [expr {$period + $mean - $setup_uncertainty - $required}] max]
+            }
+            set driver_early [arrival $driver min $edge]
+            if {$driver_early ne "" && [dict exists $slacks [list min $edge]]} {
+              set required [expr {$driver_early - [dict get $slacks [list min $edge]]}]
+              set delay_min [worst $delay_min [expr {$mean + $hold_uncertainty - $required}] min]
+            }
+          }
+        }
+      }
+      puts $budgets [join [list $index $name $direction [format %.3f $mean] \
+        [expr {$delay_max eq "" ? "untimed" : [format %.3f $delay_max]}] \
+        [expr {$delay_min eq "" ? "untimed" : [format %.3f $delay_min]}]] \t]
+      foreach {side value} [list max $delay_max min $delay_min] {
+        if {$value eq ""} {
+          continue
+        }
+        set key [list $class $direction $side $index]
+        dict set class_worst $key [worst [expr {[dict exists $class_worst $key] ? [dict get $class_worst $key] : ""}] $value $side]
+      }
+    }
+  }
+  close $budgets
+
+  puts "Port delays of the group's classes against each copy's mean arrival, ns ($out/${mode}_${corner}_port_delays.tsv)"
+  puts [format "  %-10s %-7s %-4s %9s %9s %9s %9s %9s" class dir side u_group0 u_group1 u_group2 u_group3 worst]
+  foreach {class direction} {vector input control input reset input request input response output
+    event output scan input scan output} {
+    foreach side {max min} {
+      set row [format "  %-10s %-7s %-4s" $class $direction $side]
+      set all ""
+      foreach index {0 1 2 3} {
+        set key [list $class $direction $side $index]
+        if {[dict exists $class_worst $key]} {
+          set value [dict get $class_worst $key]
+          set all [worst $all $value $side]
+          append row [format " %9.3f" $value]
+        } else {
+          append row [format " %9s" -]
+        }
+      }
+      puts "$row [format %9s [expr {$all eq "" ? "-" : [format %.3f $all]}]]"
+    }
+  }
+
+  # Check that every class was measured at every copy
+  # The reset is held by case analysis in shift, so no path reaches the groups' reset pins there.
+  set missing {}
+  foreach {class direction} {vector input control input reset input request input
+    response output event output scan input scan output} {
+    if {$class eq "reset" && $mode eq "shift"} {
+      continue
+    }
+    foreach index {0 1 2 3} {
+      foreach side {max min} {
+        if {![dict exists $class_worst [list $class $direction $side $index]]} {
+          lappend missing "u_group$index $class $direction $side"
+        }
+      }
+    }
+  }
+  item [expr {![llength $missing]}] "port delays of every class at every copy (missing: [lrange $missing 0 9])"
 } message]} {
   item 0 "stopped: $message"
 }
