@@ -445,7 +445,118 @@ Port budgets of the group
 -------------------------
 
 The group's socket ports are the die's ports, so they take the die's 4.6 ns of outside
-delay plus an allowance for the top's short route from the group edge to the die edge.
-The spine-side ports start at 40% of the period (3.4 ns) for the side that launches and
-are rebudgeted from flat timing across both levels, as one set that holds in all four
-placed contexts.
+delay plus 0.3 ns for the top's port buffer and its short route from the group edge to the
+die edge (4.9 ns in both modes).
+
+The spine-side ports started at 40% of the period (3.4 ns) for the side that launches, and
+are now budgeted from flat timing across both levels, as one set of delays for each class of
+port that holds for all four copies of the group. Every delay counts from the mean
+``pat_clk`` arrival at the group's own registers, as the group's SDC counts it. For an input
+the delay is its arrival at the loads inside the copy, less the copy's mean arrival. For an
+output it is the required time that the top's registers leave at the group's driver, turned
+into an output delay against the same mean, without the clock uncertainty, which the group's
+SDC sets again. ``scripts/flat_timing.tcl`` measures these for every pin of every copy
+(``build/checks/final/flat/MODE_CORNER_port_delays.tsv``) and prints the worst of each class.
+
+The figures below come from ``make checks-flat`` on the routed top (``wide``, RTL of
+ad8f77e), the repaired group (``eco``, run on 5604985) and the signoff parasitics of both,
+with the top's SDCs of f8f7601. The copies' mean arrival is 2.98 to 3.05 ns at the slow
+corner and 1.31 to 1.35 ns at the fast one. Each budget is the worst figure over the four
+copies and both corners, plus 0.2 ns for ``-max`` and less 0.05 ns for ``-min``, rounded
+outward to 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ports
+     - worst late, slow / fast (ns)
+     - worst early, slow / fast (ns)
+     - ``-max`` (ns)
+     - ``-min`` (ns)
+   * - vector, in
+     - ``vec_start``, ``vec_data``
+     - 1.167 / 0.454
+     - 0.233 / 0.045
+     - 1.40
+     - -0.05
+   * - control, in
+     - ``ctl_run``, ``ctl_clear``
+     - 1.229 / 0.446
+     - 0.388 / 0.106
+     - 1.45
+     - 0.05
+   * - reset, in
+     - ``pat_rst_n``
+     - 3.538 / 1.278
+     - 2.167 / 0.773
+     - 3.75
+     - 0.70
+   * - configuration requests, in
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 2.340 / 0.883
+     - 0.432 / 0.121
+     - 2.55
+     - 0.05
+   * - configuration responses, out
+     - ``cfg_ack``, ``cfg_error``, ``cfg_rdata``
+     - 2.849 / 1.113
+     - 0.241 / 0.082
+     - 3.05
+     - 0.00
+   * - events, out
+     - ``evt_strobe``, ``evt_fail``, ``evt_ready``, ``evt_error``
+     - 0.706 / 0.269
+     - -0.193 / -0.106
+     - 0.95
+     - -0.25
+   * - scan, in (``func``)
+     - ``scan_in``, with ``scan_en`` and ``test_mode``
+     - 4.984 / 3.998
+     - 0.509 / 0.183
+     - 5.20
+     - 0.10
+   * - scan, out (``func``)
+     - ``scan_out``
+     - 5.000 / 3.907
+     - 0.411 / 0.181
+     - 5.20
+     - 0.10
+   * - scan, in (``shift``)
+     - as above
+     - 17.584 / 16.598
+     - 0.509 / 0.183
+     - 17.80
+     - 0.10
+   * - scan, out (``shift``)
+     - ``scan_out``
+     - 17.600 / 16.507
+     - 0.411 / 0.181
+     - 17.80
+     - 0.10
+
+The top's logic does not run slower with the shift clock, so flat timing in ``shift`` gives
+the same figures as in ``func`` at every spine-side pin, and the shift SDC keeps the
+functional budgets there. ``pat_rst_n`` is held by case analysis at the top in ``shift`` and
+keeps its functional budget. The scan ports carry the top's own port budget (3.4 ns in
+``func``, 16 ns of the 40 ns shift period) and the route from the south edge, so they take
+the most of the period. ``scan_en`` and ``test_mode`` are static in both modes and share the
+scan inputs' budget.
+
+A negative ``-min`` means that the top's registers need the data held past the group's mean
+clock edge: the top captures the events later than the group launches them, so the group
+must hold them 0.25 ns longer. Against the 3.4 ns start, the group gains about 2 ns on the
+vector, control and configuration ports, and gives up 0.35 ns on the reset and 1.8 ns on the
+scan ports in ``func``, where the flat slack across those pins was the smallest (0.63 ns at
+``pat_rst_n`` of ``u_group3``, 1.41 ns at ``scan_in`` of ``u_group2``).
+
+The same budgets stand as ``[[timing.port]]`` rows in ``signoff/pgc_group.toml``, which
+sign-off holds the SDC to. The arrivals at the inside loads include the few picoseconds of
+the group's wire from the pin to its input buffer, and the outputs subtract the whole wire
+from the driver to the top's loads, so both lean to the safe side for setup.
+
+Against these budgets the repaired group (``eco``, run on 5604985) times at +0.431 ns setup,
+at ``pat_rst_n`` into a clock gate, and +0.032 ns hold, at ``evt_ready``, with +0.043 ns hold
+at ``vec_data`` (``signoff run signoff/pgc_group.toml --only timing``, every slack item
+passes). It met +0.781 ns and +0.049 ns against the 3.4 ns start. The budgets must be
+measured again with ``make checks-flat`` whenever either level is routed again.

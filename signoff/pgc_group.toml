@@ -37,16 +37,68 @@ output_ns = [0.0, 4.9]
 driver = "sg13g2_buf_4"
 load_ff = 60
 
-# Spine-side ports: 40% of the period for the launching side
+# Spine-side ports: one budget a class, from flat timing of the group's four copies in the top
 [[timing.port]]
-name = "*"
+name = "vec_*"
 modes = ["func"]
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.4]
+input_ns = [-0.05, 1.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Shift mode at 25 MHz: the same socket budget, and 40% of the 40 ns period elsewhere
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.05, 1.45]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pat_rst_n"
+modes = ["func"]
+input_ns = [0.7, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["func"]
+input_ns = [0.05, 2.55]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_error", "cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 3.05]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+output_ns = [-0.25, 0.95]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.1, 5.2]
+output_ns = [0.1, 5.2]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Every other pin, which leaves the clock
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.4]
+output_ns = [0.0, 0.95]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Shift mode at 25 MHz: the same socket and spine-side budgets, and the scan ports from flat
+# timing in shift
 [[timing.port]]
 name = "skt_*"
 modes = ["shift"]
@@ -56,10 +108,61 @@ driver = "sg13g2_buf_4"
 load_ff = 60
 
 [[timing.port]]
+name = "vec_*"
+modes = ["shift"]
+input_ns = [-0.05, 1.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.05, 1.45]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pat_rst_n"
+modes = ["shift"]
+input_ns = [0.7, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.05, 2.55]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cfg_ack", "cfg_error", "cfg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 3.05]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+output_ns = [-0.25, 0.95]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.1, 17.8]
+output_ns = [0.1, 17.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Every other pin, as in functional mode
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
+input_ns = [0.0, 1.4]
+output_ns = [0.0, 0.95]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
