@@ -24,8 +24,8 @@ FLAT_CLOCKS = ideal
 else
 CHECK_GROUP_ODB ?= $(GROUP_ECO_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
-CHECK_GROUP_NETLIST ?= $(GROUP_ECO_RESULTS)/6_final.v
-CHECK_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+CHECK_GROUP_NETLIST ?= $(CHECKS_STAGE_OUT)/pgc_group.v
+CHECK_TOP_NETLIST ?= $(CHECKS_STAGE_OUT)/pgc_top.v
 CHECK_PARASITICS = spef
 FLAT_CLOCKS = propagated
 endif
@@ -40,15 +40,15 @@ CHECK_TOP_SPEF_fast ?= $(CHECKS_SIGNOFF)/pgc_top/parasitics/fast_1p32V_m40C.spef
 
 # Flat timing reads SPEF at both stages: at placed, one estimate serves both corners
 ifeq ($(CHECK_STAGE),placed)
-FLAT_GROUP_SPEF_slow = $(CHECKS_STAGE_OUT)/pgc_group.spef
-FLAT_GROUP_SPEF_fast = $(CHECKS_STAGE_OUT)/pgc_group.spef
-FLAT_TOP_SPEF_slow = $(CHECKS_STAGE_OUT)/pgc_top.spef
-FLAT_TOP_SPEF_fast = $(CHECKS_STAGE_OUT)/pgc_top.spef
+FLAT_GROUP_SPEF_slow ?= $(CHECKS_STAGE_OUT)/pgc_group.spef
+FLAT_GROUP_SPEF_fast ?= $(CHECKS_STAGE_OUT)/pgc_group.spef
+FLAT_TOP_SPEF_slow ?= $(CHECKS_STAGE_OUT)/pgc_top.spef
+FLAT_TOP_SPEF_fast ?= $(CHECKS_STAGE_OUT)/pgc_top.spef
 else
-FLAT_GROUP_SPEF_slow = $(CHECK_GROUP_SPEF_slow)
-FLAT_GROUP_SPEF_fast = $(CHECK_GROUP_SPEF_fast)
-FLAT_TOP_SPEF_slow = $(CHECK_TOP_SPEF_slow)
-FLAT_TOP_SPEF_fast = $(CHECK_TOP_SPEF_fast)
+FLAT_GROUP_SPEF_slow ?= $(CHECK_GROUP_SPEF_slow)
+FLAT_GROUP_SPEF_fast ?= $(CHECK_GROUP_SPEF_fast)
+FLAT_TOP_SPEF_slow ?= $(CHECK_TOP_SPEF_slow)
+FLAT_TOP_SPEF_fast ?= $(CHECK_TOP_SPEF_fast)
 endif
 
 GROUP_POWER_FILE = $(CHECKS_STAGE_OUT)/pgc_group_power.txt
@@ -81,11 +81,11 @@ SENSOR_RUNS = func-slow func-fast shift-slow shift-fast
 FLAT_RUNS = func-slow shift-slow func-fast shift-fast
 
 .PHONY: checks checks-group checks-group-layout checks-group-power checks-top checks-top-layout \
-  checks-sensor-ir checks-flat checks-placed checks-placed-views checks-selftest \
+  checks-sensor-ir checks-flat checks-placed checks-placed-views checks-selftest checks-selftest-flat \
   $(addprefix checks-sensor-timing-,$(SENSOR_RUNS)) $(addprefix checks-flat-,$(FLAT_RUNS))
 
 # Each check runs with 4 threads, so the checks of one target run one after another.
-.NOTPARALLEL: checks checks-group checks-top checks-flat checks-placed checks-selftest
+.NOTPARALLEL: checks checks-group checks-top checks-flat checks-placed checks-selftest checks-selftest-flat
 
 checks: checks-group checks-top
 
@@ -116,9 +116,22 @@ checks-sensor-ir: platform checks-group-power
 # Flat timing: setup at slow and hold at fast, in both modes
 checks-flat: $(addprefix checks-flat-,$(FLAT_RUNS))
 
-$(addprefix checks-flat-,$(FLAT_RUNS)): checks-flat-%:
+$(addprefix checks-flat-,$(FLAT_RUNS)): checks-flat-%: $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST)
 	$(call run_check,flat_$(subst -,_,$*),FLAT_MODE=$(word 1,$(subst -, ,$*)) \
 	  $(call FLAT_TIMING,$(word 2,$(subst -, ,$*))))
+
+# Write the final netlists from the databases
+# The flow's 6_final.v leaves out physical-only cells, the antenna diodes among them, but the
+# extracted SPEF runs some nets through a diode's pin, and the loads beyond it would read no wire.
+ifneq ($(CHECK_STAGE),placed)
+$(CHECKS_STAGE_OUT)/pgc_group.v: $(CHECK_GROUP_ODB)
+	@mkdir -p $(@D)
+	echo 'write_verilog $@' | $(CHECKS_OPENROAD) -db $< /dev/stdin > $@.log 2>&1
+
+$(CHECKS_STAGE_OUT)/pgc_top.v: $(CHECK_TOP_ODB)
+	@mkdir -p $(@D)
+	echo 'write_verilog $@' | $(CHECKS_OPENROAD) -db $< /dev/stdin > $@.log 2>&1
+endif
 
 # Placed netlists and estimated parasitics for the placed stage
 PLACED_LIBS = $(CHECKS_KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIB)
@@ -153,7 +166,7 @@ define expect_fail
 	  grep -E '^(FAIL|fault:)' $(SELFTEST_OUT)/$(1).log | sed 's/^/  /'
 endef
 
-checks-selftest: platform checks-group-power
+checks-selftest: platform checks-group-power checks-selftest-flat
 	$(call expect_fail,utilization,CHECK_UTILIZATION_TARGET=70 CHECK_ODB=$(CHECK_GROUP_ODB) $(LAYOUT_CHECK),utilization)
 	$(call expect_fail,group_top_metal2,CHECK_FAULT=top_metal2 CHECK_ODB=$(CHECK_GROUP_ODB) $(LAYOUT_CHECK),no TopMetal2 in the group)
 	$(call expect_fail,channel,CHECK_FAULT=channel CHECK_ODB=$(CHECK_TOP_ODB) $(LAYOUT_CHECK),channel south of u_group0)
@@ -163,6 +176,15 @@ checks-selftest: platform checks-group-power
 	$(call expect_fail,top_metal2,CHECK_FAULT=top_metal2 CHECK_ODB=$(CHECK_TOP_ODB) $(LAYOUT_CHECK),TopMetal2 keeps)
 	$(call expect_fail,sensor_slack,CHECK_SLACK_LIMIT=8.0 $(call SENSOR_TIMING,slow,func),u_sensor CODE)
 	$(call expect_fail,sensor_ir,CHECK_IR_LIMIT_PCT=0.01 CHECK_OUT=$(SELFTEST_OUT)/ir $(SENSOR_IR),u_sensor/VDD drop)
+	@echo "checks-selftest: every check failed on its bad input"
+
+# Flat timing's own cases
+# flat_parasitics drops the first net of the top's SPEF.
+FLAT_CUT_SPEF = $(SELFTEST_OUT)/pgc_top_cut.spef
+
+checks-selftest-flat: $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST)
 	$(call expect_fail,flat_slack,FLAT_SLACK_LIMIT=30.0 FLAT_MODE=shift $(call FLAT_TIMING,slow),setup WNS)
 	$(call expect_fail,flat_inputs,FLAT_ROOT=$(SELFTEST_OUT)/empty FLAT_MODE=func $(call FLAT_TIMING,slow),.*input files readable)
-	@echo "checks-selftest: every check failed on its bad input"
+	awk '/^\*D_NET/ && !cut {skip = 1; cut = 1} !skip; /^\*END/ {skip = 0}' $(FLAT_TOP_SPEF_slow) > $(FLAT_CUT_SPEF)
+	$(call expect_fail,flat_parasitics,FLAT_MODE=func \
+	  $(subst $(FLAT_TOP_SPEF_slow),$(FLAT_CUT_SPEF),$(call FLAT_TIMING,slow)),parasitics on every loaded net)
