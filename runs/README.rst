@@ -150,3 +150,13 @@ figures.
      - 1,727 router markers, 493 DRC
      - 370,647
      - ``pgc_top_detailed_route.rst``; misses in ``signoff/pending``
+   * - flat timing, shift constraints and the group's port budgets
+     - both levels: pgc_top ``wide`` (ad8f77e), pgc_group ``eco`` (5604985), SDCs of f8f7601
+     - GDS, ``signoff`` (extracted) and flat timing
+     - +0.629 (flat), +0.658 (``signoff``)
+     - 0
+     - -0.074 (flat), -0.054 (``signoff``), both modes; shift was -2.62
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
