@@ -60,37 +60,50 @@ top-check-final-chains:
 
 # Post-route repair on the routed top of TOP_VARIANT, as variant eco, from the parasitics
 # that sign-off extracted from that layout. Parasitics already in TOP_ECO_SPEF are reused.
-# The route after the repair keeps the base route's markers over the SRAM stacks, so it
-# stops after TOP_ECO_ROUTE_ITERATIONS iterations and one antenna round, which take about
-# as long as the new nets need.
+# The route after the repair keeps the base route's markers over the SRAM stacks and will
+# not converge, so it stops at iteration TOP_ECO_ROUTE_ITERATIONS (counted from 0), and
+# one antenna round follows it.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 TOP_ECO_SIGNOFF = $(PROJECT_ROOT)/build/signoff/pgc_top_$(TOP_VARIANT)_parasitics
 TOP_ECO_SPEF ?= $(TOP_ECO_SIGNOFF)/parasitics
 TOP_ECO_ROUTE_ITERATIONS ?= 5
 TOP_ECO_ANTENNA_ITERATIONS ?= 1
-TOP_ECO_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pgc_top/$(TOP_ECO_VARIANT)
 TOP_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-  FLOW_VARIANT=$(TOP_ECO_VARIANT) NUM_CORES=$(TOP_CORES) GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' \
-  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS)
-# The flow reads the source database relative to the variant's results folder.
-TOP_ECO_FROM = $(shell realpath -m --relative-to=$(TOP_ECO_RESULTS) $(TOP_ECO_SOURCE))
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
+  GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS)
 
-.PHONY: top-eco
-top-eco: platform
+# The repair runs twice. The resizer gives the nets that it creates no wire, so the first
+# pass left a new fanout buffer at 1.49 ns of slew, and its antenna diodes pushed two nets
+# over 1 ns. The second pass repairs the first's layout on the flow's own extraction of it,
+# one file for both corners.
+TOP_ECO_FIRST = $(TOP_ECO_VARIANT)_first
+TOP_ECO_FIRST_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pgc_top/$(TOP_ECO_FIRST)
+
+# One pass: variant, folder of the routed source, slow and fast parasitics
+# The flow reads the source database relative to the variant's results folder.
+define top_eco_pass
+	mkdir -p $(TOP_WORK)/results/$(PLATFORM)/pgc_top/$(1) $(TOP_WORK)/logs/$(PLATFORM)/pgc_top/$(1) \
+	  $(TOP_WORK)/reports/$(PLATFORM)/pgc_top/$(1)
+	rm -f $(addprefix $(TOP_WORK)/results/$(PLATFORM)/pgc_top/$(1)/,6_1_fill.* 6_final.* 6_1_merged.gds)
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_ODB=$(shell realpath -m --relative-to=$(TOP_WORK)/results/$(PLATFORM)/pgc_top/$(1) $(2))/6_final.odb \
+	  ECO_SOURCE_SDC=$(shell realpath -m --relative-to=$(TOP_WORK)/results/$(PLATFORM)/pgc_top/$(1) $(2))/6_final.sdc \
+	  ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) ECO_ANTENNA_ITERATIONS=$(TOP_ECO_ANTENNA_ITERATIONS) \
+	  ECO_EXTRA_TCL=$(PROJECT_ROOT)/flow/pgc_top/eco_extra.tcl
+	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+$(TOP_ECO_FIRST_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE)/6_final.odb
 	-if [ ! -f $(TOP_ECO_SPEF)/slow_1p08V_125C.spef ] || [ ! -f $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef ]; then \
 	  signoff run signoff/pgc_top.toml --only parasitics -j $(TOP_CORES) -D variant=$(TOP_VARIANT) \
 	    --out $(TOP_ECO_SIGNOFF); \
 	fi
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/$(PLATFORM)/pgc_top/$(TOP_ECO_VARIANT) \
-	  $(TOP_WORK)/reports/$(PLATFORM)/pgc_top/$(TOP_ECO_VARIANT)
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.* $(TOP_ECO_RESULTS)/6_final.* $(TOP_ECO_RESULTS)/6_1_merged.gds
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_ODB=$(TOP_ECO_FROM)/6_final.odb ECO_SOURCE_SDC=$(TOP_ECO_FROM)/6_final.sdc \
-	  ECO_SPEF_SLOW=$(TOP_ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(TOP_ECO_SPEF)/fast_1p32V_m40C.spef \
-	  ECO_ANTENNA_ITERATIONS=$(TOP_ECO_ANTENNA_ITERATIONS) ECO_EXTRA_TCL=$(PROJECT_ROOT)/flow/pgc_top/eco_extra.tcl
-	$(TOP_ECO_ORFS) do-6_report do-gds
+	$(call top_eco_pass,$(TOP_ECO_FIRST),$(TOP_ECO_SOURCE),$(TOP_ECO_SPEF)/slow_1p08V_125C.spef,$(TOP_ECO_SPEF)/fast_1p32V_m40C.spef)
+
+.PHONY: top-eco
+top-eco: platform $(TOP_ECO_FIRST_RESULTS)/6_final.gds
+	$(call top_eco_pass,$(TOP_ECO_VARIANT),$(TOP_ECO_FIRST_RESULTS),$(TOP_ECO_FIRST_RESULTS)/6_final.spef,$(TOP_ECO_FIRST_RESULTS)/6_final.spef)
 
 # Picture of the routed top for the documents
 .PHONY: top-image-routed
