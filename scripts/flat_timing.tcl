@@ -52,7 +52,7 @@ proc arrival {pin side {edges {rise fall}}} {
     while {[$paths has_next]} {
       set path [$paths next]
       set tag [$path tag]
-      if {[lindex $tag 3] eq "pat_clk" && ![string match "*(clock *" $tag]} {
+      if {[lindex [split $tag " "] 3] eq "pat_clk" && ![string match "*(clock *" $tag]} {
         set found [worst $found [sta::time_sta_ui [$path arrival]] $side]
       }
     }
