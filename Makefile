@@ -31,9 +31,9 @@ group-place: platform
 	  RUN_LOG_NAME_STEM=3_6_place_report
 
 # Floorplan check
-# At 56% of the 1,096,191 um2 core with the two SRAMs (300,205 um2), the
-# standard cells fill 39.4% of the core that the SRAMs leave, within 3 points.
-GROUP_UTILIZATION = 39.4 3.0
+# At 56% of the 1,110,598 um2 core with the two SRAMs (300,205 um2), the
+# standard cells fill 39.7% of the core that the SRAMs leave, within 3 points.
+GROUP_UTILIZATION = 39.7 3.0
 
 group-check-floorplan: group-place
 	CHECK_ODB=$(GROUP_RESULTS)/3_place.odb CHECK_UTILIZATION="$(GROUP_UTILIZATION)" \
@@ -98,6 +98,7 @@ include flow/ci.mk
 # Project checks on the final layouts and netlists
 include flow/checks.mk
 include flow/sims.mk
+include flow/handoff.mk
 
 # Full sign-off run
 include flow/signoff.mk

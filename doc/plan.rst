@@ -275,26 +275,73 @@ groups' 56% without the spine growing.
    * - group standard cells
      - 18,498 cells, 322,960 um2, 3,050 flip-flops
      - placed, with scan flip-flops and buffers
-   * - group outline and utilization
-     - 1,060.32 x 1,050.84 um, 56.8% with its SRAMs
-     - 1,096,195 um2 of core
    * - group outline at exactly 56%
-     - 1,060.32 x about 1,067 um
-     - (322,960 + 300,205) / 0.56 = 1,112,795 um2 of core
+     - 1,112,795 um2 of core
+     - (322,960 + 300,205) / 0.56
    * - top standard cells
      - 17,177 cells, 317,954 um2, 3,121 flip-flops
      - placed, with scan flip-flops and buffers
-   * - die and top utilization
-     - 2,945.2 x 2,177.1 um (6.41 mm2, 1.35:1), 55.6%
-     - over the die less the group outlines (1,955,088 um2)
-   * - die at exactly 56% at both levels
-     - 2,945.2 x about 2,196 um (6.47 mm2, 1.34:1)
-     - the taller group outline, and 42 um rather than 55 um of north and south margin,
-       so that the top keeps 1,942,261 um2 outside the groups
+   * - top macros
+     - 769,712 um2
+     - five SRAMs and the sensor
+   * - top area outside the groups at exactly 56%
+     - 1,942,261 um2
+     - (317,954 + 769,712) / 0.56
 
-The die stays near 1.35:1 rather than 1.25:1, since its width is two group outlines and a
-spine no narrower than an SRAM, and its height two group outlines. After the tree, hold
-repair and the post-route repair the group's cells fill 62.1% of its core with the SRAMs.
+Outline
+~~~~~~~
+
+The outline at RTL freeze is held to at most 1,132,000 um2 for the group and 6,470,000 um2
+for the die, with the die between 1.20:1 and 1.30:1. The die's width is two group
+outlines, a spine no narrower than an SRAM (784.48 um and two gaps) and two 14 um edge
+strips, and its height two group outlines, a 20 um channel and the north and south
+margins. With the first group outline (1,060.32 x 1,050.84 um) the die came to 2,945.2 x
+2,177.1 um, 1.35:1, with 27.5 um margins over the 25 um allowed for plain channels. The
+group is therefore narrower and taller:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - group die
+     - 1,026.24 x 1,099.98 um (1,128,843 um2)
+     - 2,138 sites of 0.48 um and 291 rows of 3.78 um, margins of 4.8 um and 3.78 um
+   * - group core and utilization at freeze
+     - 1,016.64 x 1,092.42 um (1,110,598 um2), 56.1%
+     - (322,960 + 300,205) / 1,110,598
+   * - room west of the SRAM stack
+     - 191.5 um (225.6 um in the first outline)
+     - the stack keeps its 40.64 um east corridor
+   * - room below the SRAM stack
+     - 574.6 um over the whole width
+     - the stack is 515 um tall with its 35-row channel
+   * - compare region
+     - 173.76 um wide, from the north edge down to 55% density
+     - ``flow/pgc_group/macros.tcl`` derives its height from its cells
+   * - die
+     - 2,880.4 x 2,243.96 um (6,463,545 um2), 1.284:1
+     - 2 x 1,026.24 + 799.92 + 2 x 14 across, 2 x 1,099.98 + 20 + 2 x 12 down
+   * - spine
+     - 799.92 um, 7.72 um beside each SRAM
+     - the die width is 7.2k + 14.8 um, so that the east groups' outer pins lie in a
+       routing cell mostly in the edge strip, as the west groups' do
+   * - north and south margins
+     - 12.0 um
+     - keeps the bottom row, which holds tie cells, 4.4 um clear of the row cut beside
+       the groups
+   * - center band
+     - 830.26 um
+     - the height left between bank 1 and the fail log above a 62.26 um south band
+   * - top utilization at freeze
+     - 55.8%
+     - 1,087,666 um2 over the 1,948,171 um2 outside the group outlines
+
+The outline leaves almost no area: about 3,200 um2 in the group, less than one row, and
+about 2 um of die height. Area for later fixes must come from inside it, and a group RTL
+change is measured again before the outline is judged. The outline was reviewed before it
+was built (:doc:`design_review`, outline review).
 
 Measured at the first placements (estimates until the levels are routed):
 
@@ -325,8 +372,8 @@ Measured at the first placements (estimates until the levels are routed):
 
 With the shorter groups the die's height is set by the groups and its width by the
 SRAM-wide spine, so the die is 1.37:1 rather than about 1.25:1. Holding 1.25:1 at this
-width would leave the top at 42.5%; a narrower and taller group outline would bring the
-ratio nearer without that loss, and is left for the outline at RTL freeze.
+width would leave the top at 42.5%. The narrower and taller group of the outline above
+brings the ratio to 1.284:1 without that loss.
 
 The top holds about 1.35 times the planned cells and twice the planned flip-flops,
 mostly in the fetch's held loop words and prefetch queue, the vector memory's pin and
@@ -373,8 +420,8 @@ The spine, from north to south:
 
 SRAMs block Metal1 to Metal4 and Metal5 runs east and west, so every signal between
 bands crosses an SRAM stack on TopMetal1, which runs north and south. TopMetal1 is 1.64
-um wide with 1.64 um spacing, so of the 344 tracks of 2.28 um over a 784 um stack only
-every other one can be used, about 170. Each stack is therefore held under 160 crossing
+um wide with 1.64 um spacing, so its tracks are 3.28 um apart, about 233 over a 784 um
+SRAM less the SRAM's own supply straps at each end. Each stack is held under 160 crossing
 signals, counted from the placed netlist by the floorplan check:
 
 * each bank pair's read data is multiplexed in its channel, so one 64-bit bus, the word
@@ -387,7 +434,9 @@ signals, counted from the placed netlist by the floorplan check:
 * the test ports are on the south edge, so only the group chains cross the south stack.
 
 That gives about 125 signals over banks 0 and 1 and about 155 over the fail log, with
-TopMetal1 over the stacks kept free of power straps.
+TopMetal1 over the stacks kept free of power straps. The placed top of the final outline
+has 138 over bank 1 and 148 over the fail log and bank 2 (``make top-place``, floorplan
+check).
 
 Power grid
 ----------
@@ -401,6 +450,14 @@ neighbour that runs beside them for over 50 um. The sensor's ``VDD`` and ``VSS``
 reach the grid through their own short straps. The 3% static IR-drop limit per rail is
 shared out as 1.0% in the group and 2.0% in the top, and the sensor's pins are held to
 1% by the project's own script.
+
+Each top SRAM is fed by a VDD and a VSS TopMetal1 strap at each end, inside its outline,
+and ten 4 um Metal5 stripes of each net cross its Metal4 supply pins. An SRAM takes 80 pJ
+an access (Liberty, typical), 7.8 mA at an access every cycle, spread along its 784 um.
+Fed from both ends, the stripes drop that current times about 0.25 ohm, 2 mV or 0.17% of
+the top's share, and leave 70% of Metal5 over the stack to the signals that drop there
+from TopMetal1. The first grid fed each net from one end only through 8 um stripes, which
+covered 16 um of every 20 um.
 
 Scan and clock gating
 ---------------------
