@@ -92,6 +92,7 @@ define top_eco_pass
 	  ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) ECO_ANTENNA_ITERATIONS=$(TOP_ECO_ANTENNA_ITERATIONS) \
 	  ECO_EXTRA_TCL=$(PROJECT_ROOT)/flow/pgc_top/eco_extra.tcl
 	$(TOP_ECO_ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	cp $(TOP_WORK)/results/$(PLATFORM)/pgc_top/$(1)/6_1_fill.sdc $(TOP_WORK)/results/$(PLATFORM)/pgc_top/$(1)/6_final.sdc
 endef
 
 $(TOP_ECO_FIRST_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE)/6_final.odb
