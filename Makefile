@@ -99,7 +99,6 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/sims.mk
 include flow/handoff.mk
-include flow/handoff.mk
 
 # Full sign-off run
 include flow/signoff.mk
