@@ -1,0 +1,442 @@
+Integration notes
+=================
+
+``pgc_top`` is a hard block for the chip's floorplan. It holds four copies of the
+socket-group partition ``pgc_group`` at its corners (``u_group0`` north-west R0,
+``u_group1`` south-west MX, ``u_group2`` north-east MY, ``u_group3`` south-east R180), a
+spine between them with five SRAMs, and the thermal sensor ``u_sensor`` at the centre of
+the north edge. You place it as one macro from ``build/handoff/lef/pgc_top.lef`` and
+``build/handoff/gds/pgc_top.gds``, which already contains the groups and the SRAMs. What
+the ports do is specified in :doc:`interface`, and the floorplan is derived in
+:doc:`plan`.
+
+Views
+-----
+
+``make handoff`` writes every view into ``build/handoff`` and checks each one as it is
+made. ``make handoff-selftest`` then runs every check on a bad copy of its input and on a
+missing input, and fails unless each check fails. The inputs are make variables
+(``HANDOFF_GROUP_RESULTS``, ``HANDOFF_TOP_RESULTS``, ``HANDOFF_GROUP_VIEWS``,
+``HANDOFF_GROUP_LEF``, ``HANDOFF_GROUP_SPEF``, ``HANDOFF_TOP_SPEF``), whose defaults are
+the repaired group (``eco``), the top of ``TOP_VARIANT`` and sign-off's extracted
+parasitics. The group's views come from ``make group-final-views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - made from
+     - checked against
+   * - layout
+     - ``gds/pgc_top.gds``, ``gds/pgc_group.gds``
+     - the flow's merged ``6_final.gds`` of each level
+     - one top cell; the group's and the SRAM's cells shape for shape as in their own GDS;
+       each macro at the place and orientation of the DEF; extent equal to the die
+   * - abstract
+     - ``lef/pgc_top.lef``, ``lef/pgc_group.lef``
+     - ``write_abstract_lef`` on the final database
+     - size; every port a pin with the database's direction, use and shapes on the edge;
+       supply pins on TopMetal2 (top) and TopMetal1 (group); obstructions on every layer
+       up to TopMetal2 (top) or TopMetal1 (group); the group's ``SYMMETRY X Y``
+   * - timing
+     - ``lib/pgc_top_{slow,typ,fast}.lib``, ``lib/pgc_group_{slow,typ,fast}.lib``
+     - ``write_timing_model`` in one session per corner, from the final database, sign-off's
+       SPEF of that corner and the functional SDC without its driving cells, with clocks
+       propagated
+     - a timing run of the same database at the same corner: setup and hold of sample
+       inputs and late and early clock-to-output of sample outputs of every port class,
+       within 0.010 ns, and each clock pin's insertion delay (``min/max_clock_tree_path``)
+       against the earliest and latest register clock arrival, within 0.010 ns
+   * - parasitics
+     - ``spef/LEVEL_CORNER.spef``
+     - sign-off's extraction at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+     - the design name and the presence of nets; the Liberty and SDC checks read them
+   * - constraints
+     - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
+     - ``write_sdc`` from a session in each mode with the project's SDC read as sign-off
+       reads it, on the routed database at the slow corner
+     - no ``source`` and no path outside the file; the routed database timed with the
+       written file gives every port's setup and hold slack, WNS, TNS and endpoint count
+       of the project's SDC within 0.001 ns
+   * - netlist
+     - ``netlist/pgc_top_flat.v``
+     - each level's netlist written from its final database, the group's module once for
+       its four copies
+     - read and linked in OpenSTA with every library, without a warning or a cell
+       outside the libraries; the scan shift (``tb/scan/run_scan_shift.py``) through all
+       20 chains with the chain lengths below
+
+The hand-off SDC counts the port budgets from a register clock pin near the mean clock
+arrival (``-reference_pin``), as the project's SDC does. The pin was chosen at the slow
+corner. The Liberty views were written without the SDC's driving cells, so their arcs
+start at an ideal edge at the pin, and they hold neither the 5% OCV derate nor the clock
+uncertainty, which your own constraints add.
+
+The netlists are written from the databases rather than taken from the flow's
+``6_final.v``, whose group netlist leaves out the 63 antenna diodes that the extracted
+SPEF names.
+
+Sizes
+-----
+
+The sizes below are those of one run. The outline is being changed to a narrower and
+taller die, and this table is the one place to update when that run is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - run
+   * - die
+     - 2,945.2 x 2,177.1 um
+     - ``pgc_top wide`` on ad8f77e, routed
+   * - group outline
+     - 1,060.32 x 1,050.84 um
+     - ``pgc_group eco`` on 5604985, routed
+   * - die, next outline
+     - about 2,880.4 x 2,243.96 um
+     - under way, not yet routed
+   * - group outline, next outline
+     - about 1,026.24 x 1,099.98 um
+     - under way, not yet routed
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func``
+     - ``shift``
+   * - ``pat_clk``
+     - pad ring, north edge of the spine, east of the sensor
+     - 8.5 ns (117.6 MHz)
+     - 40 ns
+   * - ``fab_clk``
+     - AHB fabric, north edge of the spine, west of the sensor
+     - 20 ns, asynchronous to ``pat_clk``
+     - 40 ns, the same waveform as ``pat_clk``
+
+Setup uncertainty is 250 ps and hold uncertainty 50 ps on both clocks in both modes. The
+two clocks are crossed only inside the top, through Gray-coded FIFOs, so no path between
+them needs a constraint at the chip. Each clock pin carries the block's insertion delay in
+its Liberty view, so that the chip's tree can balance against it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - slow, min to max (ns)
+     - typical
+     - fast
+   * - ``pat_clk``
+     - 0.651 to 3.474
+     - 0.427 to 2.198
+     - 0.305 to 1.525
+   * - ``fab_clk``
+     - 0.541 to 0.574
+     - 0.347 to 0.371
+     - 0.243 to 0.262
+
+The wide ``pat_clk`` range is the groups' own trees, which the top's tree reaches earlier
+than its spine registers (plan, "Clock tree").
+
+Scan shift
+----------
+
+In ``shift`` the tester drives ``scan_en`` and ``test_mode`` at 1, holds ``pat_rst_n``
+and ``fab_rst_n`` at 1, and runs both clocks at 25 MHz from one scan clock. The scan
+enable opens every clock gate, and ``test_mode`` makes the reset synchronizers pass the
+reset pins straight through. In functional use, ``scan_en`` and ``test_mode`` must be held
+at 0.
+
+There are 20 chains, each between ``scan_in[n]`` and ``scan_out[n]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock
+     - length
+   * - 0 to 15 (``4*g`` to ``4*g+3`` for group g)
+     - groups
+     - ``pat_clk``
+     - 763, 762, 763, 762 in each group
+   * - 16, 17, 18
+     - top
+     - ``pat_clk``
+     - 974 each
+   * - 19
+     - top
+     - ``fab_clk``
+     - 193
+
+The lengths were measured by shifting the flat hand-off netlist in Icarus
+(``tb/scan/run_scan_shift.py``): 15,315 scan flip-flops, every one in a chain.
+
+Resets
+------
+
+``pat_rst_n`` and ``fab_rst_n`` are asynchronous, active low, and enter two-flop
+synchronizers in both domains. Each must be held low for at least 80 ns (four ``fab_clk``
+cycles), with both clocks running. The pins are bounded by one pattern period in the
+SDC and carry no hold check. What each reset does alone and together is specified in
+:doc:`interface`, "Resets".
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are on TopMetal2 only:
+10 um stripes of each net every 50 um run east to west over the whole die, and each stripe
+ends in a 10 x 10 um pin at the west and at the east edge (86 pins of each net on the west
+edge and 87 on the east edge in the run above). You feed the block at these pins, from both
+edges, and keep TopMetal2 free over the die. The groups and the SRAMs are joined inside the
+block. Lines on TopMetal2 wider than 5 um must keep 5 um from a neighbour that runs beside
+them for over 50 um (the kit's TM2.bR), which applies to your feeds as well.
+
+The specification allows 3% of static IR drop per rail, shared as 1.0% in the group and
+2.0% in the top, each measured with ideal sources at the feed pins. Measured, the group
+drops 0.071% and the top 0.255% (sign-off of ``pgc_group eco`` and ``pgc_top wide``), 0.33%
+together, so 2.67 points of the 3% are unused. If the chip counts the 3% from its pads, its
+own grid up to the feed pins can take up to about 2.6 points with these figures, and the
+two shares above stay the limits that the levels are signed off against.
+
+Pin map
+-------
+
+The block's ports are placed by ``flow/pgc_top/pin_place.tcl`` and the groups' by
+``flow/pgc_group/floorplan.tcl``. The map is given relative to the outline, so it holds for
+the next outline as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - position and layer
+   * - north, spine
+     - ``ts_ana_p``, ``ts_ana_n``
+     - straight above the sensor's own ``ANA_P`` and ``ANA_N``, Metal4
+   * - north, spine
+     - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
+     - west of the sensor, spread evenly from 10 um inside the spine's west edge to 25 um
+       short of the sensor, in reverse order (``fab_clk`` nearest the sensor), Metal2
+   * - north, spine
+     - ``pat_clk``, ``pat_rst_n``, ``run_start``, ``run_stop``, ``run_resume``
+     - east of the sensor, 5 um apart in that order from 25 um beyond it, Metal2
+   * - south, spine
+     - ``scan_in[19:0]``, ``test_mode``, ``scan_en``, ``sts_*``, ``scan_out[19:0]``
+     - spread evenly in that order between 10 um inside the spine's west and east edges,
+       Metal2
+   * - west
+     - ``skt0_*`` (north half), ``skt1_*`` (south half)
+     - each pin level with its group's own pin, Metal3
+   * - east
+     - ``skt2_*`` (north half), ``skt3_*`` (south half)
+     - as on the west edge
+
+Inside a group, in its own R0 frame, the compare pins sit on the outer edge's half away
+from the die's middle, bit 0 nearest the middle of the group's edge, and the drive pins in
+the half towards the die's middle, channel 0 nearest the middle, each channel's
+``skt_drive`` beside its ``skt_drive_en``. Both rows start 10 um from the middle of the edge
+and end 10 um from its corner. Because the south groups are mirrored about x, every group's
+drive pins face the die's horizontal centre line and its compare pins the north or south
+edge. The spine-side pins of every copy are within 150 um of the die's centre.
+
+Thermal sensor pins
+-------------------
+
+``ts_ana_p`` and ``ts_ana_n`` connect the sensor's analog pins straight to the north edge,
+and you route them straight to the pad ring. They carry no digital timing and are left out
+of the SDC. The abstract marks them ``USE SIGNAL``, as the database does, so give them your
+own analog routing rule. The sensor's digital pins are internal:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - timing, from the data sheet (``views/thermal_sensor_*.lib``, every corner alike)
+   * - ``CLK``
+     - in
+     - ``pat_clk`` through a clock gate, slew at most 0.5 ns
+   * - ``EN``, ``START``
+     - in
+     - setup 3.0 ns, hold 0.3 ns to ``CLK``
+   * - ``CODE[9:0]``, ``VALID``
+     - out
+     - valid 3.5 ns after ``CLK``, 0.8 ns at the earliest (assumed, not in the data sheet),
+       load at most 0.1 pF
+
+Their slack, the halo and the drop at the sensor's supply pins are recorded in
+:doc:`sensor`.
+
+Interface budgets
+-----------------
+
+Die ports, from ``constraints/pgc_top_func.sdc`` and ``pgc_top_shift.sdc``. Delays are
+outside the block, counted from the block's mean register clock arrival. Every minimum is
+0 ns, so hold gets no credit from outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` input, output (ns)
+     - ``shift`` input, output (ns)
+     - load
+   * - ``skt*_compare``, ``skt*_drive``, ``skt*_drive_en``
+     - ``pat_clk``
+     - 4.6, 4.6
+     - 4.6, 4.6
+     - 60 fF
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 9.0, 9.0 of 20
+     - 9.0, 9.0
+     - 20 fF
+   * - ``run_start``, ``run_stop``, ``run_resume``
+     - ``pat_clk``
+     - 3.4 (inputs)
+     - 3.4 (inputs)
+     - 20 fF
+   * - ``sts_*``
+     - ``pat_clk``
+     - 3.4 (outputs)
+     - 3.4 (outputs)
+     - 20 fF
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``scan_en``, ``test_mode``
+     - ``pat_clk``
+     - 3.4, 3.4
+     - 16.0, 16.0 (scan ports)
+     - 20 fF
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``fab_clk``
+     - 9.0, 9.0
+     - 16.0, 16.0
+     - 20 fF
+   * - ``pat_rst_n``, ``fab_rst_n``
+     - none
+     - at most 8.5 ns to the first synchronizer stage, no hold
+     - held at 1
+     - 20 fF
+
+Inputs are driven by ``sg13g2_buf_4`` in the SDC. The group's spine-side ports, from
+``constraints/pgc_group_func.sdc`` and ``pgc_group_shift.sdc`` at 1315525, were budgeted by
+class from flat timing of the routed top at both corners, with 0.2 ns of setup and 0.05 ns
+of hold margin. They count from each copy's own mean clock arrival, and a negative minimum
+means that the top holds the data past the group's mean clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - max (ns)
+     - min (ns)
+   * - ``vec_start``, ``vec_data``
+     - in
+     - 1.40
+     - -0.05
+   * - ``ctl_run``, ``ctl_clear``
+     - in
+     - 1.45
+     - 0.05
+   * - ``pat_rst_n``
+     - in
+     - 3.75
+     - 0.70
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 2.55
+     - 0.05
+   * - ``cfg_ack``, ``cfg_error``, ``cfg_rdata``
+     - out
+     - 3.05
+     - 0.00
+   * - ``evt_strobe``, ``evt_fail``, ``evt_ready``, ``evt_error``
+     - out
+     - 0.95
+     - -0.25
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - in, out
+     - 5.20 (17.80 in ``shift``)
+     - 0.10
+   * - ``skt_compare``, ``skt_drive``, ``skt_drive_en``
+     - in, out
+     - 4.9 (the die's 4.6 and 0.3 for the top's route)
+     - 0.0
+
+The spine-side figures are the same in both modes.
+
+What was checked
+----------------
+
+The figures of this page come from ``make handoff`` and ``make handoff-selftest``
+(``flow/handoff.mk`` of 342c886, run on ad9d63b) on the routed top ``pgc_top wide``
+(ad8f77e, band drivers renamed) and the repaired group ``pgc_group eco`` (5604985), with
+sign-off's parasitics of those layouts. The hand-off took 4 minutes and the self-test 3
+minutes on four threads. Every check passed except the top's Liberty at each corner (4 of
+its 29 items, see the open items), and every check of the self-test failed on its bad
+input and on a missing input. The SRAM views of the kit exist at
+all three corners, so no view rests on a typical-only SRAM model. Note that the kit's fast
+SRAM view is at -55 C and the cells' at -40 C.
+
+The following were not checked by the hand-off:
+
+* DRC, LVS and antennas of the merged GDS, which sign-off judges on each level, and which
+  fail on the top (open items below).
+* The Liberty views in ``shift``: they are written in ``func`` only.
+* Power in the views: the Liberty files carry no power, and the drop figures rest on
+  vectorless power.
+* Antenna areas in the abstracts, which OpenROAD's abstract does not write.
+* The sensor's own layout, which is a black box with an empty cell in the GDS.
+* Timing across the boundary through the views; flat timing of the netlists with SPEF
+  (``make checks-flat``) is the reference for that.
+
+Open items
+----------
+
+The block is **not signed off**. These items stand open with their figures (``README.md``
+and ``signoff/pending``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - top routing, DRC, LVS
+     - 1,727 router markers, 493 DRC markers (TM1.b 399, M4.b 46), 5 LVS shorts over the
+       SRAM stacks, ``pgc_top wide``
+   * - top antennas
+     - 13 nets over the ratio of 200, worst 231
+   * - top hold
+     - -0.054 ns in ``func`` at fast on 24 SRAM data inputs of bank 0
+   * - top and group slew
+     - top 2 pins at 1.065 ns, group 4 pins up to 1.525 ns (limit 1 ns); group clock slew
+       168.8 ps at the typical corner on 2 pins (limit 150 ps)
+   * - flat timing
+     - setup +0.629 ns; hold -0.074 ns (``func``, fast) before the shift SDC and group
+       budgets were revised
+   * - top Liberty, early clock-to-output
+     - the view keeps one delay table per output arc, so its early arcs read the late path:
+       up to 0.063 ns later than the layout's earliest path on ``sts_*`` and ``ahb_hrdata``
+       at every corner (``make handoff``, 4 arcs of 12 per corner over 0.010 ns). Hold at a
+       receiver of these outputs is optimistic by that much through the view.
+   * - group Liberty library revision
+     - the group's views are written with the platform's copy of the cell Liberty
+       (revision 0.1.3), and the project's flat timing reads the kit's (revision 0.1.4).
+       Against the kit's cells the group's layout times 0.016 to 0.059 ns worse at the
+       slow corner than its views say (same samples).
+   * - outline
+     - die 1.35:1 rather than about 1.25:1; north and south plain channels 27.54 and
+       27.72 um (limit 25 um)
+   * - group utilization after routing
+     - 62.1% (56% at RTL freeze, met at placement)
