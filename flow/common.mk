@@ -13,11 +13,20 @@ PLATFORM_OVERLAY = $(PROJECT_ROOT)/flow/platform
 export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/$(PLATFORM)
 PLATFORM_STAMP = $(PLATFORM_DIR)/.copied
 
-$(PLATFORM_STAMP): $(PLATFORM_OVERLAY)/make_tracks.tcl $(PLATFORM_OVERLAY)/fastroute.tcl
+# The platform carries revision 0.1.3 of the cells' Liberty, and the kit and sign-off read
+# 0.1.4, which times the group's layout 16 to 59 ps slower at the slow corner. The copy
+# takes the kit's Liberty, so that the flow repairs against the models that sign it off.
+PDK_ROOT ?= /opt/pdk
+KIT_CELL_LIBS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_, \
+  slow_1p08V_125C.lib typ_1p20V_25C.lib fast_1p32V_m40C.lib)
+
+$(PLATFORM_STAMP): $(PLATFORM_OVERLAY)/make_tracks.tcl $(PLATFORM_OVERLAY)/fastroute.tcl $(KIT_CELL_LIBS) \
+    $(PROJECT_ROOT)/flow/common.mk
 	rm -rf $(PLATFORM_DIR).new
 	mkdir -p $(dir $(PLATFORM_DIR))
 	cp -r $(PLATFORM_SOURCE) $(PLATFORM_DIR).new
-	cp $^ $(PLATFORM_DIR).new/
+	cp $(PLATFORM_OVERLAY)/make_tracks.tcl $(PLATFORM_OVERLAY)/fastroute.tcl $(PLATFORM_DIR).new/
+	cp $(KIT_CELL_LIBS) $(PLATFORM_DIR).new/lib/
 	rm -rf $(PLATFORM_DIR)
 	mv $(PLATFORM_DIR).new $(PLATFORM_DIR)
 	touch $@
@@ -40,7 +49,6 @@ export LOAD_ADDITIONAL_FILES = 0
 # The views come from the kit itself. The platform's copy of the Liberty gives
 # the read data pins a max_capacitance of 6.4e-14 in a pF library, which
 # stops the resizer (RSZ-0169). The kit's copy reads 0.064.
-PDK_ROOT ?= /opt/pdk
 SRAM_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_LEF = $(SRAM_VIEWS)/lef/$(SRAM_MACRO).lef
