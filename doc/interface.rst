@@ -82,9 +82,9 @@ Top ports
      - scan chain outputs
 
 Scan chains 0 to 15 belong to the groups (chains ``4*g`` to ``4*g+3`` to group g),
-chains 16 and 17 to the top's ``pat_clk`` registers and chain 18 to its ``fab_clk``
-registers. In the RTL the top's own scan outputs are tied low; the chains are stitched
-after placement.
+chains 16 to 18 to the top's ``pat_clk`` registers and chain 19 to its ``fab_clk``
+registers. In the RTL the top's own scan outputs (``scan_out[19:16]``) are tied low; the
+chains are stitched after placement.
 
 Group ports
 -----------
