@@ -13,8 +13,9 @@ Running the checks
 ------------------
 
 The checks read the final databases and their extracted parasitics, so both levels must
-have been taken through the flow to ``6_final.odb`` and through ``signoff run``, which
-writes ``build/signoff/NAME/parasitics/CORNER.spef``. You then run:
+have been taken through the flow to ``6_final.odb`` (the group through its post-route
+repair, ``make group-eco``) and through ``signoff run``, which writes
+``build/signoff/NAME/parasitics/CORNER.spef``. You then run:
 
 .. code-block:: sh
 
@@ -24,8 +25,8 @@ writes ``build/signoff/NAME/parasitics/CORNER.spef``. You then run:
 one ``PASS`` or ``FAIL`` line per item, and ends with ``CHECK PASS`` or ``CHECK FAIL``
 (``FLAT PASS`` or ``FLAT FAIL`` for flat timing). It exits non-zero on a failure, and
 also when a file that it needs is missing or the tool stops, so a check that cannot run
-fails. Logs are kept in ``build/checks/final/``. Each check runs with four threads, and
-the checks of one target run one after another.
+fails. Logs are kept in ``build/checks/STAGE/`` (``build/checks/final/`` by default). Each
+check runs with four threads, and the checks of one target run one after another.
 
 .. list-table::
    :header-rows: 1
@@ -35,16 +36,21 @@ the checks of one target run one after another.
    * - ``checks-group``
      - the group's layout check and its power at the typical corner
    * - ``checks-top``
-     - the top's layout check, the sensor's interface timing at the slow and fast corners
-       and the IR drop at the sensor; it measures the group's power first
+     - the top's layout check, the sensor's interface timing in ``func`` and ``shift`` at
+       the slow and fast corners (``checks-sensor-timing-MODE-CORNER``) and the IR drop at
+       the sensor; it measures the group's power first
    * - ``checks``
      - both of the above
    * - ``checks-flat``
      - flat timing in ``func`` and ``shift``, at the slow and the fast corner
+       (``checks-flat-MODE-CORNER``), after writing both levels' netlists from their
+       databases
    * - ``checks-placed``
      - every check above on the placed databases, with estimates (see below)
    * - ``checks-selftest``
-     - each check on a bad input, which it must fail
+     - each check on a bad input, which it must fail, flat timing's cases included
+   * - ``checks-selftest-flat``
+     - flat timing's cases of the self-test alone
 
 The inputs are make variables, so you can point a check at another database:
 
@@ -54,9 +60,10 @@ The inputs are make variables, so you can point a check at another database:
    * - variable
      - default
    * - ``CHECK_GROUP_ODB``, ``CHECK_TOP_ODB``
-     - ``6_final.odb`` in each level's results folder
+     - ``6_final.odb`` of the repaired group (variant ``eco``) and of the top's
+       ``TOP_VARIANT``
    * - ``CHECK_GROUP_NETLIST``, ``CHECK_TOP_NETLIST``
-     - ``6_final.v`` beside it
+     - ``build/checks/STAGE/pgc_group.v`` and ``pgc_top.v``, written from the databases
    * - ``CHECK_GROUP_SPEF_slow``, ``_typ``, ``_fast`` and the same for ``TOP``
      - ``build/signoff/pgc_group/parasitics/slow_1p08V_125C.spef`` and so on
    * - ``CHECK_STAGE``
@@ -106,7 +113,7 @@ apply to in its sections "Floorplan" and "Power grid".
      - none
      -
    * - setup and hold slack at the sensor's ``CLK``, ``EN``, ``START``, ``CODE[9:0]``
-       and ``VALID``, ``func``, slow and fast corners
+       and ``VALID``, ``func`` and ``shift``, slow and fast corners
      - at least 0
      - ``CHECK_SLACK_LIMIT``
    * - static IR drop at the sensor's ``VDD`` and at its ``VSS``, typical corner
@@ -115,6 +122,13 @@ apply to in its sections "Floorplan" and "Power grid".
    * - flat setup and hold WNS, ``func`` and ``shift``, slow and fast corners
      - at least 0
      - ``FLAT_SLACK_LIMIT``
+   * - slack across each group copy's inputs and outputs in flat timing, setup at the slow
+       corner and hold at the fast one
+     - at least 0
+     - ``FLAT_SLACK_LIMIT``
+   * - loaded nets without parasitics, in flat timing
+     - none
+     -
 
 The utilization target holds at RTL freeze and is reported against at every stage. The
 1% at the sensor is part of the 3% per rail, of which the top's share is 2.0%.
@@ -146,11 +160,12 @@ belong to different nets and touch are a short. For every other pair in which on
 is wider than 5 um, the spacing is measured where the two run side by side for more than
 50 um. Vias are left out, because their TopMetal2 lies inside the stripes.
 
-The sensor's interface is timed in one OpenROAD session per corner, on the top's database
-with its SPEF, the groups by their views and the clocks propagated. ``EN`` and ``START``
-are judged by the paths that end at them, ``CODE[9:0]`` and ``VALID`` by the paths through
-them to their capturing registers, and ``CLK`` by every path that the sensor launches.
-Both setup and hold are judged at both corners.
+The sensor's interface is timed in one OpenROAD session per mode and corner, on the top's
+database with its SPEF and the mode's SDC, the groups by their views and the clocks
+propagated. ``EN`` and ``START`` are judged by the paths that end at them, ``CODE[9:0]``
+and ``VALID`` by the paths through them to their capturing registers, and ``CLK`` by every
+path that the sensor launches. Both setup and hold are judged at both corners in both
+modes.
 
 The IR drop is solved by ``analyze_power_grid`` for ``VDD`` and for ``VSS``, fed at the
 feed pins on the ends of the TopMetal2 stripes at the east and west edges. The layer and
@@ -168,32 +183,68 @@ voltage of the sensor's own ``VDD`` and ``VSS`` terminals in the solver's voltag
 Flat timing
 -----------
 
+``make checks-flat`` first writes the netlist of each level from its database into
+``build/checks/STAGE/`` (``pgc_top.v`` and ``pgc_group.v``). The flow's ``6_final.v`` is not
+used, because it leaves out physical-only cells, the antenna diodes among them, while the
+extracted SPEF runs some nets through a diode's pin, and the loads beyond it would read no
+wire.
+
 ``scripts/flat_timing.tcl`` reads the kit's Liberty at one corner per session, the SRAM's
-and the sensor's, both levels' netlists, and links ``pgc_top``, whose netlist holds four
+and the sensor's, both netlists, and links ``pgc_top``, whose netlist holds four
 instances of the module ``pgc_group``. It reads the top's SPEF and the group's SPEF for
 each copy with ``read_spef -path u_groupN``, and the mode's SDC as sign-off reads it, with
-``scan_en`` and ``test_mode`` held low in ``func``. The clocks are propagated. Every driven
-net must carry parasitics.
+``scan_en`` and ``test_mode`` held low in ``func``. The clocks are propagated.
 
 Note that the SPEF files are read once, after the SDC. A second reading with ``-path``
 adds to the first and doubles every group net's load, and a second reading of the top's
 SPEF clears the group side of each net that crosses a group boundary.
 
-The slow corner's session reports setup first and the fast corner's hold first, with the
-ten worst paths; each judges both. It then gives the worst slack across each group's
-ports, as a table of the group's buses and in
-``build/checks/STAGE/flat/MODE_CORNER_crossings.tsv``, one row per port. A port's slack is
-the worst slack of the loads on its far side: inside the group for an input and outside it
-for an output, so every path counted crosses the port. The group's spine-side port delays
-are rebudgeted from this table, as one set that holds for all four copies.
+Every net with a load must carry parasitics. The check fails on a driver that has none and on
+one whose SPEF reaches only some of its loads, and lists each such driver with the loads that
+read no wire. A pin with nothing on it has no wire and is left out.
+
+The slow corner's session reports setup first and the fast corner's hold first; each judges
+both. It prints one summary line for its mode and corner, with the setup and hold WNS and
+TNS and the number of loaded nets without parasitics, and then the ten worst paths, one for
+each endpoint. Next it gives the worst slack across each group's ports, as a table of the
+group's buses. A port's slack is the worst slack of the loads on its far side: inside the
+group for an input and outside it for an output, so every path counted crosses the port.
+
+Last, it measures each spine-side port of every copy as the group's SDC budgets it, as an
+input or output delay against the copy's own mean ``pat_clk`` arrival at its registers. An
+input takes its latest and earliest ``pat_clk`` arrival at the loads inside the copy. An
+output takes the required time that the top's loads leave at its driver, without the clock
+uncertainty (0.25 ns for setup, 0.05 ns for hold), which the group's SDC sets again. The log
+shows the worst delay of each class of port (vector, control, reset, configuration requests
+and responses, events, and scan in and out) at each copy, and the check fails unless every
+class was measured at every copy. The reset is not required in ``shift``, where case
+analysis holds it and no path reaches it. The group's spine-side budgets (:doc:`plan`, "Port budgets of the group") are
+taken from these tables at both corners, so they must be measured again whenever either
+level is routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/checks/STAGE/flat/``
+     - content
+   * - ``MODE_CORNER_paths.rpt``
+     - the worst paths of the corner's own check in full, with slew, capacitance and fanout
+   * - ``MODE_CORNER_unannotated.txt``
+     - the drivers without parasitics and the loads without a wire
+   * - ``MODE_CORNER_crossings.tsv``
+     - the slack across each port of each copy, one row per port
+   * - ``MODE_CORNER_port_delays.tsv``
+     - each port's mean clock arrival and its ``-max`` and ``-min`` delay, one row per port
+       and copy
 
 The placed stage
 ----------------
 
 Before the levels are routed, ``make checks-placed`` runs every check on the placed
 databases. It writes each level's netlist and the parasitics estimated from placement into
-``build/checks/placed/``, and the timing checks read those, with ideal clocks, since the
-clock nets have no tree yet. One estimated SPEF serves both corners. All figures of this
+``build/checks/placed/``, which flat timing reads. The sensor's timing and the IR drop
+estimate their parasitics from placement in their own sessions. The clocks stay ideal, since the clock
+nets have no tree yet, and one estimated SPEF serves both corners. All figures of this
 stage are estimates. The top's check of routing over the sensor fails there, because the
 placed database has no signal routing.
 
@@ -202,8 +253,9 @@ Self-test
 
 ``make checks-selftest`` runs each check once on a bad input and fails unless the check
 exits non-zero with the expected ``FAIL`` line. It runs on the databases of
-``CHECK_STAGE``. The layout faults are edits made by ``scripts/checks_faults.tcl`` to the
-database in the check's own session, and are never written back.
+``CHECK_STAGE``, and ``make checks-selftest-flat`` runs flat timing's three cases alone.
+The layout faults are edits made by ``scripts/checks_faults.tcl`` to the database in the
+check's own session, and are never written back.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +285,7 @@ database in the check's own session, and are never written back.
      - a 6 um ``VSS`` line on TopMetal2, 3 um from a ``VDD`` stripe over 100 um
      - TopMetal2 spacing
    * - ``sensor_slack``
-     - slack limit raised to 8 ns
+     - slack limit raised to 8 ns, ``func`` at the slow corner
      - every sensor pin
    * - ``sensor_ir``
      - IR limit lowered to 0.01%
@@ -244,10 +296,23 @@ database in the check's own session, and are never written back.
    * - ``flat_inputs``
      - a project root without the SDC and the sensor's Liberty
      - input files readable
+   * - ``flat_parasitics``
+     - the top's slow SPEF with its first net left out, in ``func``
+     - parasitics on every loaded net
+
+Hand-off views
+--------------
+
+The views that the chip's floorplan reads are written and checked by ``make handoff``, each
+against the database that it comes from, and ``make handoff-selftest`` runs each of those
+checks on a bad and on a missing input. :doc:`integration` describes both. ``make
+handoff-sensor-record``, given the layouts and commit in ``SENSOR_RECORD_RUN``, writes
+:doc:`sensor` from the logs of ``make checks-top``.
 
 Not measured here
 -----------------
 
 The checks do not judge current density in the grid, the drop inside a group (each copy is
 a current drawn at its supply pins), or any corner but the typical one for IR drop.
-Activity from the workload is not read, so the power is vectorless.
+Activity from the workload is not read, so the power is vectorless. Flat timing and the
+sensor's timing are not run at the typical corner.
