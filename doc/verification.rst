@@ -281,7 +281,9 @@ signoff/NAME.toml --only bench,mutants``) on b5ab288 gave the same results and f
 with 26.3 s of simulation at the top and 23.6 s at the group under a heavy load, and
 19.5 s and 19.3 s in a run of the same tests on a quieter machine. The periods, faillog,
 thermal, errors, config, commands and the three reset runs also passed with seeds 11, 22,
-33, 44 and 55. Gate-level runs have not been run on this bench yet.
+33, 44 and 55. Sign-off's gate-level check (``gatesim``) ran the ten runs on the
+synthesized and the final netlist of each level, from three random starts and from all ones,
+and every run passed, on ``pgc_group eco`` (run on 5604985) and ``pgc_top wide`` (ad8f77e).
 
 Coverage
 --------
@@ -353,8 +355,7 @@ beats in successive cycles, so neither ever waits for one. Their ``if`` lines ha
 same text as the one that takes every command in the idle state, so an exclusion would
 leave that out too.
 
-Both checks pass their lines and branches items, and end FAIL only on the open row for
-coverage in ``signoff/pending``, which has nothing left to hold and has to be removed.
+Both checks pass their lines and branches items. ``make ci`` runs them at both levels.
 
 Mutants
 -------
@@ -477,20 +478,20 @@ SRAMs use the kit's functional model and the sensor ``tb/thermal_sensor_model.sv
      - default
    * - ``scan-shift-group``
      - ``SCAN_GROUP_NETLIST``
-     - the group flow's ``6_final.v``
+     - the repaired group's ``6_final.v`` (variant ``eco``)
    * - ``scan-shift-top``
      - ``SCAN_TOP_NETLIST``, ``SCAN_GROUP_NETLIST``
-     - the top flow's ``6_final.v``, and the group's
+     - the ``6_final.v`` of the top's ``TOP_VARIANT``, and the group's
    * - ``xcheck-group``
      - ``XCHECK_GROUP_NETLIST``
-     - the group flow's ``1_2_yosys.v``
+     - the group flow's ``1_2_yosys.v`` (variant ``base``)
    * - ``xcheck-top``
      - ``XCHECK_TOP_NETLIST``, ``XCHECK_GROUP_NETLIST``
-     - the top flow's ``1_2_yosys.v``, and the group's
+     - the top flow's ``1_2_yosys.v`` (variant ``base``), and the group's
 
 You can point a variable at any netlist of the level, for example the sign-off run's
 ``layout/final.v`` or ``make scan-shift-group
-SCAN_GROUP_NETLIST=build/handoff/pgc_group_scan.v``. The top's netlist instantiates
+SCAN_GROUP_NETLIST=build/handoff/netlist/pgc_group.v``, which ``make handoff`` writes. The top's netlist instantiates
 ``pgc_group``, so the group's netlist is read with it. Logs and dumps are kept in
 ``build/sims/<run>``.
 
@@ -575,7 +576,7 @@ Results
 ~~~~~~~
 
 The runs below were made at commit 0d36c59 on the netlists that the flows had written in
-``build/`` at the time. Since neither level has a final netlist yet, two of them were
+``build/`` at the time. Since neither level had a final netlist then, two of them were
 written with OpenROAD's ``write_verilog`` from the flows' databases: the group after its
 clock tree (``4_cts.odb``) and the top after placement and stitching (``3_place.odb``).
 The times are those of the Icarus compile and simulation, on a machine shared with other
@@ -627,5 +628,8 @@ jobs.
      - caught: ``evt_ready`` X in all 200 samples
      - 3
 
-No checked output was X or Z after a reset in any run. The scan shift of the routed
-levels and the X check of their final netlists have not been run yet.
+No checked output was X or Z after a reset in any run. The routed levels were shifted
+later by ``make handoff`` (``flow/handoff.mk`` of 342c886, run on ad9d63b), on the flat
+netlist of ``pgc_top wide`` and ``pgc_group eco``: every chain passed with the lengths
+above, 15,315 scan flip-flops in all (:doc:`integration`, "Scan shift"). The X check has not
+been run on the final netlists.
