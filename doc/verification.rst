@@ -490,8 +490,8 @@ SRAMs use the kit's functional model and the sensor ``tb/thermal_sensor_model.sv
      - the top flow's ``1_2_yosys.v`` (variant ``base``), and the group's
 
 You can point a variable at any netlist of the level, for example the sign-off run's
-``layout/final.v`` or ``make scan-shift-group
-SCAN_GROUP_NETLIST=build/handoff/netlist/pgc_group.v``, which ``make handoff`` writes. The top's netlist instantiates
+``layout/final.v`` or the netlist that ``make handoff`` writes (``make scan-shift-group
+SCAN_GROUP_NETLIST=build/handoff/netlist/pgc_group.v``). The top's netlist instantiates
 ``pgc_group``, so the group's netlist is read with it. Logs and dumps are kept in
 ``build/sims/<run>``.
 
