@@ -129,7 +129,7 @@ fixed seeds, so the output is the same on every run. Never edit a case folder by
        judged
 
 The file formats are those of the testbench's case files. Each folder also holds a
-``README`` with its figures. Two points of that format are settled by the generator:
+``README`` with its figures. Three points of that format are settled by the generator:
 
 * ``writes.hex`` never holds a ``CTRL`` write. The testbench starts the run itself, by
   the pin or by the register as meta word 2 says.
@@ -158,11 +158,8 @@ Where "Interface and registers" leaves a choice, the model takes the reading bel
    * - topic
      - reading in the model
    * - faulty word
-     - The sentence "The faulty word's vectors and nothing after them are issued" under
-       "Vector memory words" reads literally as if the faulty word's vectors were issued,
-       but its reason (no unknown edge reaches a pin) says the opposite. None of the faulty
-       word's vectors is issued, and ``VECTOR_COUNT`` is the number of vectors before the
-       faulty word in program order.
+     - None of the faulty word's vectors is issued, as "Vector memory words" states, and
+       ``VECTOR_COUNT`` is the number of vectors before the faulty word in program order.
    * - several faults in one word
      - ``ERROR_INFO`` gives the lowest cause number (for a repeat word with count 0 and a
        loop-end count that is too high, cause 5).
@@ -198,7 +195,6 @@ Where "Interface and registers" leaves a choice, the model takes the reading bel
      - A write to a read-only register or to an unlisted offset below 0x100 is answered
        ERROR and changes nothing.
    * - throughput
-     - "Vector memory words" promises one vector every P cycles for any program. A
-       straight-line program of four count-1 loop begins before each vector needs five
-       words per vector, so a fetch of one word per cycle falls behind at period 4 however
-       deep its buffer is. The model checks every case's fetch lead (see "Fetch rate").
+     - "Vector memory words" promises one vector every P cycles only while at most three
+       loop-begin words are read from memory between two vector words. The model places
+       every vector on that promise and checks each case's fetch lead (see "Fetch rate").
