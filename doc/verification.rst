@@ -435,7 +435,8 @@ registers" and not from the RTL.
      - 19 of 20
      - an error flag of the register block inverted
 
-The "before" column of the ``--seed 2`` draw is the run with every check above except the
+The draws were recorded in 9824422, which does not name the commit that each ran on. The
+"before" column of the ``--seed 2`` draw is the run with every check above except the
 pipelined transfers, the RZ pulse rule and the upper mask entries, which answered its
 survivors in the timing-set check of group 1 and the mask table of group 0.
 
