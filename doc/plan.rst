@@ -488,15 +488,23 @@ delay, taken from the group's timing views, and flat timing across both levels c
 it. The SRAM clock pins are taken early as described above. ``fab_clk`` has a small tree
 in the north band only.
 
-As built, the spine's 2,650 register and clock-gate sinks hang on three band drivers of
-about 880 sinks each (``flow/pgc_top/pre_cts.tcl``), and the tree builder makes one tree
-below each band driver and a shallow one for the group, SRAM and band pins on the root
-net. The group's Liberty views carry its insertion delay as the clock pin's clock tree
-path (1.65 to 2.23 ns at the slow corner), so the tree reaches the group pins that much
-before the top's registers. Leaf clusters take 8 sinks at most, because Liberty's fanout
-limit of 8 holds on clock nets too. The SRAM clock pins are not moved ahead of the
-registers' tree by hand: the group's worst setup path, SRAM reads included, keeps +0.78 ns at the slow
-corner without it (sign-off of the repaired group).
+As built, the top's 2,650 register and clock-gate sinks hang on one driver in each spine
+band between the SRAM stacks (``flow/pgc_top/pre_cts.tcl``): 253 sinks in the north band,
+207 in the channel between banks 0 and 1, two drivers of about 990 in the center band and
+205 in the channel between banks 2 and 3. The tree builder makes one tree below each
+driver and a shallow one for the group, SRAM and driver pins on the root net, so only the
+root net crosses a stack, and the band trees leave TopMetal1 over the SRAMs to the buses.
+The group's Liberty views carry its insertion delay as the clock pin's clock tree path,
+so the tree reaches the group pins that much before the top's registers. Leaf clusters
+take 8 sinks at most, because Liberty's fanout limit of 8 holds on clock nets too.
+
+Both levels build their trees from ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` above them
+and for the delay buffers that balance the branches. Left to infer its buffers, the tree
+builder used ``sg13g2_buf_16`` throughout, which cost the group 4.2 points of utilization
+(``runs/pgc_group_outline_freeze.rst``). In the group, the 27 registers in the SRAM
+channel on the ungated clock hang on a driver of their own in the channel, so that their
+branch does not cross an SRAM. The SRAM clock pins are not moved ahead of the registers'
+tree by hand.
 
 Port budgets of the group
 -------------------------

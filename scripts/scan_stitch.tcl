@@ -2,7 +2,7 @@
 
 # SCAN_CHAINS holds one entry of three words for each clock port: the port, its
 # number of chains and the index of its first scan_in and scan_out bit, for
-# example "pat_clk 2 16 fab_clk 1 18".
+# example "pat_clk 3 16 fab_clk 1 19".
 set scan_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set ::scan_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set band_height 30.0
