@@ -31,6 +31,10 @@ $(PLATFORM_STAMP): $(PLATFORM_OVERLAY)/make_tracks.tcl $(PLATFORM_OVERLAY)/fastr
 	mv $(PLATFORM_DIR).new $(PLATFORM_DIR)
 	touch $@
 
+# Final layouts
+# Both levels end with their post-route repair, the flow variant eco.
+TOP_FINAL_RESULTS = $(PROJECT_ROOT)/build/pgc_top/results/$(PLATFORM)/pgc_top/eco
+
 # Routing grid
 # Metal1 to Metal5 tracks sit on the cell grid (0.48 um sites, 3.78 um rows).
 export MAKE_TRACKS = $(PLATFORM_DIR)/make_tracks.tcl

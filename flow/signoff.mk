@@ -7,23 +7,48 @@
 
 SIGNOFF_RUN = $(PROJECT_ROOT)/build/signoff_run
 SIGNOFF_CORES ?= 8
-SIGNOFF_STEPS = group-build group-signoff group-final-views top-build top-signoff \
-  project-checks project-sims
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
+# Steps in order. The group's sign-off runs beside the top's build, which needs only the
+# group's views and layout; a step that starts with "and-" runs in the background beside
+# the step before it and is waited for before the next one.
+SIGNOFF_STEPS = group-build group-final-views top-build and-group-signoff top-signoff \
+  project-checks project-sims
+SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS))
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEP_NAMES))
+
+# Run one step, log it and write its result to the summary
+# $$1 step name
+define signoff_step_shell
+run_step() { \
+  echo "signoff: $$1 started at $$(date +%H:%M)"; \
+  if $(MAKE) -j1 --no-print-directory signoff-$$1 > $(SIGNOFF_RUN)/$$1.log 2>&1; then \
+    echo "PASS  $$1" | tee -a $(SIGNOFF_RUN)/summary.txt; \
+  else \
+    echo "FAIL  $$1" | tee -a $(SIGNOFF_RUN)/summary.txt; return 1; \
+  fi; \
+  echo "signoff: $$1 ended at $$(date +%H:%M)"; \
+}
+endef
 
 signoff:
 	rm -rf $(SIGNOFF_RUN)
 	mkdir -p $(SIGNOFF_RUN)
 	git rev-parse HEAD > $(SIGNOFF_RUN)/commit.txt
-	status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step started at $$(date +%H:%M)"; \
-	  if $(MAKE) -j1 --no-print-directory signoff-$$step > $(SIGNOFF_RUN)/$$step.log 2>&1; then \
-	    echo "PASS  $$step" | tee -a $(SIGNOFF_RUN)/summary.txt; \
-	  else \
-	    echo "FAIL  $$step" | tee -a $(SIGNOFF_RUN)/summary.txt; status=1; \
-	    case $$step in *-build) echo "signoff: stopped, $$step made no layout"; break;; esac; \
+	@$(signoff_step_shell); status=0; \
+	steps="$(SIGNOFF_STEPS) end"; set -- $$steps; \
+	while [ "$$1" != end ]; do \
+	  step=$$1; shift; \
+	  case $$1 in \
+	    and-*) \
+	      partner=$${1#and-}; shift; \
+	      run_step $$partner & partner_pid=$$!; \
+	      run_step $$step || status=1; \
+	      wait $$partner_pid || status=1;; \
+	    *) run_step $$step || status=1;; \
+	  esac; \
+	  if [ $$status != 0 ] && grep -q "^FAIL  .*-build$$" $(SIGNOFF_RUN)/summary.txt; then \
+	    echo "signoff: stopped, a build step made no layout"; break; \
 	  fi; \
 	done; \
 	grep -h "^SIGNOFF " $(SIGNOFF_RUN)/*-signoff.log | tee -a $(SIGNOFF_RUN)/summary.txt; \
@@ -38,19 +63,23 @@ signoff-group-build:
 	$(MAKE) -j1 --no-print-directory group-check-final-chains
 
 signoff-group-signoff:
-	signoff run signoff/pgc_group.toml -j $(SIGNOFF_CORES) --out build/signoff/pgc_group
+	signoff run signoff/pgc_group.toml -j $(SIGNOFF_CORES) --record --out build/signoff/pgc_group
 
 signoff-group-final-views:
 	$(MAKE) -j1 --no-print-directory group-final-views
 
-# Top: from the routed group's views to GDS
+# Top: from the routed group's views to GDS, the post-route repair, and the chains on the
+# repaired layout
 signoff-top-build:
 	$(MAKE) -j1 --no-print-directory top-place
 	$(MAKE) -j1 --no-print-directory top-final
-	$(MAKE) -j1 --no-print-directory top-check-final-chains
+	$(MAKE) -j1 --no-print-directory top-eco
+	CHAIN_ODB=$(TOP_FINAL_RESULTS)/6_final.odb CHAIN_LIST="$(TOP_CHAINS)" CHAIN_BLOCKS="$(TOP_CHAIN_BLOCKS)" \
+	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
+	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
 
 signoff-top-signoff:
-	signoff run signoff/pgc_top.toml -j $(SIGNOFF_CORES) --out build/signoff/pgc_top
+	signoff run signoff/pgc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/pgc_top
 
 # The project's layout checks and flat timing, then the netlist simulations
 signoff-project-checks:
@@ -59,4 +88,4 @@ signoff-project-checks:
 signoff-project-sims:
 	$(MAKE) -k -j1 --no-print-directory scan-shift-group scan-shift-top \
 	  xcheck-group XCHECK_GROUP_NETLIST=$(GROUP_ECO_RESULTS)/6_final.v \
-	  xcheck-top XCHECK_TOP_NETLIST=$(TOP_RESULTS)/6_final.v
+	  xcheck-top XCHECK_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v

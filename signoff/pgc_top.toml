@@ -2,15 +2,16 @@
 include = "signoff/pgc_top.limits.toml"
 design = "designs/pgc_top.json"
 
-# The flow's variant and the group's views; -D NAME=VALUE reads others
+# The layout is the post-route repair's (variant eco), synthesized in the base run; the
+# group's views; -D NAME=VALUE reads others
 [vars]
-variant = "base"
+variant = "eco"
 group_lef = "build/pgc_group/results/ihp-sg13g2/pgc_group/base/pgc_group.lef"
 group_gds = "build/pgc_group/results/ihp-sg13g2/pgc_group/eco/6_final.gds"
 group_views = "build/pgc_group/views"
 
 [files]
-synth = "build/pgc_top/results/ihp-sg13g2/pgc_top/$variant/1_2_yosys.v"
+synth = "build/pgc_top/results/ihp-sg13g2/pgc_top/base/1_2_yosys.v"
 odb = "build/pgc_top/results/ihp-sg13g2/pgc_top/$variant/6_final.odb"
 gds = "build/pgc_top/results/ihp-sg13g2/pgc_top/$variant/6_final.gds"
 
