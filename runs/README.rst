@@ -160,3 +160,13 @@ figures.
      - -
      - -
      - ``flat_timing.rst``
+   * - top post-route repair, trial on a copy
+     - pgc_top ``wide`` (ad8f77e), ``make top-eco`` of 84f21ef
+     - GDS, flow's extraction (estimate)
+     - +0.65
+     - 0
+     - +0.06 (from -0.07 on ``signoff``'s parasitics)
+     - -
+     - 1,600 router markers
+     - 373,044
+     - ``pgc_top_eco_trial.rst``
