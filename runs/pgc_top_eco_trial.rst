@@ -18,7 +18,8 @@ the source route's markers over the SRAM stacks never clear.
 
 The trial ran on copies of the routed top of variant ``wide`` (ad8f77e), its
 sign-off parasitics and the group's views and GDS, in a scratch work folder,
-with 4 threads and the platform Liberty of 87c73d6 (the kit's 0.1.4)::
+with 4 threads and the platform Liberty of 87c73d6 (the kit's 0.1.4). The
+first pass ran on 3229971 and the second on 84f21ef::
 
     make top-eco TOP_WORK=build/topeco_trial TOP_VARIANT=wide TOP_ECO_VARIANT=trial \
       TOP_ECO_SOURCE=build/snap/top_wide TOP_ECO_SPEF=build/snap/top_parasitics \
@@ -62,8 +63,8 @@ diodes of the second pass took names that the first had given, so their
 names now skip those in use, and a net that already has one gets no other.
 Once, the script stopped after its last command, ``check_antennas``, with
 ``Ambiguous command name "s"`` at the line after the end. The cause was not
-found. The check now runs after the antenna round, and the run's standard
-input is closed. That first pass had already written ``6_1_fill.odb``, so its
+found. The check now runs after the antenna round, and the trial's standard
+input was closed. That first pass had already written ``6_1_fill.odb``, so its
 ``do-6_report do-gds`` step was run by hand with the same arguments, and
 ``make top-eco`` then ran only the second pass.
 
