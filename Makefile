@@ -54,25 +54,38 @@ SCAN_CHAIN_MAX = 1000
 group-final: platform
 	$(GROUP_ORFS) finish
 
-# Post-route repair on the routed group, as the variant eco, from the parasitics that
-# sign-off extracted from the base layout
+# Post-route repair on the routed group, in two passes
+# The first pass, variant eco_first, repairs the routed base layout on the parasitics that
+# sign-off extracted from it. A net that the repair creates is estimated as a straight
+# line, but a net between the SRAM channel and the logic south of the SRAM stack detours
+# round the SRAMs: a buf_1 that the first pass put on one reached 1.36 ns of slew at the
+# slow corner once routed. The second pass, variant eco, repairs the first pass's layout on
+# the flow's extraction of its routes, which gives one corner for both.
 GROUP_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(GROUP_CONFIG) WORK_HOME=$(GROUP_WORK) FLOW_VARIANT=eco NUM_CORES=$(GROUP_CORES)
+  DESIGN_CONFIG=$(GROUP_CONFIG) WORK_HOME=$(GROUP_WORK) NUM_CORES=$(GROUP_CORES)
 GROUP_ECO_RESULTS = $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/eco
+GROUP_ECO_FIRST_RESULTS = $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/eco_first
 GROUP_ECO_SPEF = $(PROJECT_ROOT)/build/signoff/pgc_group_base/parasitics
+
+# One pass: $(1) variant, $(2) source variant, $(3) slow and $(4) fast parasitics
+define group_eco_pass
+	mkdir -p $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/$(1) $(GROUP_WORK)/logs/$(PLATFORM)/pgc_group/$(1) \
+	  $(GROUP_WORK)/reports/$(PLATFORM)/pgc_group/$(1)
+	rm -f $(addprefix $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/$(1)/,6_1_fill.* 6_final.* 6_1_merged.gds)
+	$(GROUP_ECO_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE_ODB=../$(2)/6_final.odb ECO_SOURCE_SDC=../$(2)/6_final.sdc \
+	  ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(4) ECO_EXTRA_TCL=$(PROJECT_ROOT)/flow/pgc_group/eco_clock.tcl
+	$(GROUP_ECO_ORFS) FLOW_VARIANT=$(1) do-6_report
+	cp $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/$(1)/6_1_fill.sdc $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/$(1)/6_final.sdc
+endef
 
 .PHONY: group-eco
 group-eco: platform
 	-signoff run signoff/pgc_group.toml --only parasitics -j 4 -D variant=base \
 	  --out build/signoff/pgc_group_base
-	mkdir -p $(GROUP_ECO_RESULTS) $(GROUP_WORK)/logs/$(PLATFORM)/pgc_group/eco \
-	  $(GROUP_WORK)/reports/$(PLATFORM)/pgc_group/eco
-	$(GROUP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_SOURCE_ODB=../base/6_final.odb ECO_SOURCE_SDC=../base/6_final.sdc \
-	  ECO_SPEF_SLOW=$(GROUP_ECO_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(GROUP_ECO_SPEF)/fast_1p32V_m40C.spef \
-	  ECO_EXTRA_TCL=$(PROJECT_ROOT)/flow/pgc_group/eco_clock.tcl
-	rm -f $(GROUP_ECO_RESULTS)/6_final.* $(GROUP_ECO_RESULTS)/6_1_merged.gds
-	$(GROUP_ECO_ORFS) do-6_report do-gds
+	$(call group_eco_pass,eco_first,base,$(GROUP_ECO_SPEF)/slow_1p08V_125C.spef,$(GROUP_ECO_SPEF)/fast_1p32V_m40C.spef)
+	$(call group_eco_pass,eco,eco_first,$(GROUP_ECO_FIRST_RESULTS)/6_final.spef,$(GROUP_ECO_FIRST_RESULTS)/6_final.spef)
+	$(GROUP_ECO_ORFS) FLOW_VARIANT=eco do-gds
 
 # Picture of the repaired group for the documents
 .PHONY: group-image

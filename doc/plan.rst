@@ -489,9 +489,11 @@ it. The SRAM clock pins are taken early as described above. ``fab_clk`` has a sm
 in the north band only.
 
 As built, the top's 2,650 register and clock-gate sinks hang on one driver in each spine
-band between the SRAM stacks (``flow/pgc_top/pre_cts.tcl``): 253 sinks in the north band,
-207 in the channel between banks 0 and 1, two drivers of about 990 in the center band and
-205 in the channel between banks 2 and 3. The tree builder makes one tree below each
+band between the SRAM stacks (``flow/pgc_top/pre_cts.tcl``), and a band of more than
+1,000 sinks is cut by height into parts with a driver each. In the placed top of run
+``pgc_top base`` on 6bffd89 that gave 253 sinks in the north band, 207 in the channel
+between banks 0 and 1, three drivers of 670 in the center band and 180 in the channel
+between banks 2 and 3. The tree builder makes one tree below each
 driver and a shallow one for the group, SRAM and driver pins on the root net, so only the
 root net crosses a stack, and the band trees leave TopMetal1 over the SRAMs to the buses.
 The group's Liberty views carry its insertion delay as the clock pin's clock tree path,
