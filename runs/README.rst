@@ -170,3 +170,23 @@ figures.
      - 1,600 router markers
      - 373,044
      - ``pgc_top_eco_trial.rst``
+   * - group on the outline of RTL freeze, tree and ECO trials
+     - pgc_group ``base``, ``ctsa`` to ``ctse``, ``grta``, ``eco`` and ``eco2``, 2b8854f to da5f584
+     - GDS, ``signoff`` (extracted)
+     - +1.048 (placement), +0.069 (``signoff``, first repair pass)
+     - 0
+     - +0.066 (``signoff``)
+     - 0
+     - 0
+     - 323,489 placed, 364,469 repaired
+     - ``pgc_group_outline_freeze.rst``
+   * - top on legal TopMetal1 tracks, trial
+     - pgc_top ``trial`` on the placed group's abstract, 2b8854f to 87c73d6
+     - detailed route
+     - +0.977 (placement), +0.10 (tree)
+     - 0
+     - -
+     - 72 to 0
+     - 0 router markers
+     - -
+     - ``pgc_top_legal_tracks.rst``

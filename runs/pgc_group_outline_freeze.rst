@@ -77,3 +77,38 @@ extra iterations (variant ``grta``, 145 s). The region adjustment was dropped.
 
 Not checked here: the routed figures of the new outline, which the sign-off record
 gives.
+
+Routed and repaired
+-------------------
+
+The routed ``base`` layout (da5f584's settings but one repair pass) ended its detailed
+route with no violation. ``signoff`` on the first repair pass (variant ``eco``) passed 27
+checks, among them DRC, LVS, clock slew (57.6 ps at most, so the channel driver did what
+the post-route repair had to do before) and timing: setup +0.069 ns (``pat_rst_n`` into
+the read clock gate, against the reset's budget of 3.75 ns), hold +0.066 ns. Four pins
+kept 1.357 ns of slew at the slow corner::
+
+    slew/func/slow_1p08V_125C fail 4 pins over; worst u_regs/_2055_/B 1.357 ns (at most 1)
+
+They hang on ``u_regs/wire8985``, a ``sg13g2_buf_1`` that the repair put at (360, 507) um
+south of the SRAM stack to drive loads in the SRAM channel at y = 782 um and one at
+(211, 473) um. The repair estimates a net that it creates as a straight line, and the
+route detours round the lower SRAM. A second repair pass on the flow's extraction of the
+first (variant ``eco2``) resized the two drivers, and ``signoff --only
+electrical,clocks`` on it found no pin over its limit (antenna diodes count as
+capacitance and not as fanout). ``make group-eco`` now runs both passes.
+
+=========================================  ==========  ==========
+figure (``signoff``)                       first       this
+                                           outline     outline
+=========================================  ==========  ==========
+utilization, cells and SRAMs, final        62.1%       59.8%
+clock tree cells                           1,253       see tree table
+register clock pins over 150 ps            2           0
+pins over the 1 ns slew                    4           4 (one pass), 0 (two)
+setup / hold (ns)                          +0.781 / +0.049  +0.069 / +0.066
+power at the workload                      13.11 mW    9.68 mW
+=========================================  ==========  ==========
+
+Not checked here: ``signoff`` in full on the two-pass layout, which the sign-off record of
+``make signoff`` gives.
