@@ -54,7 +54,7 @@ top-final: platform
 	$(TOP_ORFS) finish
 
 top-check-final-chains:
-	CHAIN_ODB=$(TOP_RESULTS)/6_final.odb CHAIN_LIST="$(TOP_CHAINS)" CHAIN_BLOCKS="$(TOP_CHAIN_BLOCKS)" \
+	CHAIN_ODB=$(TOP_FINAL_RESULTS)/6_final.odb CHAIN_LIST="$(TOP_CHAINS)" CHAIN_BLOCKS="$(TOP_CHAIN_BLOCKS)" \
 	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
 	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
 
@@ -109,5 +109,5 @@ top-eco: platform $(TOP_ECO_FIRST_RESULTS)/6_final.gds
 # Picture of the routed top for the documents
 .PHONY: top-image-routed
 top-image-routed:
-	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_image.py $(TOP_RESULTS)/6_final.gds \
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_image.py $(TOP_FINAL_RESULTS)/6_final.gds \
 	  $(PROJECT_ROOT)/doc/images/pgc_top_routed.png 700
