@@ -110,5 +110,32 @@ setup / hold (ns)                          +0.781 / +0.049  +0.069 / +0.066
 power at the workload                      13.11 mW    9.68 mW
 =========================================  ==========  ==========
 
-Not checked here: ``signoff`` in full on the two-pass layout, which the sign-off record of
-``make signoff`` gives.
+Slew after the release run
+--------------------------
+
+In the release run of ``make signoff`` (clean checkout, d5c6723) the second pass left
+its own wire buffers too weak, and ``signoff`` on the repaired group found::
+
+    fail slew/func/slow_1p08V_125C: 10 pins over; worst u_mask_table/_781_/B 1.409 ns (at most 1)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_mask_table/g_ram[1].u_ram/u_macro/A_DOUT[46] 64.28 fF (at most 64)
+
+The repair reads extracted parasitics for the nets it finds, but a net that it creates
+carries none (EST-0027, "no estimated parasitics. Using wire load models"), so it sizes
+that net's driver as if it had no wire. Three attempts were made on the slew:
+
+=====================================================  ===========================  ==========
+attempt                                                pins over 1 ns (slow)        worst
+=====================================================  ===========================  ==========
+20% slew margin in every repair of the flow            75 before the repair         1.59 ns
+second repair pass on the flow's extraction (eco2)     0                            -
+the same two passes in the release run                 10                           1.409 ns
+a round on placement estimates after the extracted     4                            1.017 ns
+one, run as a third pass on the release layout
+=====================================================  ===========================  ==========
+
+The last attempt (``repair_design`` once more after ``estimate_parasitics -placement``,
+so that the new nets are seen at their placed length) was run on a copy of the release
+layout (variant ``eco3``, ``signoff --only electrical,clocks,slack``: setup +0.317 ns,
+hold +0.070 ns) and is not part of the flow, since the release was built without it.
+None of the rounds touched the SRAM read pin at 64.28 fF, whose driver is the SRAM. The
+slew and capacitance misses stand in ``signoff/pending``.
