@@ -81,8 +81,8 @@ SPEF names.
 Sizes
 -----
 
-The sizes below are those of one run. The outline is being changed to a narrower and
-taller die, and this table is the one place to update when that run is routed.
+The sizes below are those of release 1.0 (``make signoff`` on a clean checkout, see
+``runs/signoff_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -91,17 +91,11 @@ taller die, and this table is the one place to update when that run is routed.
      - size
      - run
    * - die
-     - 2,945.2 x 2,177.1 um
-     - ``pgc_top wide`` on ad8f77e, routed
+     - 2,880.4 x 2,243.96 um (6,463,545 um2, 1.284:1)
+     - ``pgc_top eco``, release run
    * - group outline
-     - 1,060.32 x 1,050.84 um
-     - ``pgc_group eco`` on 5604985, routed
-   * - die, next outline
-     - about 2,880.4 x 2,243.96 um
-     - under way, not yet routed
-   * - group outline, next outline
-     - about 1,026.24 x 1,099.98 um
-     - under way, not yet routed
+     - 1,026.24 x 1,099.98 um
+     - ``pgc_group eco``, release run
 
 Clocks
 ------
@@ -135,13 +129,13 @@ its Liberty view, so that the chip's tree can balance against it:
      - typical
      - fast
    * - ``pat_clk``
-     - 0.651 to 3.474
-     - 0.427 to 2.198
-     - 0.305 to 1.525
+     - 1.094 to 4.675
+     - 0.727 to 3.001
+     - 0.510 to 2.107
    * - ``fab_clk``
-     - 0.541 to 0.574
-     - 0.347 to 0.371
-     - 0.243 to 0.262
+     - 0.560 to 0.646
+     - 0.354 to 0.411
+     - 0.243 to 0.284
 
 The wide ``pat_clk`` range is the groups' own trees, which the top's tree reaches earlier
 than its spine registers (plan, "Clock tree").
@@ -194,17 +188,18 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are on TopMetal2 only:
 10 um stripes of each net every 50 um run east to west over the whole die, and each stripe
-ends in a 10 x 10 um pin at the west and at the east edge (86 pins of each net on the west
-edge and 87 on the east edge in the run above). You feed the block at these pins, from both
+ends in a 10 x 10 um pin at the west and at the east edge (90 pins of each net on the west
+edge and 91 on the east edge in the release run). You feed the block at these pins, from both
 edges, and keep TopMetal2 free over the die. The groups and the SRAMs are joined inside the
 block. Lines on TopMetal2 wider than 5 um must keep 5 um from a neighbour that runs beside
 them for over 50 um (the kit's TM2.bR), which applies to your feeds as well.
 
 The specification allows 3% of static IR drop per rail, shared as 1.0% in the group and
 2.0% in the top, each measured with ideal sources at the feed pins. Measured, the group
-drops 0.071% and the top 0.255% (sign-off of ``pgc_group eco`` and ``pgc_top wide``), 0.33%
-together, so 2.67 points of the 3% are unused. If the chip counts the 3% from its pads, its
-own grid up to the feed pins can take up to about 2.6 points with these figures, and the
+drops 0.045% and the top 0.185% (sign-off of ``pgc_group eco`` and ``pgc_top eco`` in the
+release run), 0.23% together, so 2.77 points of the 3% are unused. If the chip counts the 3%
+from its pads, its own grid up to the feed pins can take up to about 2.7 points with these
+figures, and the
 two shares above stay the limits that the levels are signed off against.
 
 Pin map
@@ -379,20 +374,19 @@ The spine-side figures are the same in both modes.
 What was checked
 ----------------
 
-The figures of this page come from ``make handoff`` and ``make handoff-selftest``
-(``flow/handoff.mk`` of 342c886, run on ad9d63b) on the routed top ``pgc_top wide``
-(ad8f77e, band drivers renamed) and the repaired group ``pgc_group eco`` (5604985), with
-sign-off's parasitics of those layouts. The hand-off took 4 minutes and the self-test 3
-minutes on four threads. Every check passed except the top's Liberty at each corner (4 of
-its 29 items, see the open items), and every check of the self-test failed on its bad
-input and on a missing input. The SRAM views of the kit exist at
-all three corners, so no view rests on a typical-only SRAM model. Note that the kit's fast
-SRAM view is at -55 C and the cells' at -40 C.
+The figures of this page come from ``make handoff`` run after the release run of
+``make signoff`` in the same clean checkout (26e4ffe), on the repaired top ``pgc_top eco``
+and group ``pgc_group eco`` with sign-off's parasitics of those layouts. It took about 5
+minutes. Every check passed except the Liberty check of both levels, whose early
+clock-to-output arcs differ from the layout's (see the open items), and the self-test of
+342c886 showed each check failing on its bad input and on a missing input. The SRAM
+views of the kit exist at all three corners, so no view rests on a typical-only SRAM
+model. Note that the kit's fast SRAM view is at -55 C and the cells' at -40 C.
 
 The following were not checked by the hand-off:
 
-* DRC, LVS and antennas of the merged GDS, which sign-off judges on each level, and which
-  fail on the top (open items below).
+* DRC, LVS and antennas of the merged GDS, which sign-off judges on each level and which
+  pass on both.
 * The Liberty views in ``shift``: they are written in ``func`` only.
 * Power in the views: the Liberty files carry no power, and the drop figures rest on
   vectorless power.
@@ -404,39 +398,29 @@ The following were not checked by the hand-off:
 Open items
 ----------
 
-The block is **not signed off**. These items stand open with their figures (``README.md``
-and ``signoff/pending``):
+The block is **not signed off**: ``signoff`` ends ``SIGNOFF OPEN`` on both levels. These
+items stand open with their figures (``README.md`` and ``signoff/pending``), all from the
+release run:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - top routing, DRC, LVS
-     - 1,727 router markers, 493 DRC markers (TM1.b 399, M4.b 46), 5 LVS shorts over the
-       SRAM stacks, ``pgc_top wide``
-   * - top antennas
-     - 13 nets over the ratio of 200, worst 231
-   * - top hold
-     - -0.054 ns in ``func`` at fast on 24 SRAM data inputs of bank 0
-   * - top and group slew
-     - top 2 pins at 1.065 ns, group 4 pins up to 1.525 ns (limit 1 ns); group clock slew
-       168.8 ps at the typical corner on 2 pins (limit 150 ps)
-   * - flat timing
-     - setup +0.629 ns; hold -0.074 ns (``func``, fast) before the shift SDC and group
-       budgets were revised
-   * - top Liberty, early clock-to-output
-     - the view keeps one delay table per output arc, so its early arcs read the late path:
-       up to 0.063 ns later than the layout's earliest path on ``sts_*`` and ``ahb_hrdata``
-       at every corner (``make handoff``, 4 arcs of 12 per corner over 0.010 ns). Hold at a
-       receiver of these outputs is optimistic by that much through the view.
-   * - group Liberty library revision
-     - the group's views are written with the platform's copy of the cell Liberty
-       (revision 0.1.3), and the project's flat timing reads the kit's (revision 0.1.4).
-       Against the kit's cells the group's layout times 0.016 to 0.059 ns worse at the
-       slow corner than its views say (same samples).
-   * - outline
-     - die 1.35:1 rather than about 1.25:1; north and south plain channels 27.54 and
-       27.72 um (limit 25 um)
+   * - slew and capacitance
+     - group 10 pins up to 1.409 ns and top 2 pins at 1.136 ns over the 1 ns slew at the
+       slow corner; one group SRAM read pin at 64.28 fF (limit 64 fF)
+   * - the top's level check
+     - fails because the group's sign-off is OPEN
+   * - Liberty, early clock-to-output
+     - the views keep one delay table per output arc, so the early arcs read the late
+       path: up to about 0.06 ns later than the layout's earliest path on sample outputs
+       of both levels at every corner (``make handoff``, 4 of 12 top and 5 of 11 group
+       samples over 0.010 ns). Hold at a receiver of these outputs is optimistic by that
+       much through the view.
+   * - antennas behind the group pins
+     - the kit's antenna deck made stricter, run on the top's GDS of a development run of
+       the same flow, found 18 places up to a ratio of 272.5 (limit 200), which
+       ``signoff`` cannot see behind the group's abstract
    * - group utilization after routing
-     - 62.1% (56% at RTL freeze, met at placement)
+     - 59.8% (56% at RTL freeze, met at placement with 56.2%)

@@ -190,3 +190,13 @@ figures.
      - 0 router markers
      - -
      - ``pgc_top_legal_tracks.rst``
+   * - release 1.0
+     - both levels, ``make signoff`` on a clean checkout of d5c6723, pending rows of 26e4ffe
+     - GDS, ``signoff`` (extracted), flat timing, hand-off
+     - +0.201 (group), +0.598 (top), +0.052 (flat)
+     - 0
+     - +0.070 (group), +0.067 (top), +0.038 (flat)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 363,618 (group), 359,371 (top)
+     - ``signoff_release.rst``
