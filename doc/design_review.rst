@@ -210,8 +210,9 @@ measured the crossings of the stack's south edge on the routed group of the firs
        ``flow/platform/make_tracks.tcl``), so that global routing counts only tracks that
        detailed routing can use side by side.
      - top global route (TopMetal1 use over each SRAM) and detailed route (markers over
-       the stacks), top DRC
-     - see the runs
+       the stacks), top DRC: no overflow, no router marker and no DRC marker in the
+       release run (``runs/pgc_top_legal_tracks.rst``, ``runs/signoff_release.rst``)
+     - fixed
    * - O2
      - West of the stack 191.5 um are left (225.6 um before). The compare region at the old
        rule (100 um south of the core middle) would hold its cells at 63%, over the
@@ -220,8 +221,9 @@ measured the crossings of the stack's south edge on the routed group of the firs
      - medium
      - The compare region reaches south from the north edge as far as its cells need
        at 55% density (``flow/pgc_group/macros.tcl``).
-     - group placement (the region's fill in the floorplan log) and global route overflow
-     - see the runs
+     - group placement (the region's fill in the floorplan log) and global route overflow:
+       55% fill, no overflow, no router marker (``runs/pgc_group_outline_freeze.rst``)
+     - fixed
    * - O3
      - The outline leaves almost no area: 3,156 um2 in the group, less than one row, and
        about 2.2 um of die height. The next step of the group width that keeps the east

@@ -83,3 +83,29 @@ top's GDS of the development run of the same flow (b00c8bf), found 18 places ove
 ratio of 200, up to 272.5, at the groups' spine-side pins and at the banks' east ends.
 ``signoff``'s antenna check, which cannot see antenna areas behind the group's abstract,
 passes. The stricter deck was not run on the release GDS.
+
+Release bars
+------------
+
+``signoff run --release`` on each level, in the same checkout after ``make handoff``
+(00:06 to 00:24)::
+
+    SIGNOFF FAIL pgc_group (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL pgc_top (not signed off): 29 passed; failed: electrical, levels; not applicable: frozen, rebuilt, faults
+
+The release bars allow no open item, so the listed misses fail there. Both runs noted that
+the kit's extra rules were not run, since each level has over 10,000 cells.
+
+Hand-off
+--------
+
+``make handoff`` in the same checkout built every view. Its summary::
+
+    PASS  handoff-spef, handoff-group-views, handoff-top-views, handoff-gds, handoff-lef
+    FAIL  handoff-lib
+    PASS  handoff-sdc, handoff-netlist
+
+The Liberty check fails on the early clock-to-output arcs of both levels, 0.048 to 0.055
+ns later in the group's views than on its layout at the slow corner (5 of 11 samples), and
+on 4 of 12 top samples, since a Liberty arc holds one delay table. The flat netlist shifted
+all 20 chains (15,315 scan flip-flops, longest 974).
