@@ -627,3 +627,9 @@ at ``pat_rst_n`` into a clock gate, and +0.032 ns hold, at ``evt_ready``, with +
 at ``vec_data`` (``signoff run signoff/pgc_group.toml --only timing``, every slack item
 passes). It met +0.781 ns and +0.049 ns against the 3.4 ns start. The budgets must be
 measured again with ``make checks-flat`` whenever either level is routed again.
+
+The group of the final outline was rebuilt against these budgets. In the release run
+(``runs/signoff_release.rst``) it times at +0.201 ns setup and +0.070 ns hold alone, and
+flat timing across both levels passes at both corners in both modes, with +0.052 ns of
+setup in ``func`` at the slow corner and +0.038 ns of hold at the fast one, so one set of
+budgets holds in all four placed contexts of the new outline too.

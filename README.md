@@ -44,7 +44,7 @@ routed base layout came from its first start on da5f584, whose flow inputs are t
 | drive latency at offset 0 | at most 6 cycles | 5 (`FIGURE drive_latency_cycles`) | bench `test=workload`, release run |
 | latency spread over groups | 0 | 0 (`FIGURE drive_latency_spread_cycles`) | bench `test=workload`, release run |
 | compare pin to MISR | at most 4 cycles | 3 (by design, `doc/plan.rst`) | RTL |
-| group cells | about 17,000 | 15,763 synthesized, 18,501 placed, 20,806 routed (3,050 flip-flops) | release run |
+| group cells | about 17,000 | 15,763 synthesized, 18,637 placed, 20,806 routed (3,050 flip-flops) | release run |
 | top's own cells | about 11,000 | 14,111 synthesized, 19,912 routed (3,115 flip-flops) | release run |
 | total cells | about 79,000 | 103,136 routed (4 x 20,806 + 19,912) | `signoff` counts, release run |
 | utilization | 56% in partitions and top at RTL freeze | group 56.2% placed, 59.8% routed; top 55.8% placed, 58.0% routed (die less the group outlines) | `make group-check-floorplan`, `make top-place`, `make checks`, release run |
