@@ -109,3 +109,14 @@ The Liberty check fails on the early clock-to-output arcs of both levels, 0.048 
 ns later in the group's views than on its layout at the slow corner (5 of 11 samples), and
 on 4 of 12 top samples, since a Liberty arc holds one delay table. The flat netlist shifted
 all 20 chains (15,315 scan flip-flops, longest 974).
+
+A third attempt on the top's slew
+---------------------------------
+
+The placement-estimate round that brought the group's slew from 1.409 to 1.017 ns
+(``runs/pgc_group_outline_freeze.rst``) was run once on a copy of the release top as a
+third repair pass (variant ``eco3``, 6 threads, a few minutes). ``signoff --only
+electrical,slack`` on it still read 1.136 ns at ``u_command_fifo/_0789_/Y`` (setup +0.598
+ns, hold +0.067 ns). The ECO's repair reported three slew violations and changed one
+buffer and one cell, resizing only within a cell's footprint (``-match_cell_footprint``),
+and this net kept its driver. The round is not part of the flow.
