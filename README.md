@@ -85,7 +85,8 @@ Open:
   SRAM read pin at 64.28 fF (limit 64 fF), whose read register sits 208 um away at the SRAM
   channel's east end. The post-route repair sizes the drivers of the nets it creates
   without parasitics; a round on placement estimates brought the group's to
-  4 pins at 1.017 ns on a copy and is not in the flow (`runs/pgc_group_outline_freeze.rst`).
+  4 pins at 1.017 ns on a copy and left the top's at 1.136 ns, and is not in the flow
+  (`runs/pgc_group_outline_freeze.rst`, `runs/signoff_release.rst`).
   Because of them `signoff` is OPEN on both levels, the top also through its level check.
 - The group's utilization after routing is 59.8%, over the 56% within 3 points that
   `make checks` allows; the 56% target of RTL freeze is met at placement (56.2%).
