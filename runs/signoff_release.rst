@@ -117,6 +117,8 @@ The placement-estimate round that brought the group's slew from 1.409 to 1.017 n
 (``runs/pgc_group_outline_freeze.rst``) was run once on a copy of the release top as a
 third repair pass (variant ``eco3``, 6 threads, a few minutes). ``signoff --only
 electrical,slack`` on it still read 1.136 ns at ``u_command_fifo/_0789_/Y`` (setup +0.598
-ns, hold +0.067 ns). The ECO's repair reported three slew violations and changed one
-buffer and one cell, resizing only within a cell's footprint (``-match_cell_footprint``),
-and this net kept its driver. The round is not part of the flow.
+ns, hold +0.067 ns). The ECO's repair reported three slew violations and left this net's driver as
+it was. The same round with the repair free to change a cell's footprint
+(``MATCH_CELL_FOOTPRINT=0``, variant ``eco4``) gave the same figures on both levels, so the
+footprint restriction is not what holds these drivers. The rounds are not part of the
+flow.
