@@ -24,9 +24,9 @@ HANDOFF_SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 spef_corner = $(filter $(1)_%,$(HANDOFF_SPEF_CORNERS))
 
 # Libraries of each corner
-# The group's views were written with the platform's copy of the cell library, as
-# flow/pgc_group/views.mk reads it, so their check reads that copy too. The top's view and
-# every other session read the kit's.
+# The group's views are written with the run-time copy of the platform, as
+# flow/pgc_group/views.mk reads it, so their check reads that copy too. The copy holds the
+# kit's cell Liberty (flow/common.mk), which the top's view and every other session read.
 HANDOFF_SRAM_LIB_slow = $(SRAM_SLOW_LIB)
 HANDOFF_SRAM_LIB_typ = $(SRAM_TYP_LIB)
 HANDOFF_SRAM_LIB_fast = $(SRAM_FAST_LIB)
