@@ -139,3 +139,16 @@ layout (variant ``eco3``, ``signoff --only electrical,clocks,slack``: setup +0.3
 hold +0.070 ns) and is not part of the flow, since the release was built without it.
 None of the rounds touched the SRAM read pin at 64.28 fF, whose driver is the SRAM. The
 slew and capacitance misses stand in ``signoff/pending``.
+
+Utilization: a fourth attempt
+-----------------------------
+
+The tree's level buffers were limited to ``sg13g2_buf_4`` (``-buf_list sg13g2_buf_4``,
+root still ``sg13g2_buf_8``) and the group was built again from the release run's
+placement to its routed ``base`` layout, in a scratch checkout. Only the 88 level buffers
+of the main tree became ``sg13g2_buf_4``. The tree builder gives each gated clock net (the
+channels' 80 set clocks of 18 sinks, the MISR and mask table gates) a small tree built
+from its root buffer, so those 600 or so buffers stayed ``sg13g2_buf_8``. The delay buffers
+rose from 146 to 163 and the hold buffers from 588 to 689, and the cells added after
+placement went from 37,090 to 37,222 um2 (3.34% to 3.35% of the core). The change was
+not kept.
