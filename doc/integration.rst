@@ -92,10 +92,10 @@ The sizes below are those of release 1.0 (``make signoff`` on a clean checkout, 
      - run
    * - die
      - 2,880.4 x 2,243.96 um (6,463,545 um2, 1.284:1)
-     - ``pgc_top eco``, release run
+     - ``pgc_top eco``, release 1.1 run
    * - group outline
      - 1,026.24 x 1,099.98 um
-     - ``pgc_group eco``, release run
+     - ``pgc_group eco``, release 1.1 run
 
 Clocks
 ------
@@ -189,15 +189,15 @@ Power
 The block has one supply, ``VDD`` and ``VSS`` at 1.2 V. Its pins are on TopMetal2 only:
 10 um stripes of each net every 50 um run east to west over the whole die, and each stripe
 ends in a 10 x 10 um pin at the west and at the east edge (90 pins of each net on the west
-edge and 91 on the east edge in the release run). You feed the block at these pins, from both
+edge and 91 on the east edge in the release 1.1 run). You feed the block at these pins, from both
 edges, and keep TopMetal2 free over the die. The groups and the SRAMs are joined inside the
 block. Lines on TopMetal2 wider than 5 um must keep 5 um from a neighbour that runs beside
 them for over 50 um (the kit's TM2.bR), which applies to your feeds as well.
 
 The specification allows 3% of static IR drop per rail, shared as 1.0% in the group and
 2.0% in the top, each measured with ideal sources at the feed pins. Measured, the group
-drops 0.045% and the top 0.185% (sign-off of ``pgc_group eco`` and ``pgc_top eco`` in the
-release run), 0.23% together, so 2.77 points of the 3% are unused. If the chip counts the 3%
+drops 0.045% and the top 0.184% (sign-off of ``pgc_group eco`` and ``pgc_top eco`` in the
+release 1.1 run), 0.23% together, so 2.77 points of the 3% are unused. If the chip counts the 3%
 from its pads, its own grid up to the feed pins can take up to about 2.7 points with these
 figures, and the
 two shares above stay the limits that the levels are signed off against.
@@ -374,14 +374,16 @@ The spine-side figures are the same in both modes.
 What was checked
 ----------------
 
-The figures of this page come from ``make handoff`` run after the release run of
-``make signoff`` in the same clean checkout (26e4ffe), on the repaired top ``pgc_top eco``
-and group ``pgc_group eco`` with sign-off's parasitics of those layouts. It took about 5
-minutes. Every check passed except the Liberty check of both levels, whose early
-clock-to-output arcs differ from the layout's (see the open items), and the self-test of
-342c886 showed each check failing on its bad input and on a missing input. The SRAM
-views of the kit exist at all three corners, so no view rests on a typical-only SRAM
-model. Note that the kit's fast SRAM view is at -55 C and the cells' at -40 C.
+The figures of this page come from ``make handoff`` run after the release 1.1 run of
+``make signoff`` in the same clean checkout (b05390d), on the repaired top ``pgc_top eco``
+and group ``pgc_group eco`` with sign-off's parasitics of those layouts. It took about 6
+minutes beside the release runs of ``signoff``. Every check passed except the Liberty
+check of both levels, whose early clock-to-output arcs differ from the layout's on 5 of 11
+group samples and 6 of 12 top samples at each corner (see the open items). The flat
+netlist shifted all 20 chains (15,315 scan flip-flops, longest 974). The self-test of
+342c886 showed each check failing on its bad input and on a missing input. The SRAM views
+of the kit exist at all three corners, so no view rests on a typical-only SRAM model. Note
+that the kit's fast SRAM view is at -55 C and the cells' at -40 C.
 
 The following were not checked by the hand-off:
 
@@ -398,29 +400,28 @@ The following were not checked by the hand-off:
 Open items
 ----------
 
-The block is **not signed off**: ``signoff`` ends ``SIGNOFF OPEN`` on both levels. These
-items stand open with their figures (``README.md`` and ``signoff/pending``), all from the
-release run:
+Both levels are signed off (``SIGNOFF PASS`` in the release 1.1 run). These items stand
+open with their figures (``README.md`` and ``signoff/pending``), all from that run:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - slew and capacitance
-     - group 10 pins up to 1.409 ns and top 2 pins at 1.136 ns over the 1 ns slew at the
-       slow corner; one group SRAM read pin at 64.28 fF (limit 64 fF)
-   * - the top's level check
-     - fails because the group's sign-off is OPEN
    * - Liberty, early clock-to-output
      - the views keep one delay table per output arc, so the early arcs read the late
-       path: up to about 0.06 ns later than the layout's earliest path on sample outputs
-       of both levels at every corner (``make handoff``, 4 of 12 top and 5 of 11 group
-       samples over 0.010 ns). Hold at a receiver of these outputs is optimistic by that
-       much through the view.
-   * - antennas behind the group pins
-     - the kit's antenna deck made stricter, run on the top's GDS of a development run of
-       the same flow, found 18 places up to a ratio of 272.5 (limit 200), which
-       ``signoff`` cannot see behind the group's abstract
+       path: at the fast corner up to 0.030 ns (group) and 0.044 ns (top, ``sts_irq``)
+       later than the layout's earliest path, and up to 0.074 ns at the slow corner
+       (``make handoff``). Hold at a receiver of these outputs is optimistic by that much
+       through the view.
+   * - hold at the run inputs
+     - flat timing at the fast corner gives +0.000, +0.015 and +0.016 ns of hold at
+       ``run_stop``, ``run_resume`` and ``run_start`` (met), whose input budgets count from
+       a group register's clock. Give these inputs a little more hold time at the chip
+       level than their budget asks.
+   * - antennas inside the groups
+     - the kit's antenna deck made stricter, which ``signoff`` does not run, finds three
+       gates inside the group copies at ratios of 205.4 to 206.3 on the top's final GDS
+       (limit 200)
    * - group utilization after routing
      - 59.8% (56% at RTL freeze, met at placement with 56.2%)

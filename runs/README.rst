@@ -200,3 +200,24 @@ figures.
      - 0 router markers, 0 DRC, LVS clean
      - 363,618 (group), 359,371 (top)
      - ``signoff_release.rst``
+   * - post-route repair driving nets from their extracted loads, trial on copies
+     - both levels' routed ``base`` layouts of the release 1.0 run, ``make group-eco`` and
+       ``make top-eco`` of the flow of b05390d
+     - GDS, ``signoff`` (extracted), timing and electrical only
+     - +0.311 (group), +0.599 (top)
+     - 0
+     - +0.070 (group), +0.067 (top)
+     - -
+     - -
+     - -
+     - ``eco_drive_round.rst``
+   * - release 1.1
+     - both levels, ``make signoff`` on a clean checkout of b05390d
+     - GDS, ``signoff`` (extracted, ``SIGNOFF PASS`` on both), flat timing, hand-off
+     - +0.311 (group), +0.554 (top), +0.391 (flat)
+     - 0
+     - +0.070 (group), +0.067 (top), +0.000 (flat, met)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 364,353 (group), 359,431 (top)
+     - ``signoff_release_1_1.rst``

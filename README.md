@@ -10,7 +10,7 @@ sensor, in two levels: the group is hardened once and placed four times.
 
 ![routed top](doc/images/pgc_top_routed.png)
 
-The picture is the routed and repaired top (`make top-image-routed`, from the GDS of the release run, `pgc_top eco`): the
+The picture is the routed and repaired top (`make top-image-routed`, from the GDS of the release 1.1 run, `pgc_top eco`): the
 four groups at the corners, the spine between them with the SRAM stacks (banks 0 and 1 in
 the north, the fail log and banks 2 and 3 in the south), the sensor at the north edge, and
 the TopMetal2 supply stripes running east to west. The routed group alone, from the same run, is in
@@ -18,43 +18,39 @@ the TopMetal2 supply stripes running east to west. The routed group alone, from 
 
 ## State
 
-The design is **not signed off**: `signoff` ends `SIGNOFF OPEN` on both levels. RTL is
-frozen at ad8f77e. Release 1.0 is **26e4ffe**: its flow is that of d5c6723, on which one
-`make signoff` built both levels on a clean checkout, and it adds the pending rows of the
-three electrical misses that run found (`runs/signoff_release.rst`). On the release
-layouts every check of both levels passes except slew on 10 group pins (1.409 ns) and 2 top
-pins (1.136 ns) and one SRAM read pin of the group at 64.28 fF, and the top's level check,
-which follows from the group's OPEN verdict. DRC, LVS, routing, antennas, setup and hold
-pass at every corner in both modes on both levels, and so does flat timing across the
-levels. `signoff run --release`, which allows nothing open, ends `SIGNOFF FAIL` on each level on the
-same items (group: 29 passed, electrical failed; top: 29 passed, electrical and levels
-failed).
+Both levels are **signed off**: one `make signoff` on a clean checkout of b05390d ended
+`SIGNOFF PASS` on `pgc_group` (29 checks passed) and on `pgc_top` (30 passed). This is
+release **1.1**. RTL is frozen at ad8f77e. Release 1.0 (26e4ffe) had ended `SIGNOFF OPEN`
+on slew and capacitance misses left by the post-route repair. Release 1.1 changes only
+that repair, which now drives nets from their extracted loads (`runs/eco_drive_round.rst`).
+DRC, LVS, routing, antennas, setup and hold pass at every corner in both modes on both
+levels, and so does flat timing across the levels. The project's own checks pass except
+the group's utilization after routing (59.8%, open below).
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. The figures below come from
-one `make signoff` on a clean checkout (of d5c6723, the flow of 26e4ffe; the group's
-routed base layout came from its first start on da5f584, whose flow inputs are the same), recorded in
-`runs/signoff_release.rst` and `runs/signoff.csv`.
+that run (`runs/signoff_release_1_1.rst`, recorded with `--record` in `runs/signoff.csv`),
+and the views from `make handoff` in the same checkout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pattern clock, group | 8.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.201 ns, hold +0.070 ns, in func and shift | `signoff`, `pgc_group eco`, release run |
-| pattern clock, top | as above | setup +0.598 ns, hold +0.067 ns, in func and shift | `signoff`, `pgc_top eco`, release run |
-| flat timing, both levels | met at both corners in every mode | setup +0.052 ns (func, slow), hold +0.038 ns (fast), every loaded net annotated | `make checks-flat`, release run |
-| vector gap at period 4 | at most 4 cycles | 4 (`FIGURE vector_gap_cycles`) | bench `test=workload`, release run |
-| drive latency at offset 0 | at most 6 cycles | 5 (`FIGURE drive_latency_cycles`) | bench `test=workload`, release run |
-| latency spread over groups | 0 | 0 (`FIGURE drive_latency_spread_cycles`) | bench `test=workload`, release run |
+| pattern clock, group | 8.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.311 ns, hold +0.070 ns, in func and shift | `signoff`, `pgc_group eco`, release 1.1 run |
+| pattern clock, top | as above | setup +0.554 ns, hold +0.067 ns, in func and shift | `signoff`, `pgc_top eco`, release 1.1 run |
+| flat timing, both levels | met at both corners in every mode | setup +0.391 ns (func, slow), hold +0.000 ns (fast, met, at `run_stop`), every loaded net annotated | `make checks-flat`, release 1.1 run |
+| vector gap at period 4 | at most 4 cycles | 4 (`FIGURE vector_gap_cycles`) | bench `test=workload`, release 1.1 run |
+| drive latency at offset 0 | at most 6 cycles | 5 (`FIGURE drive_latency_cycles`) | bench `test=workload`, release 1.1 run |
+| latency spread over groups | 0 | 0 (`FIGURE drive_latency_spread_cycles`) | bench `test=workload`, release 1.1 run |
 | compare pin to MISR | at most 4 cycles | 3 (by design, `doc/plan.rst`) | RTL |
-| group cells | about 17,000 | 15,763 synthesized, 18,637 placed, 20,806 routed (3,050 flip-flops) | release run |
-| top's own cells | about 11,000 | 14,111 synthesized, 19,912 routed (3,115 flip-flops) | release run |
-| total cells | about 79,000 | 103,136 routed (4 x 20,806 + 19,912) | `signoff` counts, release run |
-| utilization | 56% in partitions and top at RTL freeze | group 56.2% placed, 59.8% routed; top 55.8% placed, 58.0% routed (die less the group outlines) | `make group-check-floorplan`, `make top-place`, `make checks`, release run |
-| outline | group at most 1,132,000 um2, die at most 6,470,000 um2, 1.20 to 1.30 | group 1,026.24 x 1,099.98 um (1,128,843 um2); die 2,880.4 x 2,243.96 um (6,463,545 um2), 1.284:1 | `signoff` goals, release run |
-| plain channels | at most 25 um | 11.66 to 20.16 um | `make checks`, release run |
-| static IR drop | 3% per rail (group 1%, top 2%), sensor 1% | group 0.045%, top 0.185%; sensor pins 0.108% and 0.112% (estimate, vectorless group power) | `signoff`, `make checks`, release run |
-| DRC, LVS | clean, no waiver | both levels 0 DRC markers and LVS clean | `signoff`, release run |
-| slew, capacitance | 1 ns in the SDC, Liberty limits | group 10 pins at up to 1.409 ns and 1 at 64.28 fF; top 2 pins at 1.136 ns (open) | `signoff`, release run |
-| line and branch coverage | 90% | group 100% and 100%, top 100% and 99.5% | `signoff`, release run |
-| scan | full scan, chains of about 1,000 at most | 20 chains: 16 of 762 or 763 in the groups, 3 of 974 and one of 193 in the top; shift simulation passes | `make scan-shift-group`, `scan-shift-top`, release run |
+| group cells | about 17,000 | 15,763 synthesized, 18,637 placed, 20,855 routed (3,050 flip-flops) | release 1.1 run |
+| top's own cells | about 11,000 | 14,111 synthesized, 19,930 routed (3,115 flip-flops) | release 1.1 run |
+| total cells | about 79,000 | 103,350 routed (4 x 20,855 + 19,930) | `signoff` counts, release 1.1 run |
+| utilization | 56% in partitions and top at RTL freeze | group 56.2% placed, 59.8% routed; top 55.8% placed, 58.0% routed (die less the group outlines) | `make group-check-floorplan`, `make top-place`, `make checks`, release 1.1 run |
+| outline | group at most 1,132,000 um2, die at most 6,470,000 um2, 1.20 to 1.30 | group 1,026.24 x 1,099.98 um (1,128,843 um2); die 2,880.4 x 2,243.96 um (6,463,545 um2), 1.284:1 | `signoff` goals, release 1.1 run |
+| plain channels | at most 25 um | 11.66 to 20.16 um | `make checks`, release 1.1 run |
+| static IR drop | 3% per rail (group 1%, top 2%), sensor 1% | group 0.045%, top 0.184%; sensor pins 0.106% and 0.109% (estimate, vectorless group power) | `signoff`, `make checks`, release 1.1 run |
+| DRC, LVS | clean, no waiver | both levels 0 DRC markers and LVS clean | `signoff`, release 1.1 run |
+| slew, capacitance | 1 ns in the SDC, Liberty limits | no pin over its limit on either level | `signoff`, release 1.1 run |
+| line and branch coverage | 90% | group 100% and 100%, top 100% and 99.5% | `signoff`, release 1.1 run |
+| scan | full scan, chains of about 1,000 at most | 20 chains: 16 of 762 or 763 in the groups, 3 of 974 and one of 193 in the top; shift simulation passes | `make scan-shift-group`, `scan-shift-top`, release 1.1 run |
 
 ## Closed and open
 
@@ -70,9 +66,10 @@ Closed:
   on the final netlists; the reset X check finds no unknown control output.
 - Both levels on the outline of RTL freeze (`doc/plan.rst`, outline), routed without a
   marker on TopMetal1's legal 3.28 um pitch (`runs/pgc_top_legal_tracks.rst`), repaired
-  after routing in two scripted passes (`flow/eco.tcl`, `make group-eco`, `make top-eco`),
-  and passing DRC, LVS, antennas, IR drop, equivalence, crossings, clocks, setup and hold
-  in both modes at every corner.
+  after routing in two scripted passes (`flow/eco.tcl`, `make group-eco`, `make top-eco`)
+  that drive long nets from their extracted loads, and signed off: `SIGNOFF PASS` on both
+  levels (DRC, LVS, antennas, IR drop, equivalence, crossings, clocks, slew and
+  capacitance, setup and hold in both modes at every corner).
 - The group's spine-side ports budgeted from flat timing, one set for all four placements
   (`doc/plan.rst`, port budgets), and flat timing met across both levels.
 - Hand-off views built and checked by `make handoff` (`doc/integration.rst`), the sensor
@@ -80,28 +77,26 @@ Closed:
 
 Open:
 
-- Slew over the SDC's 1 ns at the slow corner: 10 group pins (worst 1.409 ns on
-  `u_mask_table/_781_/B`) and 2 top pins (1.136 ns at `u_command_fifo/_0789_`), and one group
-  SRAM read pin at 64.28 fF (limit 64 fF), whose read register sits 208 um away at the SRAM
-  channel's east end. The post-route repair sizes the drivers of the nets it creates
-  without parasitics; a round on placement estimates brought the group's to
-  4 pins at 1.017 ns on a copy and left the top's at 1.136 ns, and is not in the flow
-  (`runs/pgc_group_outline_freeze.rst`, `runs/signoff_release.rst`).
-  Because of them `signoff` is OPEN on both levels, the top also through its level check.
 - The group's utilization after routing is 59.8%, over the 56% within 3 points that
-  `make checks` allows; the 56% target of RTL freeze is met at placement (56.2%).
-- `make handoff` fails one check: the top's Liberty keeps one delay table per output arc,
-  so the early clock-to-output of `sts_busy`, `sts_irq`, `ahb_hrdata[0]` and
-  `ahb_hreadyout` reads the late path, and hold at a receiver is optimistic by up to about
-  0.06 ns through the view (`doc/integration.rst`).
-- The kit's antenna deck made stricter (`signoff help closing`) found 18 places over the
-  ratio of 200, up to 272.5, on the top's GDS of the development run (b00c8bf); `signoff`
-  cannot see antenna areas behind the group's abstract. It was not run on the release GDS.
+  `make checks` allows; the 56% target of RTL freeze is met at placement (56.2%). The
+  clock tree, hold buffers and repairs add 3.6 points; four attempts are recorded in
+  `runs/pgc_group_outline_freeze.rst`.
+- `make handoff` fails one check: a Liberty arc holds one delay table, so the early
+  clock-to-output of some outputs of both levels reads the late path, and hold at a
+  receiver is optimistic through the view by up to 0.044 ns at the fast corner and 0.074 ns
+  at the slow one (`doc/integration.rst`).
+- Flat hold at the fast corner has no margin at the top's `run_stop`, `run_resume` and
+  `run_start` inputs (+0.000, +0.015 and +0.016 ns, met). Their budgets count from a group
+  register's clock, which the top's sign-off reads from the group's view (+0.067 ns) and
+  flat timing from the group's own tree.
+- The kit's antenna deck made stricter (`signoff help closing`), which `signoff` does not
+  run, finds three gates inside the group copies at ratios of 205.4 to 206.3 on the top's
+  final GDS (limit 200; up to 220 may stand by that note), `runs/signoff_release_1_1.rst`.
 - The SRAM clock pins are not taken ahead of the registers' tree by hand, as the plan
   first said; setup is met at both levels without it.
 
-Open items that sign-off reads stand in `signoff/pending`, one row per check with its
-reason, and the project's own open items in the same file under keys without a colon.
+The project's own open item stands in `signoff/pending` under a key without a colon.
+No row of that file names a check of `signoff`, since none is open.
 
 ## Test
 
@@ -120,7 +115,7 @@ netlist. A clean clone of 9d75d66 passed `bash .ci/run` in 12 minutes on this ma
 `make signoff` rebuilds both levels from a clean checkout to GDS, with both levels'
 post-route repairs, runs `signoff` on each (the group's beside the top's build) and then
 the project's layout checks, flat timing and the netlist simulations (`flow/signoff.mk`,
-summary in `build/signoff_run`). It takes about 1 hour 40 minutes on this machine.
+summary in `build/signoff_run`). The release 1.1 run took 1 hour 31 minutes on this machine.
 `make handoff` then writes the hand-off views into `build/handoff` and checks each one
 (`doc/integration.rst`).
 
