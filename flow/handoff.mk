@@ -35,6 +35,19 @@ HANDOFF_TOP_LIBS = $(call handoff_cell_lib,$(1)) $(HANDOFF_SRAM_LIB_$(1)) \
   $(PROJECT_ROOT)/views/thermal_sensor_$(1).lib $(HANDOFF_OUT)/lib/pgc_group_$(1).lib
 HANDOFF_GROUP_LIBS = $(call handoff_cell_lib,$(1)) $(HANDOFF_SRAM_LIB_$(1))
 
+# Early views
+# A cell pin's capacitance has a range, and timing takes its low end on early paths. A
+# view holds one table for each arc, written from the late path, so its earliest
+# clock-to-output was up to 0.044 ns late at the fast corner and 0.074 ns at the slow one.
+# Each level therefore also gets an early view of each corner, for read_liberty -min. It
+# is the view itself with its output pins taken from a second session, whose cell Liberty
+# holds every range at its low end. Inputs keep the view's arcs, since their hold checks
+# take the clock's late path.
+HANDOFF_EARLY = $(HANDOFF_OUT)/early
+handoff_early_cell_lib = $(HANDOFF_EARLY)/sg13g2_stdcell_$(call spef_corner,$(1))_early.lib
+HANDOFF_EARLY_LIBS = $(call handoff_early_cell_lib,$(2)) $(HANDOFF_SRAM_LIB_$(2)) \
+  $(if $(filter pgc_top,$(1)),$(PROJECT_ROOT)/views/thermal_sensor_$(2).lib $(HANDOFF_OUT)/lib/pgc_group_$(2)_early.lib)
+
 HANDOFF_BANNER = ^(OpenROAD [0-9]|Features included|This program is licensed|Components of this program|\[INFO ORD-0030\])
 
 # Run one step, keep its log and pass its exit status on
@@ -61,8 +74,12 @@ HANDOFF_LIB_LAYOUT = $(HANDOFF_LIB_ENV) LIB_ROLE=layout \
   LIB_ODB=$(if $(filter pgc_top,$(1)),$(HANDOFF_TOP_RESULTS),$(HANDOFF_GROUP_RESULTS))/6_final.odb \
   LIB_SPEF=$(HANDOFF_OUT)/spef/$(1)_$(call spef_corner,$(2)).spef \
   LIB_LIBS="$(if $(filter pgc_top,$(1)),$(call HANDOFF_TOP_LIBS,$(2)),$(GROUP_VIEW_LIBS_$(2)))" \
+  LIB_MIN_LIBS=$(if $(filter pgc_top,$(1)),$(HANDOFF_OUT)/lib/pgc_group_$(2)_early.lib,none) \
   $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/handoff_check_lib.tcl
-HANDOFF_LIB_MODEL = $(HANDOFF_LIB_ENV) LIB_ROLE=model $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/handoff_check_lib.tcl
+# $(5), if given, replaces the early view
+HANDOFF_LIB_MODEL = $(HANDOFF_LIB_ENV) LIB_ROLE=model \
+  LIB_EARLY_VIEW=$(or $(5),$(HANDOFF_OUT)/lib/$(1)_$(2)_early.lib) \
+  $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/handoff_check_lib.tcl
 # $(1) level, $(2) mode, $(3) role, $(4) SDC
 HANDOFF_SDC = SDC_ROLE=$(3) SDC_NAME=$(1) SDC_MODE=$(2) SDC_OUT=$(4) \
   SDC_ODB=$(if $(filter pgc_top,$(1)),$(HANDOFF_TOP_RESULTS),$(HANDOFF_GROUP_RESULTS))/6_final.odb \
@@ -133,6 +150,7 @@ handoff-group-views:
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_GROUP_VIEWS)/pgc_group_$$corner.lib $(HANDOFF_OUT)/lib/ || exit 1; \
 	done
+	$(MAKE) --no-print-directory -j1 $(addprefix handoff-early-pgc_group-,$(HANDOFF_CORNERS))
 
 # Top: one session per corner, from the final database, sign-off's parasitics and the group's
 # views of that corner; the slow session also writes the abstract
@@ -144,6 +162,24 @@ $(addprefix handoff-top-views-,$(HANDOFF_CORNERS)): handoff-top-views-%:
 	  VIEW_SDC=constraints/pgc_top_func.sdc VIEW_LIBS="$(call HANDOFF_TOP_LIBS,$*)" VIEW_DIR=$(HANDOFF_OUT)/lib \
 	  VIEW_LEF=$(if $(filter slow,$*),$(HANDOFF_OUT)/lef/pgc_top.lef,none) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/handoff_write_views.tcl)
+	$(MAKE) --no-print-directory -j1 handoff-early-pgc_top-$*
+
+# Early views: $* is the level and the corner
+HANDOFF_EARLY_RUNS = $(foreach level,pgc_group pgc_top,$(addprefix $(level)-,$(HANDOFF_CORNERS)))
+early_level = $(word 1,$(subst -, ,$(1)))
+early_corner = $(word 2,$(subst -, ,$(1)))
+$(addprefix handoff-early-,$(HANDOFF_EARLY_RUNS)): handoff-early-%:
+	mkdir -p $(HANDOFF_EARLY)
+	python3 $(HANDOFF_SCRIPTS)/handoff_early_lib.py cells $(call handoff_cell_lib,$(call early_corner,$*)) \
+	  $(call handoff_early_cell_lib,$(call early_corner,$*))
+	$(call handoff_step,early_views_$(subst -,_,$*),VIEW_NAME=$(call early_level,$*) VIEW_CORNER=$(call early_corner,$*) \
+	  VIEW_ODB=$(if $(filter pgc_top,$(call early_level,$*)),$(HANDOFF_TOP_RESULTS),$(HANDOFF_GROUP_RESULTS))/6_final.odb \
+	  VIEW_SPEF=$(HANDOFF_OUT)/spef/$(call early_level,$*)_$(call spef_corner,$(call early_corner,$*)).spef \
+	  VIEW_SDC=constraints/$(call early_level,$*)_func.sdc \
+	  VIEW_LIBS="$(call HANDOFF_EARLY_LIBS,$(call early_level,$*),$(call early_corner,$*))" \
+	  VIEW_DIR=$(HANDOFF_EARLY) VIEW_LEF=none $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/handoff_write_views.tcl)
+	python3 $(HANDOFF_SCRIPTS)/handoff_early_lib.py merge --view $(HANDOFF_OUT)/lib/$(subst -,_,$*).lib \
+	  --early $(HANDOFF_EARLY)/$(subst -,_,$*).lib --name $(subst -,_,$*)_early $(HANDOFF_OUT)/lib/$(subst -,_,$*)_early.lib
 
 # Layouts: the group's, and the top's, which the flow has merged with the groups, SRAMs and
 # sensor
@@ -213,6 +249,9 @@ handoff-selftest:
 	$(HANDOFF_FAULT) lib_setup 'skt_compare[0]' $(HANDOFF_OUT)/lib/pgc_group_slow.lib $(HANDOFF_SELFTEST)/pgc_group_slow.lib
 	$(call handoff_expect_fail,lib_setup,$(call HANDOFF_LIB_MODEL,pgc_group,slow,$(HANDOFF_SELFTEST)/pgc_group_slow.lib,$(HANDOFF_OUT)/checks/lib),skt_compare\[0\] setup)
 	$(call handoff_expect_fail,lib_missing,$(call HANDOFF_LIB_MODEL,pgc_group,slow,$(HANDOFF_SELFTEST)/none.lib,$(HANDOFF_OUT)/checks/lib),.*input files readable)
+	$(HANDOFF_FAULT) lib_output 'skt_drive[0]' $(HANDOFF_OUT)/lib/pgc_group_slow_early.lib $(HANDOFF_SELFTEST)/pgc_group_slow_early.lib
+	$(call handoff_expect_fail,lib_early,$(call HANDOFF_LIB_MODEL,pgc_group,slow,$(HANDOFF_OUT)/lib/pgc_group_slow.lib,$(HANDOFF_OUT)/checks/lib,$(HANDOFF_SELFTEST)/pgc_group_slow_early.lib),skt_drive\[0\] early)
+	$(call handoff_expect_fail,lib_early_missing,$(call HANDOFF_LIB_MODEL,pgc_group,slow,$(HANDOFF_OUT)/lib/pgc_group_slow.lib,$(HANDOFF_OUT)/checks/lib,$(HANDOFF_SELFTEST)/none.lib),.*input files readable)
 	$(HANDOFF_FAULT) netlist_cell sg13g2_buf_1 $(HANDOFF_OUT)/netlist/pgc_top_flat.v $(HANDOFF_SELFTEST)/pgc_top_flat_cell.v
 	$(call handoff_expect_fail,netlist_cell,$(call HANDOFF_NETLIST_STA,$(HANDOFF_SELFTEST)/pgc_top_flat_cell.v),.*every one a library cell)
 	$(call handoff_expect_fail,netlist_missing,$(call HANDOFF_NETLIST_STA,$(HANDOFF_SELFTEST)/none.v),.*input files readable)

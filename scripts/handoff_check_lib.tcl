@@ -69,9 +69,18 @@ if {[catch {
     set odb_file [setting LIB_ODB]
     set spef [setting LIB_SPEF]
     set libraries [setting LIB_LIBS]
-    require_files [concat $libraries [list $odb_file $spef $root/constraints/${name}_func.sdc]]
+    set early_libraries [setting LIB_MIN_LIBS none]
+    if {$early_libraries eq "none"} {
+      set early_libraries {}
+    }
+    require_files [concat $libraries $early_libraries [list $odb_file $spef $root/constraints/${name}_func.sdc]]
     foreach library $libraries {
       read_liberty $library
+    }
+
+    # Time a hardened block's early paths through its early view
+    foreach library $early_libraries {
+      read_liberty -min $library
     }
     read_db $odb_file
     foreach command {set_driving_cell set_input_delay set_output_delay} {
@@ -165,8 +174,11 @@ if {[catch {
     item 1 "layout timed at $corner for [expr {[llength $list] / 3}] sample ports"
   } elseif {$role eq "model"} {
     # Time the same samples through the view
-    require_files [list $view $measured_file $wrapper_file $model_sdc]
-    read_liberty $view
+    # Read the view for late paths and the early view for early ones
+    set early_view [setting LIB_EARLY_VIEW]
+    require_files [list $view $early_view $measured_file $wrapper_file $model_sdc]
+    read_liberty -max $view
+    read_liberty -min $early_view
     read_verilog $wrapper_file
     link_design wrapper
     read_sdc $model_sdc

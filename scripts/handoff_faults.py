@@ -38,6 +38,22 @@ def main():
         text = text[:block.start(1)] + f"{value + 0.2:.5f}" + text[block.end(1):]
         note = f"setup of {name} from {value} to {value + 0.2:.5f} ns"
 
+    # Make an output's clock-to-output arcs 0.2 ns later
+    elif case == "lib_output":
+        pin = re.search(r'pin\("' + re.escape(name) + r'"\) \{.*?\n    \}', text, re.DOTALL)
+        if pin is None or "rising_edge" not in pin.group(0):
+            fail(f"clock-to-output arc of {name} not found")
+
+        def later(match):
+            values = ",".join(f"{float(value) + 0.2:.5f}" for value in match.group(2).split(","))
+            return f'{match.group(1)}{values}")'
+        block, count = re.subn(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)"\)',
+                               later, pin.group(0))
+        if not count:
+            fail(f"no delay table of {name}")
+        text = text[:pin.start()] + block + text[pin.end():]
+        note = f"{count} clock-to-output tables of {name} 0.2 ns later"
+
     # Rename every instance of one cell to a cell that no library holds
     elif case == "netlist_cell":
         text, count = re.subn(r"^(\s*)" + re.escape(name) + r"(\s)", r"\1" + name + r"_missing\2", text,
