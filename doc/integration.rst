@@ -48,6 +48,13 @@ parasitics. The group's views come from ``make group-final-views``.
        inputs and late and early clock-to-output of sample outputs of every port class,
        within 0.010 ns, and each clock pin's insertion delay (``min/max_clock_tree_path``)
        against the earliest and latest register clock arrival, within 0.010 ns
+   * - early timing
+     - ``lib/pgc_top_{slow,typ,fast}_early.lib``, ``lib/pgc_group_{slow,typ,fast}_early.lib``
+     - the view of the same corner, with its output pins taken from a second session whose
+       cell Liberty holds every pin capacitance range at its low end
+       (``scripts/handoff_early_lib.py``); the top's session reads the group's early view
+     - read with ``read_liberty -min`` beside the view, in the same check as the view:
+       early clock-to-output of the sample outputs within 0.010 ns of the layout's
    * - parasitics
      - ``spef/LEVEL_CORNER.spef``
      - sign-off's extraction at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
@@ -67,6 +74,16 @@ parasitics. The group's views come from ``make group-final-views``.
      - read and linked in OpenSTA with every library, without a warning or a cell
        outside the libraries; the scan shift (``tb/scan/run_scan_shift.py``) through all
        20 chains with the chain lengths below
+
+Read each level's view and early view of a corner together, the view for late paths and
+the early view for early ones (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA).
+A cell's pin capacitance has a range, and timing takes its low end on early paths. A view
+holds one table for each arc, so without the early view the earliest clock-to-output of
+some outputs read up to 0.044 ns late at the fast corner and 0.074 ns at the slow one,
+which made hold at a receiver optimistic by that much. Inputs keep the view's setup and
+hold arcs in the early view, since their hold checks take the clock's late path. The
+project's own top sign-off reads the group's view alone, so hold at the top through a
+group output is checked through flat timing (``make checks-flat``).
 
 The hand-off SDC counts the port budgets from a register clock pin near the mean clock
 arrival (``-reference_pin``), as the project's SDC does. The pin was chosen at the slow
@@ -374,14 +391,14 @@ The spine-side figures are the same in both modes.
 What was checked
 ----------------
 
-The figures of this page come from ``make handoff`` run after the release 1.1 run of
-``make signoff`` in the same clean checkout (b05390d), on the repaired top ``pgc_top eco``
-and group ``pgc_group eco`` with sign-off's parasitics of those layouts. It took about 6
-minutes beside the release runs of ``signoff``. Every check passed except the Liberty
-check of both levels, whose early clock-to-output arcs differ from the layout's on 5 of 11
-group samples and 6 of 12 top samples at each corner (see the open items). The flat
-netlist shifted all 20 chains (15,315 scan flip-flops, longest 974). The self-test of
-342c886 showed each check failing on its bad input and on a missing input. The SRAM views
+The figures of this page come from ``make handoff`` of 64a16e5, run after the release 1.1
+run of ``make signoff`` in the same clean checkout (b05390d, whose flow 64a16e5 leaves as
+it is), on the repaired top ``pgc_top eco``
+and group ``pgc_group eco`` with sign-off's parasitics of those layouts. It took about 7
+minutes. Every check passed: through the views and early views, every sample arc of both
+levels at every corner lies within 0.002 ns of the layout's. The flat netlist shifted all
+20 chains (15,315 scan flip-flops, longest 974). ``make handoff-selftest`` showed each
+check failing on its bad input and on a missing input, the early view's among them. The SRAM views
 of the kit exist at all three corners, so no view rests on a typical-only SRAM model. Note
 that the kit's fast SRAM view is at -55 C and the cells' at -40 C.
 
@@ -408,12 +425,6 @@ open with their figures (``README.md`` and ``signoff/pending``), all from that r
 
    * - item
      - figure
-   * - Liberty, early clock-to-output
-     - the views keep one delay table per output arc, so the early arcs read the late
-       path: at the fast corner up to 0.030 ns (group) and 0.044 ns (top, ``sts_irq``)
-       later than the layout's earliest path, and up to 0.074 ns at the slow corner
-       (``make handoff``). Hold at a receiver of these outputs is optimistic by that much
-       through the view.
    * - hold at the run inputs
      - flat timing at the fast corner gives +0.000, +0.015 and +0.016 ns of hold at
        ``run_stop``, ``run_resume`` and ``run_start`` (met), whose input budgets count from

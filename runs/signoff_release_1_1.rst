@@ -83,17 +83,34 @@ to 272.5.
 Hand-off
 --------
 
-``make handoff`` in the same checkout built every view. Its summary::
+``make handoff`` of b05390d in the same checkout built every view. Its summary::
 
     PASS  handoff-spef, handoff-group-views, handoff-top-views, handoff-gds, handoff-lef
     FAIL  handoff-lib
     PASS  handoff-sdc, handoff-netlist
 
-The Liberty check fails on the early clock-to-output arcs, as in release 1.0: 5 of 11
-group samples and 6 of 12 top samples at every corner are later through the view than on
+The Liberty check failed on the early clock-to-output arcs, as in release 1.0: 5 of 11
+group samples and 6 of 12 top samples at every corner were later through the view than on
 the layout, by up to 0.030 ns (group) and 0.044 ns (top) at the fast corner and 0.055 and
-0.074 ns at the slow one, since a Liberty arc holds one delay table. The flat netlist
-shifted all 20 chains (15,315 scan flip-flops, longest 974).
+0.074 ns at the slow one. The late arcs matched. A timing run of the group at the fast
+corner with every derate and uncertainty taken away showed the cause: the register's clock
+arrives 0.02 ns earlier on the early path than on the late one, and the data path is
+shorter too, because the kit's cells give each pin capacitance a range
+(``rise_capacitance_range``, 412 of them) whose low end timing takes on early paths. A view
+holds one table for each arc, written from the late path.
+
+64a16e5 adds an early view of each level and corner, read with ``read_liberty -min``: the
+view with its output pins taken from a second session whose cell Liberty holds every range
+at its low end. ``make handoff`` of 64a16e5, run again in the same checkout on the same
+layouts, passed every step::
+
+    PASS  handoff-spef, handoff-group-views, handoff-top-views, handoff-gds, handoff-lef
+    PASS  handoff-lib, handoff-sdc, handoff-netlist
+
+Every sample arc of both levels at every corner then lies within 0.002 ns of the
+layout's. ``make handoff-selftest`` failed each check on its bad input, among them an
+early view with one output's clock-to-output tables 0.2 ns later and a missing early view.
+The flat netlist shifted all 20 chains (15,315 scan flip-flops, longest 974).
 
 Release bars
 ------------
@@ -101,3 +118,8 @@ Release bars
 ``signoff run --release`` on each level, in the same checkout after ``make signoff``::
 
     SIGNOFF PASS pgc_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pgc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release bars allow nothing open, and both levels meet them. Both runs noted that the
+kit's extra rules were not run, since each level has over 10,000 cells, and that density
+was not checked.

@@ -19,17 +19,21 @@ the TopMetal2 supply stripes running east to west. The routed group alone, from 
 ## State
 
 Both levels are **signed off**: one `make signoff` on a clean checkout of b05390d ended
-`SIGNOFF PASS` on `pgc_group` (29 checks passed) and on `pgc_top` (30 passed). This is
-release **1.1**. RTL is frozen at ad8f77e. Release 1.0 (26e4ffe) had ended `SIGNOFF OPEN`
-on slew and capacitance misses left by the post-route repair. Release 1.1 changes only
-that repair, which now drives nets from their extracted loads (`runs/eco_drive_round.rst`).
+`SIGNOFF PASS` on `pgc_group` (29 checks passed) and on `pgc_top` (30 passed). Release
+**1.1** is 64a16e5, which builds the same layouts as b05390d and adds early Liberty views
+to the hand-off; later commits change only documents. RTL is frozen at ad8f77e. Release
+1.0 (26e4ffe) had ended `SIGNOFF OPEN` on slew and capacitance misses left by the
+post-route repair. Release 1.1 changes that repair, which now drives nets from their
+extracted loads (`runs/eco_drive_round.rst`).
 DRC, LVS, routing, antennas, setup and hold pass at every corner in both modes on both
-levels, and so does flat timing across the levels. The project's own checks pass except
+levels, and so does flat timing across the levels. `signoff run --release`, which allows
+nothing open, also ends `SIGNOFF PASS` on each level. The project's own checks pass except
 the group's utilization after routing (59.8%, open below).
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. The figures below come from
 that run (`runs/signoff_release_1_1.rst`, recorded with `--record` in `runs/signoff.csv`),
-and the views from `make handoff` in the same checkout.
+and the views from `make handoff` of 64a16e5 in the same checkout, which adds the early
+Liberty views and leaves the flow of b05390d as it is.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -72,8 +76,9 @@ Closed:
   capacitance, setup and hold in both modes at every corner).
 - The group's spine-side ports budgeted from flat timing, one set for all four placements
   (`doc/plan.rst`, port budgets), and flat timing met across both levels.
-- Hand-off views built and checked by `make handoff` (`doc/integration.rst`), the sensor
-  record (`doc/sensor.rst`) and the integration notes.
+- Hand-off views built and checked by `make handoff` (`doc/integration.rst`), with an
+  early Liberty view of each level and corner for `read_liberty -min`, the sensor record
+  (`doc/sensor.rst`) and the integration notes. Every check of the hand-off passes.
 
 Open:
 
@@ -81,10 +86,6 @@ Open:
   `make checks` allows; the 56% target of RTL freeze is met at placement (56.2%). The
   clock tree, hold buffers and repairs add 3.6 points; four attempts are recorded in
   `runs/pgc_group_outline_freeze.rst`.
-- `make handoff` fails one check: a Liberty arc holds one delay table, so the early
-  clock-to-output of some outputs of both levels reads the late path, and hold at a
-  receiver is optimistic through the view by up to 0.044 ns at the fast corner and 0.074 ns
-  at the slow one (`doc/integration.rst`).
 - Flat hold at the fast corner has no margin at the top's `run_stop`, `run_resume` and
   `run_start` inputs (+0.000, +0.015 and +0.016 ns, met). Their budgets count from a group
   register's clock, which the top's sign-off reads from the group's view (+0.067 ns) and
