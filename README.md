@@ -110,7 +110,7 @@ checks the sensor views, runs `signoff run --only lock,design,bench,coverage,mut
 both levels, takes the group through placement with its floorplan and scan chain checks
 and `signoff run --early`, writes the group's views, and takes the top through placement
 with its floorplan and scan chain checks and `signoff run --early` on its synthesized
-netlist. A clean clone of 9d75d66 passed `bash .ci/run` in 12 minutes on this machine
+netlist. A clean clone of b4fabf1 passed `bash .ci/run` in 13 minutes on this machine
 (15 cores, shared with other runs).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with both levels'
