@@ -110,6 +110,7 @@ include flow/ci.mk
 
 # Project checks on the final layouts and netlists
 include flow/checks.mk
+include flow/antenna.mk
 include flow/sims.mk
 include flow/handoff.mk
 

@@ -7,8 +7,9 @@ centre of the north edge. Sign-off judges each level on its own. The project's o
 checks measure the targets that it leaves out: the utilization of each level, the plain
 channels between the partitions, the sensor's halo and the routing over it, the kit's
 TopMetal2 spacing beside wide lines, the sensor's interface slack, the static IR drop at
-the sensor's supply pins, the timing of both levels together, and the pattern clock's tree
-in each level and in the flat design.
+the sensor's supply pins, the timing of both levels together, the pattern clock's tree
+in each level and in the flat design, and the antennas that a stricter copy of the kit's
+antenna deck finds in each level's GDS.
 
 Running the checks
 ------------------
@@ -42,8 +43,11 @@ check runs with four threads, and the checks of one target run one after another
        the slow and fast corners (``checks-sensor-timing-MODE-CORNER``), the IR drop at
        the sensor and the top's clock report (``checks-clock-top``); it measures the group's
        power first
+   * - ``checks-antenna``
+     - the strict antenna deck on the group's and the top's final GDS, and the list of the
+       gates that it marks (``checks-antenna-group``, ``checks-antenna-top``)
    * - ``checks``
-     - both of the above
+     - all of the above
    * - ``checks-flat``
      - flat timing in ``func`` and ``shift``, at the slow and the fast corner
        (``checks-flat-MODE-CORNER``), and the flat clock report (``checks-clock-flat``),
@@ -56,8 +60,8 @@ check runs with four threads, and the checks of one target run one after another
    * - ``checks-selftest``
      - each check on a bad input, which it must fail, the cases of flat timing and of the
        clock report included
-   * - ``checks-selftest-flat``, ``checks-selftest-clock``
-     - the cases of flat timing or of the clock report alone
+   * - ``checks-selftest-flat``, ``checks-selftest-clock``, ``checks-antenna-selftest``
+     - the cases of flat timing, of the clock report or of the antenna check alone
 
 The inputs are make variables, so you can point a check at another database:
 
@@ -361,6 +365,73 @@ or run the script directly, one corner per session:
      - the folder and the file name stem of the summaries (default ``build/checks/clock``
        and the level)
 
+Strict antenna check
+--------------------
+
+The kit's antenna deck, which sign-off runs on each level, takes a net as protected when any
+layer of it reaches diffusion, so a gate whose driver joins the net only on a higher metal
+passes. ``make checks-antenna`` writes a stricter copy of that deck into
+``build/checks/final/antenna/strict_antenna.drc`` from the kit's ``antenna.drc`` at run time.
+The copy counts a layer's area only while the net, as far as that layer, reaches no
+diffusion larger than 0.16 um2, and it holds every gate to the limit without a diode (Ant.b,
+200). The target stops if one of its edits no longer matches the kit's deck.
+
+KLayout runs the copy with one thread on ``ANTENNA_GROUP_GDS`` (cell ``pgc_group``) and on
+``ANTENNA_TOP_GDS`` (cell ``pgc_top``), which default to the ``6_final.gds`` of the repaired
+group and top. A report is made again only when its GDS, or the path given for it, changes.
+On the layouts of release 1.2 (b66edaa), run side by side with ``make -j2 checks-antenna``,
+the deck took 534 s on the top and 245 s on the group.
+
+``scripts/antenna_marks.py`` then reads each report and lists every marked gate with its
+ratio, the layers that it was marked on, the layers that collect its charge (each layer's
+own ratio), its place in um, its library cell, the instance and pin of the gate, and its
+net. The ratio judged is the one that the deck compares with its limit, the metal area from
+Metal1 up to the marked layer over the gate area (``sum_m1_m3`` on ``Ant.b_Metal3``, for
+example). Note that a single layer's own ratio can lie well below it. The script finds
+the cell that holds the gate in the GDS, a standard cell or an SRAM's own layout, and the
+pin that reaches the gate by extracting that cell alone. ``scripts/antenna_nets.tcl`` then
+gives the instance and the net from the database (``ANTENNA_TOP_ODB``,
+``ANTENNA_GROUP_ODB``) in OpenROAD with one thread. For a gate of the top that lies inside
+a group copy, the group's database gives the instance and net, and the top's database the
+net on the copy's port. The mark is also looked up in the group's own report at the same
+place in the group. Found there, it comes from the group's routing. Otherwise it is marked
+only with the top's routing on the copy's port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mark
+     - result
+   * - a gate at a metal ratio from 200 to 220
+     - ``WARN``, listed; a ratio up to 220 may stand
+   * - a gate at a metal ratio over 220
+     - ``FAIL``
+   * - any mark of a via rule (Ant.d, limit 20), of Ant.a, Ant.c or Ant.g to Ant.i, or of a
+       rule with a diode (Ant.e, Ant.f), which the strict copy never marks
+     - ``FAIL``
+
+The check also fails when a report is missing or empty, is not a complete report
+database, lacks a category of the deck, or holds an item or a value that it cannot parse,
+and when a gate, its pin, instance or net cannot be found or OpenROAD stops.
+
+On release 1.2's layouts the group's own GDS has no mark, and the top's check fails on
+three gates over 220 (230.3, 225.3 and 223.5), with four warnings from 201.6 to 215.8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/checks/final/antenna/``
+     - content
+   * - ``pgc_top.lyrdb``, ``pgc_group.lyrdb``
+     - the deck's reports, which KLayout's marker browser reads
+   * - ``pgc_top_deck.log``, ``pgc_group_deck.log``
+     - the deck's own logs
+   * - ``antenna_top.log``, ``antenna_group.log``
+     - the list of the marks and the verdicts
+   * - ``pgc_top_marks.tsv``, ``pgc_group_marks.tsv``
+     - one row per marked gate: place, ratio, layers, collecting layers, cell, instance and
+       pin, net, copy and routing
+
 The placed stage
 ----------------
 
@@ -371,15 +442,18 @@ estimate their parasitics from placement in their own sessions. The clocks stay 
 nets have no tree yet, and one estimated SPEF serves both corners. All figures of this
 stage are estimates. The top's check of routing over the sensor fails there, because the
 placed database has no signal routing. The clock reports are left out, because there is no
-tree yet.
+tree yet, and so is the antenna check, which reads the final GDS.
 
 Self-test
 ---------
 
 ``make checks-selftest`` runs each check once on a bad input and fails unless the check
 exits non-zero with the expected ``FAIL`` line. It runs on the databases of
-``CHECK_STAGE``. ``make checks-selftest-flat`` runs flat timing's three cases alone and
-``make checks-selftest-clock`` the clock report's five.
+``CHECK_STAGE``. ``make checks-selftest-flat`` runs flat timing's three cases alone,
+``make checks-selftest-clock`` the clock report's five and ``make checks-antenna-selftest``
+the antenna check's six. The antenna cases are small reports that
+``scripts/antenna_bad_report.py`` writes into ``build/checks/final/antenna/selftest/`` at run
+time. Each bad one must fail, and the report within the limit must pass with its warning.
 The layout faults are edits made by ``scripts/checks_faults.tcl`` to the database in the
 check's own session, and are never written back.
 
@@ -440,6 +514,24 @@ check's own session, and are never written back.
    * - ``clock_constraints``
      - an SDC whose only clock is not named ``pat_clk``
      - ``pat_clk`` defined
+   * - ``antenna_over``
+     - a report with one gate at a metal ratio of 230.0 on Metal3
+     - the gate's metal ratio
+   * - ``antenna_truncated``
+     - a report cut off before its end
+     - report readable
+   * - ``antenna_unparsed``
+     - a report whose ratios are given as text
+     - every value parsed
+   * - ``antenna_no_categories``
+     - a report without the deck's categories
+     - categories of the deck
+   * - ``antenna_missing``
+     - no report
+     - report present
+   * - ``antenna_within``
+     - a report with one gate at 210.0, which must pass
+     - a warning for the gate
 
 Hand-off views
 --------------
