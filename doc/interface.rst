@@ -536,6 +536,45 @@ When the controller is disabled, ``EN`` falls first, and the clock gate closes o
 after the sensor has sampled ``EN`` at 0. The alarm is cleared when the controller is
 disabled.
 
+Peak temperature (release 1.3). ``THERM_PEAK`` holds the highest result since the
+controller was last enabled, so that a short peak between two host reads of
+``THERM_CODE`` is kept. Each result that is stored in ``THERM_CODE`` is also compared
+with ``THERM_PEAK`` bits 9:0. A higher result replaces the peak, and an equal or lower one
+leaves it. The first result after the enable always sets bit 16 and stores its code, so
+bits 9:0 then hold that code even if it is 0. The enable write that sets
+``THERM_CTRL.enable`` from 0 to 1 clears ``THERM_PEAK`` to 0, bit 16 included, at the edge
+at which that write takes effect. A write that leaves ``enable`` at 1 does not clear it.
+While the controller is disabled, ``THERM_PEAK`` keeps its value, so you can disable the
+controller and then read the peak of the whole interval. ``THERM_CODE`` bit 16 and the
+alarm, in contrast, are cleared by the disable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a result at the edge at which the write that sets ``enable`` from 0 to 1 takes
+       effect
+     - not stored. The controller is still disabled at that edge, so ``THERM_PEAK`` is
+       0 with bit 16 at 0 after it, as ``THERM_CODE`` bit 16. In normal operation the
+       sensor delivers no result then, since its clock has stopped while disabled.
+   * - a result at the edge at which the write that sets ``enable`` from 1 to 0 takes
+       effect
+     - stored in ``THERM_CODE`` and taken into ``THERM_PEAK``, since the controller is
+       still enabled at that edge. The disable takes effect at the same edge.
+   * - a result while the controller is disabled
+     - not stored. ``THERM_PEAK`` and ``THERM_CODE`` bits 9:0 keep their values.
+   * - a read of ``THERM_PEAK`` (or ``THERM_CODE``) at the edge that stores a result
+     - the read returns the value from before that result. The next read returns the
+       new value.
+   * - a result equal to the peak
+     - ``THERM_PEAK`` is unchanged.
+   * - a write to ``THERM_PEAK``
+     - ERROR; no register changes.
+
+``pat_rst_n`` clears ``THERM_PEAK`` as every pattern-domain register. ``fab_rst_n``
+alone leaves it, as it leaves the rest of the thermal controller.
+
 Configuration bus
 -----------------
 
@@ -683,6 +722,12 @@ Top registers
      - RW
      - 1024
      - 15:0 cycles between conversion starts, 32 or more; smaller values are refused
+   * - 0x44
+     - ``THERM_PEAK``
+     - RO
+     - 0
+     - 9:0 highest result since enable, 16 a result has arrived since enable (added in
+       release 1.3, see "Thermal sensor and pause")
 
 Reserved bits read 0 and ignore writes. A write to a read-only or unlisted top
 register is answered ERROR. ``PERIOD`` and ``THERM_INTERVAL`` judge only the register's
