@@ -114,5 +114,8 @@ include flow/antenna.mk
 include flow/sims.mk
 include flow/handoff.mk
 
+# Release 1.3 ECO
+include flow/thermal_peak.mk
+
 # Full sign-off run
 include flow/signoff.mk
