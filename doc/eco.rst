@@ -1,0 +1,109 @@
+Release 1.3 ECO
+===============
+
+Release 1.3 adds the read-only top register ``THERM_PEAK`` (0x44), which holds the highest
+sensor result since the thermal controller was enabled (see "Thermal sensor and pause" in
+:doc:`interface`). The change is made as an ECO named ``thermal_peak`` on release 1.2's
+routed and repaired top. The groups, the ports and every other register are unchanged.
+
+Sources
+-------
+
+The release 1.2 RTL, testbench and model stay as they are, so that ``make`` still builds
+release 1.2's databases. The ECO's changes are patches that ``make eco-peak-sources``
+applies to a copy under ``build/eco/thermal_peak``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - changes
+   * - ``eco/thermal_peak/rtl.patch``
+     - ``pgc_pkg`` gets ``REG_THERM_PEAK``. The register hub sends offsets 0x30 to 0x44
+       to the thermal controller (0x40 before). The controller decodes 0x44, refuses a
+       write to it, returns ``{peak_arrived_q, peak_q}`` on a read, and holds
+       ``peak_q[9:0]`` and ``peak_arrived_q``.
+   * - ``eco/thermal_peak/model.patch``
+     - the reference model's ``THERM_PEAK``
+   * - ``eco/thermal_peak/tb.patch``
+     - the testbench's ``thermal_peak`` test
+
+The design description ``designs/pgc_top_thermal_peak.json`` lists the three patched RTL
+files from the copy and the others from ``rtl/``.
+
+Register logic
+--------------
+
+The peak registers are cleared by the write that sets ``THERM_CTRL.enable`` from 0 to 1,
+in the cycle in which that write reaches the controller's configuration bank, so they
+read 0 from the edge at which ``ctrl_enable_q`` rises. A result is taken into the peak in
+exactly the cycles in which it is taken into ``THERM_CODE`` (``ctrl_enable_q``,
+``valid_capture_q`` and ``sensor_live_q`` at 1). It replaces the peak when it is at least
+``peak_q``, which, since a cleared peak is 0, also stores the first result after the
+enable. ``peak_arrived_q`` is set by every result taken. Clearing and taking never meet,
+because the clear needs ``ctrl_enable_q`` at 0 and taking needs it at 1.
+
+Both registers are on the free pattern clock. They load at most once a conversion (every
+``THERM_INTERVAL`` cycles, 32 at least), and their 11 clock pins are too few to pay for a
+clock gate, its enable logic and a leaf of its own.
+
+Gate-level change
+-----------------
+
+The patched RTL is synthesized with the top's own settings (``make eco-peak-synth``), and
+its netlist is ``files.synth`` of the ECO's sign-off. ``eco/thermal_peak/cones.tcl`` reads
+it and lists, for each register and clock-gate enable that the change reaches, the gates
+between that pin and the registers, ports and unchanged cells that feed it. The roots are
+named in the script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - roots
+     - why
+   * - thermal controller
+     - ``therm_rdata[9:0]``, ``therm_rdata[16]``
+     - the read data of 0x44 (these bits read 0 or ``THERM_CTRL`` before)
+   * - thermal controller
+     - ``therm_error``, the configuration clock gate's enable
+     - a write to 0x44 is refused and no longer writes ``THERM_CTRL``
+   * - thermal controller
+     - ``peak_q[9:0]``, ``peak_arrived_q``
+     - new registers
+   * - register hub
+     - ``state_q[6:0]``, ``therm_req``, ``node_down_valid``, the down clock gate's enable
+     - 0x44 goes to the thermal controller and no longer to the configuration node
+
+``eco/thermal_peak/eco.tcl`` then edits the routed top in the flow's environment:
+
+1. Edit 1 creates the new registers as ``sg13g2_sdfrbpq_1`` with the synthesis's
+   instance names, copies the cones' gates (without the synthesis's buffers) with new
+   names under their unit, and connects each root pin to its new cone. A cone input that
+   is a register, a port or a cell outside the two units is taken from the layout's own
+   net, and where repair has buffered that signal, from the copy whose driver is nearest.
+   Release 1.2 gates whose outputs then drive nothing are removed, back along their
+   inputs. Registers, clock cells and macros are never removed.
+2. Edit 2 puts an ``sg13g2_antennanp`` beside each gate pin that the stricter antenna deck
+   marks in the top's own routing (``PEAK_ANTENNA_GUARDS`` in ``flow/thermal_peak.mk``).
+3. New cells start at the centre of the cells that share their nets and are legalized
+   with every release 1.2 cell locked, so none of those moves.
+4. Each new register is put on the nearest leaf of the register tree that is not behind a
+   clock gate, feeds registers only and has a sink to spare under the fanout limit of 8.
+   Its reset is the nearest copy of the pattern-domain reset.
+5. The new registers are stitched into the scan chain that passes the thermal controller,
+   after the controller's register nearest to them, in order of place.
+6. Only nets whose pins changed are routed again (incremental global route, their wires
+   destroyed, then detailed route). Slew, load and hold are repaired with every release
+   1.2 cell and every unchanged net held, then antennas, fill and the GDS follow.
+
+Sign-off
+--------
+
+``signoff/pgc_top_thermal_peak.toml`` includes the specification's limits for the changed
+top (``signoff/pgc_top_thermal_peak.limits.toml``, which includes the top's), and holds
+the release 1.2 layout as ``[frozen]``. It keeps ports, pins, pin order, outline,
+placement and clock tree, with the added and removed cells and the new clock sinks
+listed under ``except``. Its goals hold ``cells_added``, ``cells_removed`` and
+``cells_moved`` at the counts that the script gives. ``equiv`` proves the changed layout
+against the patched RTL's synthesis, and ``rtl`` against the patched RTL.
