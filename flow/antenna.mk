@@ -1,9 +1,9 @@
 # Strict antenna check of both levels' GDS, included by the root Makefile after flow/checks.mk
 
 ANTENNA_OUT = $(CHECKS_OUT)/final/antenna
-ANTENNA_TOP_GDS ?= $(TOP_FINAL_RESULTS)/6_final.gds
+ANTENNA_TOP_GDS ?= $(SHIP_TOP_RESULTS)/6_final.gds
 ANTENNA_GROUP_GDS ?= $(GROUP_ECO_RESULTS)/6_final.gds
-ANTENNA_TOP_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
+ANTENNA_TOP_ODB ?= $(SHIP_TOP_RESULTS)/6_final.odb
 ANTENNA_GROUP_ODB ?= $(GROUP_ECO_RESULTS)/6_final.odb
 ANTENNA_THREADS = 1
 ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks

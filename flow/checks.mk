@@ -23,7 +23,7 @@ CHECK_PARASITICS = placement
 FLAT_CLOCKS = ideal
 else
 CHECK_GROUP_ODB ?= $(GROUP_ECO_RESULTS)/6_final.odb
-CHECK_TOP_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
+CHECK_TOP_ODB ?= $(SHIP_TOP_RESULTS)/6_final.odb
 CHECK_GROUP_NETLIST ?= $(CHECKS_STAGE_OUT)/pgc_group.v
 CHECK_TOP_NETLIST ?= $(CHECKS_STAGE_OUT)/pgc_top.v
 CHECK_PARASITICS = spef
@@ -34,9 +34,9 @@ endif
 CHECK_GROUP_SPEF_slow ?= $(CHECKS_SIGNOFF)/pgc_group/parasitics/slow_1p08V_125C.spef
 CHECK_GROUP_SPEF_typ ?= $(CHECKS_SIGNOFF)/pgc_group/parasitics/typ_1p20V_25C.spef
 CHECK_GROUP_SPEF_fast ?= $(CHECKS_SIGNOFF)/pgc_group/parasitics/fast_1p32V_m40C.spef
-CHECK_TOP_SPEF_slow ?= $(CHECKS_SIGNOFF)/pgc_top/parasitics/slow_1p08V_125C.spef
-CHECK_TOP_SPEF_typ ?= $(CHECKS_SIGNOFF)/pgc_top/parasitics/typ_1p20V_25C.spef
-CHECK_TOP_SPEF_fast ?= $(CHECKS_SIGNOFF)/pgc_top/parasitics/fast_1p32V_m40C.spef
+CHECK_TOP_SPEF_slow ?= $(SHIP_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CHECK_TOP_SPEF_typ ?= $(SHIP_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+CHECK_TOP_SPEF_fast ?= $(SHIP_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
 # Flat timing reads SPEF at both stages: at placed, one estimate serves both corners
 ifeq ($(CHECK_STAGE),placed)

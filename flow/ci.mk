@@ -6,13 +6,14 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 GROUP_PLACED_ODB = $(GROUP_RESULTS)/3_place.odb
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-flow
+CI_PEAK_CHECKS ?= lock,design,bench
+.PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-signoff-peak ci-flow
 
 # Quick checks first, then sign-off benches and the flows side by side
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) --no-print-directory ci-model ci-views
-	$(MAKE) --no-print-directory -k -j 3 ci-signoff-group ci-signoff-top ci-flow
+	$(MAKE) --no-print-directory -k -j 4 ci-signoff-group ci-signoff-top ci-signoff-peak ci-flow
 	@echo "ci: every step passed"
 
 # Model self-test, and the committed cases against a fresh generation
@@ -36,6 +37,14 @@ ci-signoff-top:
 	signoff run signoff/pgc_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) \
 	  --out build/signoff/ci_pgc_top > $(CI_OUT)/signoff_top.log 2>&1; \
 	  status=$$?; tail -40 $(CI_OUT)/signoff_top.log; exit $$status
+
+# Release 1.3's thermal peak ECO: its patches applied, and its design and bench on the
+# patched RTL
+ci-signoff-peak:
+	$(MAKE) --no-print-directory eco-peak-sources
+	signoff run signoff/pgc_top_thermal_peak.toml --only $(CI_PEAK_CHECKS) -j $(CI_SIGNOFF_CORES) \
+	  --out build/signoff/ci_pgc_top_thermal_peak > $(CI_OUT)/signoff_peak.log 2>&1; \
+	  status=$$?; tail -40 $(CI_OUT)/signoff_peak.log; exit $$status
 
 # The flow's own make runs serially (-j1), since its stage files are not all declared
 # as targets and a parallel make reaches a stage before its inputs exist.

@@ -11,9 +11,9 @@ HANDOFF_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 HANDOFF_GROUP_RESULTS ?= $(GROUP_ECO_RESULTS)
 HANDOFF_GROUP_VIEWS ?= $(GROUP_VIEWS)
 HANDOFF_GROUP_LEF ?= $(GROUP_LEF)
-HANDOFF_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(SHIP_TOP_RESULTS)
 HANDOFF_GROUP_SPEF ?= $(PROJECT_ROOT)/build/signoff/pgc_group/parasitics
-HANDOFF_TOP_SPEF ?= $(PROJECT_ROOT)/build/signoff/pgc_top/parasitics
+HANDOFF_TOP_SPEF ?= $(SHIP_TOP_SIGNOFF)/parasitics
 # The target that writes the group's views into HANDOFF_GROUP_VIEWS, or empty to take them as
 # they are
 HANDOFF_GROUP_VIEWS_TARGET ?= group-final-views

@@ -1,7 +1,8 @@
 # Full sign-off run, included by the root Makefile
 #
-# make signoff builds both levels from a clean checkout to GDS, runs signoff on each and
-# then the project's own checks. Every step runs even when an earlier check fails, except
+# make signoff builds both levels of release 1.2 from a clean checkout to GDS, then the
+# thermal peak ECO on release 1.2's top, runs signoff on the group and on the changed top,
+# and then the project's own checks on the changed top. Every step runs even when an earlier check fails, except
 # where a step needs the files that a failed build step did not make. The step logs and a
 # summary are kept in build/signoff_run.
 
@@ -11,11 +12,11 @@ SIGNOFF_CORES ?= 8
 # Steps in order. The group's sign-off runs beside the top's build, which needs only the
 # group's views and layout; a step that starts with "and-" runs in the background beside
 # the step before it and is waited for before the next one.
-SIGNOFF_STEPS = group-build group-final-views top-build and-group-signoff top-signoff \
+SIGNOFF_STEPS = group-build group-final-views top-build and-group-signoff peak-build peak-signoff \
   project-checks project-sims
 SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS))
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEP_NAMES))
+.PHONY: signoff signoff-top-signoff $(addprefix signoff-,$(SIGNOFF_STEP_NAMES))
 
 # Run one step, log it and write its result to the summary
 # $$1 step name
@@ -78,8 +79,21 @@ signoff-top-build:
 	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
 	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
 
+# Release 1.2's top, which make signoff builds but no longer signs off
 signoff-top-signoff:
 	signoff run signoff/pgc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/pgc_top
+
+# Thermal peak ECO: the patched sources and their synthesis, the edit of release 1.2's
+# routed top, and the chains on the changed layout
+signoff-peak-build:
+	$(MAKE) -j1 --no-print-directory eco-peak
+	CHAIN_ODB=$(PEAK_RESULTS)/6_final.odb CHAIN_LIST="$(TOP_CHAINS)" CHAIN_BLOCKS="$(TOP_CHAIN_BLOCKS)" \
+	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
+	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
+
+signoff-peak-signoff:
+	signoff run signoff/pgc_top_$(PEAK_NAME).toml -j $(SIGNOFF_CORES) --record \
+	  --out build/signoff/pgc_top_$(PEAK_NAME)
 
 # The project's layout checks and flat timing, then the netlist simulations
 signoff-project-checks:
@@ -88,4 +102,4 @@ signoff-project-checks:
 signoff-project-sims:
 	$(MAKE) -k -j1 --no-print-directory scan-shift-group scan-shift-top \
 	  xcheck-group XCHECK_GROUP_NETLIST=$(GROUP_ECO_RESULTS)/6_final.v \
-	  xcheck-top XCHECK_TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v
+	  xcheck-top XCHECK_TOP_NETLIST=$(SHIP_TOP_RESULTS)/6_final.v

@@ -6,7 +6,7 @@ SIMS_CELLS = $(SIMS_OUT)/cells/sg13g2_stdcell_qdelay.v
 
 # Netlists
 SCAN_GROUP_NETLIST ?= $(PROJECT_ROOT)/build/pgc_group/results/$(PLATFORM)/pgc_group/eco/6_final.v
-SCAN_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(SHIP_TOP_RESULTS)/6_final.v
 XCHECK_GROUP_NETLIST ?= $(PROJECT_ROOT)/build/pgc_group/results/$(PLATFORM)/pgc_group/base/1_2_yosys.v
 XCHECK_TOP_NETLIST ?= $(PROJECT_ROOT)/build/pgc_top/results/$(PLATFORM)/pgc_top/base/1_2_yosys.v
 
