@@ -471,6 +471,230 @@ enable survived. Those drawn (the fetch's read-address, replay, resume and begin
 gates, a broadcast copy's gate, the node's header load and the vector memory's
 high-beat load) were caught or, for the resume gate, proved equivalent.
 
+Thermal peak run (release 1.3)
+------------------------------
+
+Release 1.3 adds the register ``THERM_PEAK`` (offset 0x44) as an ECO. The released
+testbench and model stay as they are. ``make eco-peak-sources`` copies them with the RTL
+into ``build/eco/thermal_peak`` and applies the patches of ``eco/thermal_peak``, of which
+``tb.patch`` adds the run ``thermal_peak`` and ``model.patch`` adds the register to the
+reference model and its self-test. The expected values of the run are taken from
+"Interface and registers", section "Thermal sensor and pause", and from the sections
+"Resets" and "Requests that meet". The patch adds two files and changes two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - change
+   * - ``tb/pgc_tb_peak.svh``
+     - the steps of the run
+   * - ``tb/thermal_sensor_drive.sv``
+     - package ``thermal_sensor_drive``, through which the bench drives one sensor result
+   * - ``tb/thermal_sensor_model.sv``
+     - shows the bench's result on ``VALID`` and ``CODE``, on top of its own
+   * - ``tb/pgc_tb.sv``
+     - includes both new files and knows the run
+
+The run takes the steps below in this order. Bit 16 of ``THERM_PEAK`` is written "seen"
+in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - step
+     - what is checked
+   * - peak through a pause
+     - Case ``thermal``, whose sensor code is raised above ``THERM_ALARM`` after vector 30
+       and lowered later. ``THERM_PEAK`` holds the bench's reset code 300 before the run,
+       and the raised code 0x380 in the thermal pause and after the run, while
+       ``THERM_CODE`` ends at the lowered 0x080. The model gives the same value for the
+       case. The case's own reads are left to run ``thermal``.
+   * - single results
+     - A first result of 0 gives seen with bits 9:0 at 0. Results of 0x155, 0x0AA,
+       0x155, 0x154, 0x156, 0x200, 0x1FF, 0x3FF, 0x3FE and 0x3FF then replace the peak
+       when higher and leave it when equal or lower, one bit below and above the peak and
+       across the top bit. Writes of 3 and 1 to ``THERM_CTRL`` with enable at 1 keep it.
+   * - disable and enable
+     - The disable keeps ``THERM_PEAK`` and clears ``THERM_CODE`` bit 16 and the alarm,
+       with bits 9:0 kept. The enable clears ``THERM_PEAK`` to 0, seen included, and the
+       first result after it replaces the higher peak of the interval before. A
+       400-cycle conversion keeps that result away from the reads.
+   * - resets
+     - A fabric reset alone keeps ``THERM_PEAK``, ``THERM_CTRL`` and ``THERM_CODE``. A
+       pattern reset clears them. After each, a read of 0x44 whose address phase is in
+       the first ``fab_clk`` cycle after the reset ends is answered ERROR, and one 10
+       cycles later returns the expected value.
+   * - write to ``THERM_PEAK``
+     - Writes of 0x5A5B_0C35 and 0xFFFF_FFFF are answered ERROR. Every top register and
+       group 2's ``PERIOD`` read the same before and after them, with the RW registers
+       at values other than their reset values, and no run starts.
+   * - results every ``THERM_INTERVAL``
+     - With ``THERM_INTERVAL`` at 45 and the sensor code set at every edge to the edge's
+       number, eight successive results of ``THERM_CODE`` lie a multiple of 45 edges
+       apart.
+   * - results around the enable edge
+     - see below
+   * - results around the disable edge
+     - see below, then a result 20 edges after the disable changes neither register
+   * - reads at the edge that stores a result
+     - see below
+
+Exact edges. The steps at the end place a sensor result at one ``pat_clk`` edge against
+a transfer. The sensor model gives a result only at the end of a conversion on its gated
+clock, so the bench sets ``thermal_sensor_drive::valid`` and ``code`` at the falling edge
+before the wanted edge and clears ``valid`` at the falling edge after it. This also
+reaches the edge at which the enable takes effect, where the sensor clock is still off.
+While these steps run, the sensor is kept in a conversion of 100,000 cycles, so the
+bench's result is the only one.
+
+The edge at which the pattern domain makes a transfer depends on where the transfer
+meets the crossing. At 8.5 ns, 17 ``fab_clk`` cycles are exactly 40 ``pat_clk`` cycles,
+so the bench places each transfer of these steps in a slot: its address phase is at the
+``fab_clk`` edge ``B + 17n``, where ``B`` is a reference edge. A write or a read of slot n
+is then made at the same edge counted from ``E + 40n``, with ``E`` the last ``pat_clk``
+edge before ``B``, which the bench calls slot edge 0. The steps need ``pat_clk`` at 8.5 ns
+and fail with any other period.
+
+"Interface and registers" does not give that edge, so the bench finds it from
+``THERM_CODE``, whose outcome the same table gives. Each step makes one try for each slot
+edge of a sweep (5 to 14 for the enable and the disable, 5 to 11 for the reads), with a
+result at that edge. ``THERM_CODE`` must switch from refusing the result to taking it (or
+back) exactly once inside the sweep, and ``THERM_PEAK`` must then follow the table at every
+edge of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - step
+     - expected in every try
+   * - enable
+     - The try starts disabled, after a result of its own, and the enable write is made
+       in the slot. Up to the switch (the enable edge and before), ``THERM_PEAK`` is 0
+       with seen at 0 and ``THERM_CODE`` keeps the earlier code. After it, both hold the
+       new result with seen.
+   * - disable
+     - The try starts enabled, after a result of its own, and the disable write is made
+       in the slot. Up to the switch (the disable edge and before), the result is in
+       ``THERM_PEAK`` and in ``THERM_CODE``, whose bit 16 is 0. After it, both keep the
+       try's first result.
+   * - reads
+     - A read of ``THERM_CODE`` or of ``THERM_PEAK`` in the slot returns the value from
+       before a result at its edge or later and the new value for a result before it,
+       so both registers switch at the same edge. The next read of either returns the
+       new value.
+
+Before these steps, a result that the bench drives while the controller is enabled must
+reach ``THERM_CODE`` and ``THERM_PEAK``. If it does not, the run fails with "the sensor
+model does not take the bench's result" and makes none of the exact-edge steps.
+
+The bench relies on these readings of the specification:
+
+* The edge at which a write to ``THERM_CTRL`` takes effect is the last at which
+  ``THERM_CODE`` refuses a result after an enable and the last at which it takes one
+  before a disable. In this design the two differ by three edges. A disable made in a
+  slot takes its last result at the edge at which a read of the slot is made, and an
+  enable made in the same place refuses results up to three edges later (slot edges 8
+  and 11 with the sign-off run's seed, 9 and 12 at other phases of ``fab_clk``). The
+  results at those three edges are refused by ``THERM_CODE`` and ``THERM_PEAK`` alike.
+  The table does not say whether the controller may refuse results in the cycles after
+  the enable edge, and the port-level timing of a ``THERM_CTRL`` write is given nowhere,
+  so the bench checks only that ``THERM_PEAK`` switches where ``THERM_CODE`` does. The
+  sensor model's own results come 16 cycles after a ``START`` at the earliest, so no
+  other step meets those edges.
+* At the disable edge, a result is taken and ``THERM_CODE`` bit 16 is cleared, since
+  "the disable takes effect at the same edge".
+* No try gives a result at or above ``THERM_ALARM`` at the disable edge, where the
+  specification does not say whether the alarm and its interrupt are set.
+* An equal result leaves the value that a replacement would give, so that row of the
+  table is checked by the value only.
+
+Running it
+~~~~~~~~~~
+
+You run the ECO's bench with ``make eco-peak-sources`` and ``signoff run
+signoff/pgc_top_thermal_peak.toml --only bench``. That configuration names the released
+sensor model ``tb/thermal_sensor_model.sv`` for the ``thermal_sensor`` macro, and sign-off
+builds the bench with the macro's model, so ``thermal_peak`` fails at the step "sensor
+result driven by the bench" until the macro's model list is
+``build/eco/thermal_peak/tb/thermal_sensor_drive.sv`` and
+``build/eco/thermal_peak/tb/thermal_sensor_model.sv``. The results below marked "ECO
+model" come from a copy of the configuration with that list, kept in ``build/`` and not
+committed.
+
+Results
+~~~~~~~
+
+The runs below were made on e9ff961 (the RTL patch of 23182f6) with the model and bench
+patches of this change, after ``make eco-peak-sources``, each with its own ``--out``
+folder. In the configuration column, "committed" is ``signoff/pgc_top_thermal_peak.toml``
+and "ECO model" is its copy with the ECO's sensor model described above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - check
+     - configuration
+     - result
+   * - ``--only bench``
+     - committed
+     - fail, 14 of 15 items: the ten released runs pass with ``vector_gap_cycles`` 4,
+       ``drive_latency_cycles`` 5 and ``drive_latency_spread_cycles`` 0, and
+       ``thermal_peak`` fails at "sensor result driven by the bench"
+   * - ``--only bench``
+     - ECO model
+     - pass, 15 of 15 items, the same three figures. ``thermal_peak`` simulates 139 µs in
+       0.63 s, and the eleven runs together 4,636 µs in 22.4 s. The ten released runs
+       simulate 4,497 µs, as in the committed configuration
+   * - ``--only coverage``
+     - ECO model
+     - pass, lines 1,548 of 1,548 (100%), branches 622 of 625 (99.5%). The three branches
+       not reached are those of "Coverage", the hub's and the node's waits for a second
+       beat
+   * - ``--only mutants``
+     - ECO model
+     - pass, 29 of 30 (1 proved equivalent, 2 set aside) and 19 of 20 (1 set aside). The
+       survivors are the vector index of group 1 cleared to 2,048 and the read clock gate
+       of group 2 held on, both in the table of "Mutants"
+   * - ``--only mutants --seed 2``
+     - ECO model
+     - pass, 28 of 30 (1 equivalent) and 20 of 20 (2 equivalent, 1 set aside). The
+       survivors are the ``hreadyout`` decode of the AHB slave and the fetch's item cause
+       without its reset, both described in "Mutants"
+   * - ``--only mutants --seed 3``
+     - ECO model
+     - fail, 25 of 30 (1 equivalent, 1 set aside), where 26 are needed, and 17 of 20 (2
+       equivalent). Every survivor lies in release 1.2 logic that the ECO does not change
+       (see below)
+   * - ``--only coverage``, ``--only mutants``
+     - committed
+     - fail, since ``thermal_peak`` does not pass without a mutant
+
+Every mutant drawn in the changed modules ``pgc_thermal_ctrl`` and ``pgc_reg_hub`` was
+caught or proved equivalent. The THERM_PEAK logic itself gave one in the three draws,
+the arrival flag of the peak stuck at 1, which ``thermal_peak`` catches. The others were
+the hub's decode of the thermal range (including its ``THERM_PEAK`` bound), its command
+take, its group ``PERIOD`` refusal and its answer path, and the controller's alarm,
+threshold selects and ``START`` register, and its read data load, which was proved
+equivalent. One mutant near the new logic survived the first run of ``--seed 3``: the
+sensor's ``START`` pin inverted, which makes the sensor convert again as soon as it is
+free. The step "results every ``THERM_INTERVAL``" was added for it and catches it. The
+other survivors of that draw are in the groups (a channel's timing-set register without
+its reset, the return logic of two channels stuck, a mask SRAM enable stuck at 1 and the
+timing-set check's last-channel compare stuck at 1), in the expander (the previous vector
+without its reset) and in the crossing (a synchronizer stage stuck at 0 and the test-mode
+bypass of a reset synchronizer). That draw was not among those of release 1.2, and these
+survivors are not answered here.
+
+The run also passed with seeds 1 to 5, in a Verilator build of the same sources outside
+sign-off with the ECO's sensor model, with the switches at slot edges 11 or 12 (enable), 8
+or 9 (disable) and 8 or 9 (reads). Not run: ``gatesim``, which also builds the bench with
+the macro's model, and the run at any other ``pat_clk`` period.
+
 Netlist simulations
 -------------------
 
