@@ -566,11 +566,14 @@ alarm, in contrast, are cleared by the disable.
      - not stored. ``THERM_PEAK`` and ``THERM_CODE`` bits 9:0 keep their values.
    * - a read of ``THERM_PEAK`` (or ``THERM_CODE``) at the edge that stores a result
      - the read returns the value from before that result. The next read returns the
-       new value.
+       new value. A read's edge is the ``pat_clk`` edge one cycle after the edge at
+       which the register hub takes the command, so a result stored at the hub's edge
+       is returned.
    * - a result equal to the peak
-     - ``THERM_PEAK`` is unchanged.
+     - bits 9:0 are unchanged, and bit 16 is set if it was not.
    * - a write to ``THERM_PEAK``
-     - ERROR; no register changes.
+     - ERROR. The write changes no register, and a result at the write's edge is still
+       taken.
 
 ``pat_rst_n`` clears ``THERM_PEAK`` as every pattern-domain register. ``fab_rst_n``
 alone leaves it, as it leaves the rest of the thermal controller.
@@ -726,8 +729,9 @@ Top registers
      - ``THERM_PEAK``
      - RO
      - 0
-     - 9:0 highest result since enable, 16 a result has arrived since enable (added in
-       release 1.3, see "Thermal sensor and pause")
+     - 9:0 highest result since the last enable, 16 a result has arrived since the last
+       enable; both kept while disabled (added in release 1.3, see "Thermal sensor and
+       pause")
 
 Reserved bits read 0 and ignore writes. A write to a read-only or unlisted top
 register is answered ERROR. ``PERIOD`` and ``THERM_INTERVAL`` judge only the register's
@@ -841,7 +845,10 @@ Requests that meet
    * - result register read during a run
      - OKAY, the value of that moment
    * - ``THERM_*``, ``IRQ_*``, ``CTRL`` access during a run
-     - OKAY
+     - OKAY, except writes to the read-only ``THERM_CODE`` and ``THERM_PEAK``, which
+       are ERROR at any time
+   * - ``THERM_PEAK`` against an enable, a disable, a read or a write
+     - see "Thermal sensor and pause"
    * - fail log reaching exactly 512 records
      - all 512 written, ``log_overflow`` 0
    * - 513th record and later

@@ -19,11 +19,10 @@ gds = "build/pgc_top/results/ihp-sg13g2/pgc_top/$variant/6_final.gds"
 [frozen]
 start = "build/pgc_top/results/ihp-sg13g2/pgc_top/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The ECO's cells carry peak_eco in their names (copied gates, repair buffers and diodes);
-# the new registers are added clock sinks; the rest are release 1.2 gates of the changed
+# The new registers are added clock sinks, and the rest are release 1.2 gates of the changed
 # cones that drive nothing after the edit, as eco/thermal_peak/eco.tcl lists them.
 except = [
-  "*peak_eco_*", "u_thermal_ctrl.peak_q*", "u_thermal_ctrl.peak_arrived_q*",
+  "u_thermal_ctrl.peak_q*", "u_thermal_ctrl.peak_arrived_q*",
   "u_reg_hub._480_", "u_reg_hub._481_", "u_reg_hub._482_", "u_reg_hub._483_",
   "u_reg_hub._484_", "u_reg_hub._485_", "u_reg_hub._486_", "u_reg_hub._487_",
   "u_reg_hub._488_", "u_reg_hub._489_", "u_reg_hub._490_", "u_reg_hub._491_",
@@ -70,7 +69,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "thermal_sensor"
 lef = "views/thermal_sensor.lef"
 lib = { slow = "views/thermal_sensor_slow.lib", typical = "views/thermal_sensor_typ.lib", fast = "views/thermal_sensor_fast.lib" }
-model = ["tb/thermal_sensor_model.sv"]
+# The ECO's bench drives the sensor's result at a chosen edge through its own package
+model = ["build/eco/thermal_peak/tb/thermal_sensor_drive.sv", "build/eco/thermal_peak/tb/thermal_sensor_model.sv"]
 
 [[macro]]
 name = "pgc_group"
