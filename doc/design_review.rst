@@ -263,3 +263,109 @@ measured the crossings of the stack's south edge on the routed group of the firs
        fix on the reviewed outline.
      - group placement and global route
      - not built
+
+Release 1.3, THERM_PEAK
+-----------------------
+
+The change (``THERM_PEAK`` at 0x44) and its gate-level plan (:doc:`eco`) were reviewed
+before release 1.3 was built by a reader who had no part in them, with the specification,
+the plan, the RTL patch and the ECO scripts. The reader simulated the patched RTL, built
+the ECO on 2 threads, compared the logic cones of every register input, clock-gate enable
+and macro input of the changed layout with the patched synthesis (ABC reported them
+equivalent, and reported release 1.2 against the edit as different), and read the clock,
+scan and timing effects. The reader ran neither ``signoff`` nor the stricter antenna
+deck. The reader also found the checks of the same-cycle cases correct: a result at the
+enable edge is not taken, one at the disable edge is, a read returns the value from before
+a result at its edge, and the clear and a taken result never meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - P1
+     - The ECO's design description runs the bench with ``test=thermal_peak`` and names
+       the patched model, but the model and bench patches were not committed, so a clean
+       checkout applied the RTL patch alone and the bench failed on an unknown test.
+     - high
+     - Both patches are committed, and CI applies them before the ECO's bench.
+     - CI ``ci-signoff-peak`` (``--only lock,design,bench``)
+     - fixed
+   * - P2
+     - After a reset or an enable, a first result of code 0 makes ``THERM_PEAK`` read
+       0x0001_0000, but the row "a result equal to the peak" said the register is
+       unchanged, which predicts 0x0000_0000.
+     - medium
+     - The row says that bits 9:0 are unchanged and bit 16 is set.
+     - bench ``test=thermal_peak`` (first result of 0)
+     - fixed
+   * - P3
+     - A write to 0x44 at the edge that takes a result is answered ERROR, and the result
+       is still taken, against "no register changes".
+     - low
+     - The row says that the write changes no register and a result at its edge is still
+       taken.
+     - bench ``test=thermal_peak`` (refused write)
+     - fixed
+   * - P4
+     - After a disable the reference model returned ``THERM_CODE`` bits 9:0 as 0, where
+       the specification and the design keep the last code.
+     - medium
+     - The model keeps the code across a disable and clears bits 16 and 17 only.
+     - model self-test of the ECO's model
+     - see :doc:`verification`
+   * - P5
+     - A second run without a new enable lowered the model's peak (0x3F0 then 0x310 gave
+       0x10310), where ``THERM_PEAK`` keeps the highest result since the enable.
+     - medium
+     - The model keeps the highest known result.
+     - model self-test of the ECO's model
+     - see :doc:`verification`
+   * - P6
+     - "Requests that meet" said every ``THERM_*`` access during a run is OKAY, and the
+       new table says a write to ``THERM_PEAK`` is ERROR.
+     - low
+     - The row excepts writes to the read-only ``THERM_CODE`` and ``THERM_PEAK``, and a
+       row points to the ``THERM_PEAK`` table.
+     - bench ``test=thermal_peak`` (refused write)
+     - fixed
+   * - P7
+     - The table did not say at which edge a read samples, so a reader taking the hub's
+       edge expects the old value for a result stored at that edge, which is returned.
+     - low
+     - The row names the edge one cycle after the hub takes the command.
+     - bench ``test=thermal_peak`` (read at the edge of a result)
+     - fixed
+   * - P8
+     - Bit 16 had the same description in ``THERM_CODE`` and ``THERM_PEAK``, but after a
+       disable the first is 0 and the second keeps 1.
+     - low
+     - The register table says "since the last enable" and "kept while disabled".
+     - bench ``test=thermal_peak`` (disable)
+     - fixed
+   * - P9
+     - The ECO's description said every cone gate is copied, that every release 1.2 cell
+       is held in the repair, and that diodes go beside gate pins, and the sign-off
+       configuration had no cell-count goals. The plan did not list the 11 new
+       flip-flops on the free clock.
+     - low
+     - :doc:`eco` and the plan's clock gating section describe the script as it runs,
+       and the configuration holds ``cells_added``, ``cells_removed`` and
+       ``cells_moved`` as goals.
+     - ``signoff`` goals on ``signoff/pgc_top_thermal_peak.toml``
+     - fixed
+   * - P10
+     - A version of the ECO script without the flow's global-route layers routed the
+       five-pin net ``u_thermal_ctrl/_350_`` (140 x 41 um) over 8,303 um, which gave
+       5.26 ns of slew and 0.73 pF, and the stage still wrote its database and GDS.
+     - low
+     - The script reads the flow's global-route settings, and it stops with an error
+       when a pin is over its slew, load or fanout limit after the route. The stop was
+       seen to fail the final layout with the slew limit set to 0.2 ns.
+     - ``make eco-peak``; ``signoff`` electrical
+     - fixed

@@ -75,17 +75,24 @@ named in the script:
      - ``state_q[6:0]``, ``therm_req``, ``node_down_valid``, the down clock gate's enable
      - 0x44 goes to the thermal controller and no longer to the configuration node
 
-``eco/thermal_peak/eco.tcl`` then edits the routed top in the flow's environment:
+``eco/thermal_peak/eco.tcl`` then edits the routed top in the flow's environment, with the
+flow's global-routing layers and adjustments:
 
 1. Edit 1 creates the new registers as ``sg13g2_sdfrbpq_1`` with the synthesis's
-   instance names, copies the cones' gates (without the synthesis's buffers) with new
-   names under their unit, and connects each root pin to its new cone. A cone input that
-   is a register, a port or a cell outside the two units is taken from the layout's own
-   net, and where repair has buffered that signal, from the copy whose driver is nearest.
-   Release 1.2 gates whose outputs then drive nothing are removed, back along their
-   inputs. Registers, clock cells and macros are never removed.
-2. Edit 2 puts an ``sg13g2_antennanp`` beside each gate pin that the stricter antenna deck
-   marks in the top's own routing (``PEAK_ANTENNA_GUARDS`` in ``flow/thermal_peak.mk``).
+   instance names and copies the cones' gates in order from their inputs, leaving out the
+   synthesis's buffers. A cone input that is a register, a port or a cell outside the two
+   units is taken from the layout's own net, and where repair has buffered that signal,
+   from the copy whose driver is nearest. Where a release 1.2 gate of the same function
+   already reads the same signals on the same pins (a symmetric gate's inputs in any
+   order), it stands in for the copy. Each root pin is then connected to its cone, and a
+   root whose cone came out as release 1.2's own gates keeps its input. Release 1.2 gates
+   whose outputs then drive nothing are removed, back along their inputs. Registers,
+   clock cells and macros are never removed.
+2. Edit 2 puts an ``sg13g2_antennanp`` on each macro pin that ``PEAK_ANTENNA_GUARDS``
+   (``flow/thermal_peak.mk``) names: the pins of the gates that the stricter antenna deck
+   marks in the top's own routing. A guarded net that reaches SRAM pins also gets a
+   ``sg13g2_buf_4`` at their centre, which drives the pins and their diodes, since an
+   SRAM input allows only 0.595 ns of slew.
 3. New cells start at the centre of the cells that share their nets and are legalized
    with every release 1.2 cell locked, so none of those moves.
 4. Each new register is put on the nearest leaf of the register tree that is not behind a
@@ -94,8 +101,10 @@ named in the script:
 5. The new registers are stitched into the scan chain that passes the thermal controller,
    after the controller's register nearest to them, in order of place.
 6. Only nets whose pins changed are routed again (incremental global route, their wires
-   destroyed, then detailed route). Slew, load and hold are repaired with every release
-   1.2 cell and every unchanged net held, then antennas, fill and the GDS follow.
+   destroyed, then detailed route). Slew, load and hold are repaired with every unchanged
+   net held, so the repair can only buffer the new and changed nets and size their cells.
+   Antennas, fill and the GDS follow, and the stage stops with an error if any pin is
+   then over its slew, load or fanout limit on the flow's extraction.
 
 Sign-off
 --------
@@ -103,7 +112,8 @@ Sign-off
 ``signoff/pgc_top_thermal_peak.toml`` includes the specification's limits for the changed
 top (``signoff/pgc_top_thermal_peak.limits.toml``, which includes the top's), and holds
 the release 1.2 layout as ``[frozen]``. It keeps ports, pins, pin order, outline,
-placement and clock tree, with the added and removed cells and the new clock sinks
-listed under ``except``. Its goals hold ``cells_added``, ``cells_removed`` and
-``cells_moved`` at the counts that the script gives. ``equiv`` proves the changed layout
+placement and clock tree. The removed cells and the new registers, which are new clock
+sinks, are listed under ``except``. Added cells count against no kept item, and their
+names all carry ``peak_eco`` or the new registers' names. The goals hold ``cells_added``,
+``cells_removed`` and ``cells_moved`` at the counts that the script gives. ``equiv`` proves the changed layout
 against the patched RTL's synthesis, and ``rtl`` against the patched RTL.

@@ -573,6 +573,12 @@ flip-flops), the synchronizers and the Gray pointers. The thermal controller's r
 and result registers (42 flip-flops), the expander's repeat counter (16) and the
 ``IRQ_STATUS`` bits also hold between loads and are still on the free clock.
 
+Release 1.3 adds ``THERM_PEAK``'s 11 flip-flops (``peak_q`` and ``peak_arrived_q``) to the
+thermal controller, on the free clock too, which makes its free count 75 and its held
+registers on the free clock 53. They load at most once a conversion, but a gate of their
+own would need its enable logic and a leaf buffer for 11 clock pins, and the ECO hangs
+them on existing register leaves that have a sink to spare (:doc:`eco`).
+
 Clock tree
 ----------
 

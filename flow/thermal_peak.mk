@@ -74,3 +74,12 @@ eco-peak: platform $(PEAK_CONES)
 	  PEAK_ANTENNA_ITERATIONS=$(PEAK_ANTENNA_ITERATIONS)
 	$(PEAK_ORFS) do-6_report do-gds
 	cp $(PEAK_RESULTS)/6_1_fill.sdc $(PEAK_RESULTS)/6_final.sdc
+
+# Picture of the ECO's cells among release 1.2's, for the documents
+PEAK_CELLS = $(PEAK_RESULTS)/peak_cells.txt
+
+.PHONY: eco-peak-image
+eco-peak-image:
+	ECO_START_ODB=$(PEAK_SOURCE)/6_final.odb ECO_FINAL_ODB=$(PEAK_RESULTS)/6_final.odb ECO_CELLS=$(PEAK_CELLS) \
+	  ECO_UNITS='u_thermal_ctrl u_reg_hub' openroad -no_init -exit -threads 1 $(PROJECT_ROOT)/scripts/eco_cells.tcl
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/eco_image.py $(PEAK_CELLS) $(PROJECT_ROOT)/doc/images/pgc_top_thermal_peak_eco.png 900

@@ -183,3 +183,22 @@ reason = "the slave pushes one command per transfer and the next only after the 
 module = "pgc_reg_hub"
 text = ["if (!crossing_up || orphan_q || !response_full) begin"]
 reason = "the hub answers one command at a time and the slave pops every answer before it pushes another command, so the two-entry response FIFO is never full when an answer is ready. After a reset of either domain, held for its 80 ns minimum, the cleared pointers have crossed before the crossing is aligned again"
+
+# The ECO's own cell counts, as eco/thermal_peak/eco.tcl gives them on release 1.2's top:
+# 190 copied gates, 11 registers, one SRAM pin buffer and 27 buffers from the repair, and
+# 88 release 1.2 gates of the replaced cones. The count leaves out the 19 antenna diodes (7
+# of edit 2 and 12 from the antenna repair).
+[[goal]]
+figure = "cells_added"
+min = 229
+max = 229
+
+[[goal]]
+figure = "cells_removed"
+min = 88
+max = 88
+
+[[goal]]
+figure = "cells_moved"
+min = 0
+max = 0

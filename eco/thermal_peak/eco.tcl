@@ -466,6 +466,44 @@ foreach guard $::env(PEAK_ANTENNA_GUARDS) {
 }
 puts "ECO: edit 2 put [llength $diodes] antenna diodes"
 
+# Buffer the guarded SRAM pins
+# An SRAM input allows 0.595 ns of slew at the slow corner. A guarded net that reaches
+# SRAM pins gets a buffer at their centre, which drives them and their diodes over short
+# wires, so that the diodes and the rerouted wire add nothing to the pins' slew.
+set sram_loads [dict create]
+foreach guard $::env(PEAK_ANTENNA_GUARDS) diode $diodes {
+  lassign [split $guard :] inst_name pin
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] getName] ne $::env(TOP_SRAM)} {
+    continue
+  }
+  set net_name [[[$inst findITerm $pin] getNet] getName]
+  dict lappend sram_loads $net_name [$inst findITerm $pin] [$diode findITerm A]
+}
+set pin_buffers 0
+dict for {net_name iterms} $sram_loads {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+    lappend pins [get_pins [$iterm getName /]]
+  }
+  set x [expr {double($sum_x) / [llength $iterms] / $units}]
+  set y [expr {double($sum_y) / [llength $iterms] / $units}]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+    -buffer_name peak_eco_pin_buffer -net_name peak_eco_pin_net
+  incr pin_buffers
+  puts "ECO: buffer at ([format %.1f $x], [format %.1f $y]) for the SRAM pins of $net_name"
+}
+foreach inst [$block getInsts] {
+  if {[string match peak_eco_pin_buffer* [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+
 # Place the new gates and registers
 # Each starts at the centre of the cells that share its nets, found over a few rounds so
 # that a gate between new gates settles between their loads. The legalizer then moves
@@ -477,7 +515,7 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
   }
 }
-set placed_by_centre [lsearch -all -inline -not -regexp [lmap inst $new_cells {$inst getName}] {peak_eco_diode}]
+set placed_by_centre [lsearch -all -inline -not -regexp [lmap inst $new_cells {$inst getName}] {peak_eco_(diode|pin_buffer)}]
 for {set round 0} {$round < 4} {incr round} {
   foreach name $placed_by_centre {
     set inst [$block findInst $name]
@@ -798,4 +836,14 @@ if {[env_var_exists_and_non_empty RCX_RULES]} {
   report_tns -max
   report_tns -min
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Stop on a slew, load or fanout over its limit
+# The database is written already, so the layout can be read, but the flow's report and
+# GDS do not follow.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violations [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+if {$violations} {
+  utl::error FLW 979 "ECO: $violations pins over their slew, load or fanout limit after the route."
 }
