@@ -198,3 +198,55 @@ Where "Interface and registers" leaves a choice, the model takes the reading bel
      - "Vector memory words" promises one vector every P cycles only while at most three
        loop-begin words are read from memory between two vector words. The model places
        every vector on that promise and checks each case's fetch lead (see "Fetch rate").
+
+THERM_PEAK in release 1.3
+-------------------------
+
+Release 1.3 adds the read-only register ``THERM_PEAK`` (offset 0x44) as an ECO. The
+released model stays as it is. ``eco/thermal_peak/model.patch`` adds the register to the
+copy that ``make eco-peak-sources`` writes to ``build/eco/thermal_peak/model``, and that
+copy also follows the thermal controller over several runs of one ``Chip`` with
+``THERM_CTRL`` writes between them. You run its self-test with::
+
+    python3 build/eco/thermal_peak/model/test_pgc_model.py
+
+A run gives the model only the raised and the lowered sensor code, so the copy takes the
+readings below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - topic
+     - reading in the model
+   * - codes before the raise
+     - The results between the enable (or the previous run) and the raise are not given.
+       The model takes them to be below ``THERM_ALARM``, as the bench's reset code of 300
+       is in case ``thermal``.
+   * - peak after a run
+     - The highest of the previous peak, the raised code and the lowered code, with bit
+       16 set. It is known only if that code is at or above ``THERM_ALARM``, because a
+       code that was not given may be higher otherwise. An unknown peak makes a read of
+       0x44 an error until the next enable.
+   * - equal result
+     - Bits 9:0 are kept and bit 16 is set, so a first result of 0 after the enable
+       reads 0x1_0000.
+   * - enable
+     - A ``THERM_CTRL`` write that sets enable from 0 to 1 clears ``THERM_PEAK`` to 0.
+       A write that leaves enable at 1 changes neither ``THERM_PEAK`` nor ``THERM_CODE``.
+   * - disable
+     - ``THERM_PEAK`` and ``THERM_CODE`` bits 9:0 are kept. ``THERM_CODE`` bits 16 and 17
+       and the alarm in ``STATUS`` are cleared. A run while disabled takes no result and
+       leaves both registers as they are. If the last code was not given, ``THERM_CODE``
+       and ``STATUS`` stay errors after the disable, although the alarm is then known to
+       be clear.
+   * - alarm at the start of a run
+     - A run while enabled is refused with an error when the previous run ended with the
+       alarm set or without codes, because the alarm at its raise then depends on results
+       that are not given. A disable clears the alarm.
+   * - write to 0x44
+     - Refused as every read-only register, and no register changes.
+
+The patch adds nine cases to the self-test, which then ends with ``23 passed, 0 failed``.
+They cover the peak through a pause, codes of 0 and 0x3FF, an unknown peak, the enable and
+the disable, the alarm cleared by a disable, a second run without an enable, equal results,
+a run that starts with the alarm set and refused writes to 0x44.

@@ -612,6 +612,46 @@ The bench relies on these readings of the specification:
 * An equal result leaves the value that a replacement would give, so that row of the
   table is checked by the value only.
 
+Reference model
+~~~~~~~~~~~~~~~
+
+The patched model and its readings are described in "Reference model", section
+"THERM_PEAK in release 1.3". The bench takes its expected values from the specification
+and from the case's meta words, not from the model, so a change of ``model.patch`` does
+not change the bench.
+
+The model patch of b128841 returned ``THERM_CODE`` = 0 after a disable and took only the
+latest run into ``THERM_PEAK``. It now keeps bits 9:0 over a disable, clearing bits 16 and
+17, and takes the highest code since the enable. The values below are those of the
+self-test, with ``THERM_ALARM`` at 0x300 and ``THERM_RELEASE`` at 0x100:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - sequence after the enable
+     - b128841
+     - now
+   * - run with codes (0x380, 0x080), disable, run, read ``THERM_CODE``
+     - 0
+     - 0x080
+   * - run with (0x380, 0x200), disable, read ``THERM_CODE``
+     - 0x3_0200
+     - 0x200
+   * - run with (0x3F0, 0x080), run with (0x310, 0x080), read ``THERM_PEAK``
+     - 0x1_0310
+     - 0x1_03F0
+   * - run with (0x380, 0x200), run again
+     - a value
+     - error
+
+The self-test with the patch of b128841 and the new cases gave ``19 passed, 4 failed``,
+and with this patch ``23 passed, 0 failed``. The released self-test still gives ``14
+passed, 0 failed``. The bench was run again after the change with ``signoff run
+signoff/pgc_top_thermal_peak.toml --only bench -j 4`` on e706b6d, whose configuration
+names the ECO's sensor model: pass, 15 of 15 items, with ``thermal_peak`` simulating
+139 µs in 0.64 s.
+
 Running it
 ~~~~~~~~~~
 
