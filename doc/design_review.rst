@@ -317,15 +317,15 @@ a result at its edge, and the clear and a taken result never meet.
        the specification and the design keep the last code.
      - medium
      - The model keeps the code across a disable and clears bits 16 and 17 only.
-     - model self-test of the ECO's model
-     - see :doc:`verification`
+     - model self-test of the ECO's model (23 of 23)
+     - fixed
    * - P5
      - A second run without a new enable lowered the model's peak (0x3F0 then 0x310 gave
        0x10310), where ``THERM_PEAK`` keeps the highest result since the enable.
      - medium
      - The model keeps the highest known result.
-     - model self-test of the ECO's model
-     - see :doc:`verification`
+     - model self-test of the ECO's model (23 of 23)
+     - fixed
    * - P6
      - "Requests that meet" said every ``THERM_*`` access during a run is OKAY, and the
        new table says a write to ``THERM_PEAK`` is ERROR.

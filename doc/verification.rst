@@ -656,22 +656,21 @@ Running it
 ~~~~~~~~~~
 
 You run the ECO's bench with ``make eco-peak-sources`` and ``signoff run
-signoff/pgc_top_thermal_peak.toml --only bench``. That configuration names the released
-sensor model ``tb/thermal_sensor_model.sv`` for the ``thermal_sensor`` macro, and sign-off
-builds the bench with the macro's model, so ``thermal_peak`` fails at the step "sensor
-result driven by the bench" until the macro's model list is
-``build/eco/thermal_peak/tb/thermal_sensor_drive.sv`` and
-``build/eco/thermal_peak/tb/thermal_sensor_model.sv``. The results below marked "ECO
-model" come from a copy of the configuration with that list, kept in ``build/`` and not
-committed.
+signoff/pgc_top_thermal_peak.toml --only bench``. The configuration names the ECO's sensor
+model for the ``thermal_sensor`` macro (``build/eco/thermal_peak/tb/thermal_sensor_drive.sv``
+and ``build/eco/thermal_peak/tb/thermal_sensor_model.sv``), which takes the bench's result
+at the chosen edge. With the released sensor model alone, ``thermal_peak`` fails at the
+step "sensor result driven by the bench", which the rows marked "released model" below
+show.
 
 Results
 ~~~~~~~
 
 The runs below were made on e9ff961 (the RTL patch of 23182f6) with the model and bench
 patches of this change, after ``make eco-peak-sources``, each with its own ``--out``
-folder. In the configuration column, "committed" is ``signoff/pgc_top_thermal_peak.toml``
-and "ECO model" is its copy with the ECO's sensor model described above.
+folder. In the configuration column, "released model" is the configuration as it was on
+e9ff961, with the released sensor model, and "ECO model" is the configuration with the
+ECO's sensor model, as committed from e706b6d on.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +680,7 @@ and "ECO model" is its copy with the ECO's sensor model described above.
      - configuration
      - result
    * - ``--only bench``
-     - committed
+     - released model
      - fail, 14 of 15 items: the ten released runs pass with ``vector_gap_cycles`` 4,
        ``drive_latency_cycles`` 5 and ``drive_latency_spread_cycles`` 0, and
        ``thermal_peak`` fails at "sensor result driven by the bench"
@@ -689,7 +688,7 @@ and "ECO model" is its copy with the ECO's sensor model described above.
      - ECO model
      - pass, 15 of 15 items, the same three figures. ``thermal_peak`` simulates 139 µs in
        0.63 s, and the eleven runs together 4,636 µs in 22.4 s. The ten released runs
-       simulate 4,497 µs, as in the committed configuration
+       simulate 4,497 µs, as with the released model
    * - ``--only coverage``
      - ECO model
      - pass, lines 1,548 of 1,548 (100%), branches 622 of 625 (99.5%). The three branches
@@ -711,7 +710,7 @@ and "ECO model" is its copy with the ECO's sensor model described above.
        equivalent). Every survivor lies in release 1.2 logic that the ECO does not change
        (see below)
    * - ``--only coverage``, ``--only mutants``
-     - committed
+     - released model
      - fail, since ``thermal_peak`` does not pass without a mutant
 
 Every mutant drawn in the changed modules ``pgc_thermal_ctrl`` and ``pgc_reg_hub`` was
