@@ -10,6 +10,20 @@ the north edge. You place it as one macro from ``build/handoff/lef/pgc_top.lef``
 the ports do is specified in :doc:`interface`, and the floorplan is derived in
 :doc:`plan`.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's top with one ECO (:doc:`eco`): the read-only register
+``THERM_PEAK`` at 0x44 of the top register map, which holds the highest thermal result
+since the controller was enabled. Nothing changes at the ports: every port, pin shape, pin
+order, the outline and the groups are those of release 1.2, and ``signoff``'s frozen check
+holds them. A read of 0x44, which release 1.2 answered ERROR, is answered OKAY with the
+peak, and a write to it is answered ERROR as before. Every other address behaves as in
+release 1.2. The views below are those of the changed top (``SHIP_TOP_VARIANT`` =
+``thermal_peak``, the default). ``make handoff SHIP_TOP_VARIANT=eco`` writes release
+1.2's instead, once its top has its own sign-off parasitics (``make
+signoff-top-signoff``).
+
 Views
 -----
 
@@ -18,8 +32,8 @@ made. ``make handoff-selftest`` then runs every check on a bad copy of its input
 missing input, and fails unless each check fails. The inputs are make variables
 (``HANDOFF_GROUP_RESULTS``, ``HANDOFF_TOP_RESULTS``, ``HANDOFF_GROUP_VIEWS``,
 ``HANDOFF_GROUP_LEF``, ``HANDOFF_GROUP_SPEF``, ``HANDOFF_TOP_SPEF``), whose defaults are
-the repaired group (``eco``), the top of ``TOP_VARIANT`` and sign-off's extracted
-parasitics. The group's views come from ``make group-final-views``.
+the repaired group (``eco``), the shipped top (``SHIP_TOP_VARIANT``) and sign-off's
+extracted parasitics. The group's views come from ``make group-final-views``.
 
 .. list-table::
    :header-rows: 1
