@@ -414,7 +414,11 @@ The spine-side figures are the same in both modes.
 What was checked
 ----------------
 
-The figures of this page come from ``make handoff`` run after the release 1.2 run of
+``make handoff`` after the release 1.3 run of ``make signoff`` (clean checkout of 942bca7)
+wrote the views of the changed top ``pgc_top thermal_peak`` and passed every check, and
+its flat netlist shifted all 20 chains (15,324 scan flip-flops, longest 984,
+``runs/signoff_release_1_3.rst``). The other figures of this page come from ``make
+handoff`` run after the release 1.2 run of
 ``make signoff`` in the same clean checkout (b66edaa), on the repaired top ``pgc_top eco``
 and group ``pgc_group eco`` with sign-off's parasitics of those layouts, with the hand-off
 scripts of c8a6faa, whose Liberty check counts a hardened block's own clock tree path
@@ -442,8 +446,9 @@ The following were not checked by the hand-off:
 Open items
 ----------
 
-Both levels are signed off (``SIGNOFF PASS`` in the release 1.2 run). These items stand
-open with their figures (``README.md``), all from that run:
+Both levels are signed off (``SIGNOFF PASS`` on ``pgc_group`` and on the changed top in the
+release 1.3 run). These items stand open with their figures (``README.md``), all from that
+run:
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +461,8 @@ open with their figures (``README.md``), all from that run:
        within 0.14 ns of the groups' registers
    * - group clock buffers
      - 663 (target 600)
-   * - antennas inside the groups
-     - the kit's antenna deck made stricter, which ``signoff`` does not run, marks 7 gates on
-       the top's final GDS: three inside the group copies over the limit of 200 (205.1, 214.3
-       and 223.7), two inside the group copies at 199.1 and 199.6, and two in the spine beside
-       the SRAM stack of banks 0 and 1 at 124.1, marked on Metal5 and above
+   * - antennas at three group inputs
+     - the group's own Metal3 from ``cfg_wdata[17]``, ``cfg_wdata[20]`` and ``vec_data[25]``
+       to their first gates reaches 178.0 to 193.3 of the stricter deck's limit of 200, so
+       a wire of yours on Metal3 at these pins can push the gates over it. The top guards
+       them with diodes at the pins, and the stricter deck marks no gate on the top's GDS

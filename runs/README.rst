@@ -253,3 +253,25 @@ figures.
      - 0 router markers, 0 DRC, LVS clean
      - 341,016 (group), 315,198 (top)
      - ``signoff_release_1_2.rst``
+   * - ECO thermal_peak, runs a to e, r1 and r2
+     - pgc_top, release 1.2's routed top (b66edaa) with the patched RTL of 23182f6, 1ef711b
+       to 942bca7
+     - GDS of the edit, ``signoff`` on copies (r1, r2)
+     - +1.155 (r2)
+     - 0
+     - +0.068 (r2)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean (r2)
+     - 317,061 (top)
+     - ``pgc_top_thermal_peak_eco.rst``
+   * - release 1.3
+     - pgc_group and the ECO's top, ``make signoff`` on a clean checkout of 942bca7
+     - GDS, ``signoff`` (extracted, ``SIGNOFF PASS`` on ``pgc_group`` and
+       ``pgc_top_thermal_peak``), flat timing, hand-off
+     - +0.797 (group), +1.155 (top), +0.981 (flat)
+     - 0
+     - +0.070 (group), +0.068 (top), +0.050 (flat)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 341,016 (group), 317,061 (top)
+     - ``signoff_release_1_3.rst``

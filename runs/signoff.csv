@@ -31,3 +31,20 @@ pgc_top,setup_slack_ns,1.24757
 pgc_top,synth_cells,10413
 pgc_top,timed_endpoints,18965
 pgc_top,wire_length_um,1.21165e+06
+pgc_top_thermal_peak,bench_drive_latency_cycles,5
+pgc_top_thermal_peak,bench_drive_latency_spread_cycles,0
+pgc_top_thermal_peak,bench_vector_gap_cycles,4
+pgc_top_thermal_peak,cell_area_um2,317061
+pgc_top_thermal_peak,core_area_um2,6.42314e+06
+pgc_top_thermal_peak,die_area_um2,6.4635e+06
+pgc_top_thermal_peak,die_aspect,1.28362
+pgc_top_thermal_peak,excepted_endpoints,400
+pgc_top_thermal_peak,exceptions,21
+pgc_top_thermal_peak,hold_slack_ns,0.068048
+pgc_top_thermal_peak,max_delays_ns,8.5
+pgc_top_thermal_peak,period_ns,8.5
+pgc_top_thermal_peak,power_mw,38.2502
+pgc_top_thermal_peak,setup_slack_ns,1.15514
+pgc_top_thermal_peak,synth_cells,10521
+pgc_top_thermal_peak,timed_endpoints,19020
+pgc_top_thermal_peak,wire_length_um,1.22584e+06

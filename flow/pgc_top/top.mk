@@ -106,8 +106,8 @@ $(TOP_ECO_FIRST_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE)/6_final.odb
 top-eco: platform $(TOP_ECO_FIRST_RESULTS)/6_final.gds
 	$(call top_eco_pass,$(TOP_ECO_VARIANT),$(TOP_ECO_FIRST_RESULTS),$(TOP_ECO_FIRST_RESULTS)/6_final.spef,$(TOP_ECO_FIRST_RESULTS)/6_final.spef)
 
-# Picture of the routed top for the documents
+# Picture of the shipped top for the documents
 .PHONY: top-image-routed
 top-image-routed:
-	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_image.py $(TOP_FINAL_RESULTS)/6_final.gds \
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_image.py $(SHIP_TOP_RESULTS)/6_final.gds \
 	  $(PROJECT_ROOT)/doc/images/pgc_top_routed.png 700

@@ -10,66 +10,83 @@ sensor, in two levels: the group is hardened once and placed four times.
 
 ![routed top](doc/images/pgc_top_routed.png)
 
-The picture is the routed and repaired top (`make top-image-routed`, from the GDS of the release 1.2 run, `pgc_top eco`): the
+The picture is the routed top of release 1.3 (`make top-image-routed`, from the GDS of the release 1.3 run, `pgc_top thermal_peak`): the
 four groups at the corners, the spine between them with the SRAM stacks (banks 0 and 1 in
 the north, the fail log and banks 2 and 3 in the south), the sensor at the north edge, and
-the TopMetal2 supply stripes running east to west. The routed group alone, from the same run, is in
-`doc/images/pgc_group_routed.png`.
+the TopMetal2 supply stripes running east to west. The routed group alone, from the release
+1.2 run, whose layout release 1.3 keeps, is in `doc/images/pgc_group_routed.png`, and the
+ECO's cells around the thermal controller in `doc/images/pgc_top_thermal_peak_eco.png`.
 
 ## State
 
-Release **1.2** is b66edaa. One `make signoff` on a clean checkout of it ended
-`SIGNOFF PASS` on `pgc_group` (29 checks passed) and on `pgc_top` (30 passed), and
-`signoff run --release`, which allows nothing open, ends `SIGNOFF PASS` on each level too.
-Later commits change only documents, comments and the hand-off's Liberty check
-(`runs/signoff_release_1_2.rst`). Release 1.1 stays at 64a16e5, from which its design still
-builds. Against it, the top's register banks are clock-gated, both levels build the
-level below each clock gate themselves and leave only the root nets to the tree builder, and
-the top's spine bands are delayed to the groups' insertion by buffer chains
-(`runs/pgc_group_clock_leaves.rst`, `runs/pgc_top_clock_bands.rst`). The group's RTL is
-that of release 1.1. DRC, LVS, routing, antennas, setup and hold pass at every corner in
-both modes on both levels, and so does flat timing across the levels. The project's own
-checks pass, the group's utilization after routing among them.
+Release **1.3** is 942bca7. It is release 1.2's top with one ECO, `thermal_peak`, which
+adds the read-only register `THERM_PEAK` (0x44, the highest thermal result since the
+controller was enabled) by a script on release 1.2's routed and repaired top
+(`doc/eco.rst`, `runs/pgc_top_thermal_peak_eco.rst`). The ECO copies the changed
+registers' logic cones from the patched RTL's synthesis (190 gates, 60 release 1.2 gates
+kept in place of copies, 88 removed), adds 11 scan registers on free clock leaves and in
+the chain that passes the thermal controller (973 to 984), routes only the changed nets,
+and guards the 7 gates that the stricter antenna deck marked on release 1.2's top with
+diodes at their pins. No release 1.2 cell moved. The groups are those of release 1.2, and
+nothing changes at the ports.
+
+One `make signoff` on a clean checkout of 942bca7 rebuilt release 1.2's databases, built the
+ECO on them and ended `SIGNOFF PASS` on `pgc_group` (29 checks passed) and on
+`signoff/pgc_top_thermal_peak.toml` (31 checks passed, with `lock`, `frozen`,
+`equiv`, `rtl` and the ECO's cell-count goals among them). The project's checks, flat
+timing and the netlist simulations pass on the changed top, and so does the stricter
+antenna deck (no gate marked). Later commits change only documents, pictures, the ECO's
+reference model patch, the picture target of the routed top and a project row of
+`signoff/pending` (`runs/signoff_release_1_3.rst`).
+
+Release 1.2 stays at b66edaa, and every later commit still builds its databases: `make
+signoff` builds them on the way to the ECO, and `make signoff-top-signoff` signs off release
+1.2's top (`signoff/pgc_top.toml`). `make checks SHIP_TOP_VARIANT=eco` and `make handoff
+SHIP_TOP_VARIANT=eco` check and hand off that top instead of the changed one. Release 1.1
+stays at 64a16e5.
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. The figures below come from
-that run (recorded with `--record` in `runs/signoff.csv`) and its project checks, and the
-views from `make handoff` in the same checkout.
+the release 1.3 run (recorded with `--record` in `runs/signoff.csv`) and its project
+checks, and the views from `make handoff` in the same checkout. The group's figures are
+those of release 1.2, whose layout it keeps.
 
-| power at the workload, typical corner | release 1.1 | release 1.2 | target |
-|---|---|---|---|
-| subsystem (`pgc_top`'s `power_mw`, each group from its own run) | 62.42 mW | 38.17 mW | 46 mW or less |
-| one group | 9.51 mW | 6.72 mW | 7.0 mW or less |
-| the top's own cells | 24.37 mW | 11.27 mW | - |
+| power at the workload, typical corner | release 1.1 | release 1.2 | release 1.3 | target |
+|---|---|---|---|---|
+| subsystem (`pgc_top`'s `power_mw`, each group from its own run) | 62.42 mW | 38.17 mW | 38.25 mW | 46 mW or less |
+| one group | 9.51 mW | 6.72 mW | 6.72 mW | 7.0 mW or less |
+| the top's own cells | 24.37 mW | 11.27 mW | 11.35 mW | - |
 
-| clock tree | release 1.1 | release 1.2 | target |
-|---|---|---|---|
-| group clock buffers | 1,099 | 663 | 600 or fewer (open) |
-| group latency / skew at slow (`signoff`) | 3.08 / 0.53 ns | 1.60 / 0.57 ns | 2.3 / 0.30 ns or less (skew open) |
-| top latency / skew at slow (`signoff`) | 4.55 / 0.34 ns | 2.91 / 0.83 ns | - |
-| hold delay cells, group / top | 682 / 587 | 278 / 190 | half or fewer |
-| group utilization after routing | 59.8% | 57.7% | 56% within 3 points |
-| flat hold at the top's run inputs | +0.000 ns | +0.279 ns | 0.05 ns or more |
+| clock tree | release 1.1 | release 1.2 | release 1.3 | target |
+|---|---|---|---|---|
+| group clock buffers | 1,099 | 663 | 663 | 600 or fewer (open) |
+| group latency / skew at slow (`signoff`) | 3.08 / 0.53 ns | 1.60 / 0.57 ns | 1.60 / 0.57 ns | 2.3 / 0.30 ns or less (skew open) |
+| top latency / skew at slow (`signoff`) | 4.55 / 0.34 ns | 2.91 / 0.83 ns | 2.92 / 0.83 ns | - |
+| hold delay cells, group / top | 682 / 587 | 278 / 190 | 278 / 190 | half or fewer |
+| group utilization after routing | 59.8% | 57.7% | 57.7% | 56% within 3 points |
+| flat hold at the top's run inputs | +0.000 ns | +0.279 ns | +0.243 ns | 0.05 ns or more |
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pattern clock, group | 8.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.797 ns, hold +0.070 ns, in func and shift | `signoff`, `pgc_group eco`, release 1.2 run |
-| pattern clock, top | as above | setup +1.248 ns, hold +0.068 ns, in func and shift | `signoff`, `pgc_top eco`, release 1.2 run |
-| flat timing, both levels | met at both corners in every mode | setup +0.981 ns (func, slow), hold +0.050 ns (fast), run inputs at least +0.279 ns of hold, every loaded net annotated | `make checks-flat`, release 1.2 run |
-| vector gap at period 4 | at most 4 cycles | 4 (`FIGURE vector_gap_cycles`) | bench `test=workload`, release 1.2 run |
-| drive latency at offset 0 | at most 6 cycles | 5 (`FIGURE drive_latency_cycles`) | bench `test=workload`, release 1.2 run |
-| latency spread over groups | 0 | 0 (`FIGURE drive_latency_spread_cycles`) | bench `test=workload`, release 1.2 run |
+| pattern clock, group | 8.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.797 ns, hold +0.070 ns, in func and shift | `signoff`, `pgc_group eco`, release 1.3 run |
+| pattern clock, top | as above | setup +1.155 ns, hold +0.068 ns, in func and shift (release 1.2: +1.248, +0.068) | `signoff`, `pgc_top thermal_peak`, release 1.3 run |
+| flat timing, both levels | met at both corners in every mode | setup +0.981 ns (func, slow), hold +0.050 ns (fast), run inputs at least +0.243 ns of hold, every loaded net annotated | `make checks-flat`, release 1.3 run |
+| vector gap at period 4 | at most 4 cycles | 4 (`FIGURE vector_gap_cycles`) | bench `test=workload`, release 1.3 run |
+| drive latency at offset 0 | at most 6 cycles | 5 (`FIGURE drive_latency_cycles`) | bench `test=workload`, release 1.3 run |
+| latency spread over groups | 0 | 0 (`FIGURE drive_latency_spread_cycles`) | bench `test=workload`, release 1.3 run |
 | compare pin to MISR | at most 4 cycles | 3 (by design, `doc/plan.rst`) | RTL |
-| group cells | about 17,000 | 15,763 synthesized, 18,637 placed, 19,724 routed (3,050 flip-flops, 128 clock gates) | release 1.2 run |
-| top's own cells | about 11,000 | 10,413 synthesized, 15,609 routed (3,113 flip-flops, 67 clock gates) | release 1.2 run |
-| total cells | about 79,000 | 94,505 routed (4 x 19,724 + 15,609) | `signoff` counts, release 1.2 run |
-| utilization | 56% in partitions and top at RTL freeze | group 56.2% placed, 57.7% routed; top 54.3% placed, 55.7% routed (die less the group outlines) | `make group-check-floorplan`, `make top-place`, `make checks`, release 1.2 run |
-| outline | group at most 1,132,000 um2, die at most 6,470,000 um2, 1.20 to 1.30 | group 1,026.24 x 1,099.98 um (1,128,843 um2); die 2,880.4 x 2,243.96 um (6,463,545 um2), 1.284:1 | `signoff` goals, release 1.2 run |
-| plain channels | at most 25 um | 11.66 to 20.16 um | `make checks`, release 1.2 run |
-| static IR drop | 3% per rail (group 1%, top 2%), sensor 1% | group 0.030%, top 0.101%; sensor pins 0.093% and 0.096% (estimate, vectorless group power) | `signoff`, `make checks`, release 1.2 run |
-| DRC, LVS | clean, no waiver | both levels 0 DRC markers and LVS clean | `signoff`, release 1.2 run |
-| slew, capacitance | 1 ns in the SDC, Liberty limits | no pin over its limit on either level | `signoff`, release 1.2 run |
-| line and branch coverage | 90% | group 100% and 100%, top 100% and 99.5% | `signoff`, release 1.2 run |
-| scan | full scan, chains of about 1,000 at most | 20 chains: 16 of 762 or 763 in the groups, 974, 973 and 973 and one of 193 in the top; shift simulation passes | `make scan-shift-group`, `scan-shift-top`, release 1.2 run |
+| group cells | about 17,000 | 15,763 synthesized, 18,637 placed, 19,724 routed (3,050 flip-flops, 128 clock gates) | release 1.3 run |
+| top's own cells | about 11,000 | 10,521 synthesized (patched RTL), 15,769 routed (3,124 flip-flops, 67 clock gates) | release 1.3 run |
+| total cells | about 79,000 | 94,665 routed (4 x 19,724 + 15,769) | `signoff` counts, release 1.3 run |
+| ECO cells | - | 229 added (190 copied gates, 11 registers, 28 buffers) and 19 antenna diodes, 88 removed, 0 moved or resized, 573 nets rerouted | `signoff` frozen and goals, release 1.3 run |
+| utilization | 56% in partitions and top at RTL freeze | group 56.2% placed, 57.7% routed; top 54.3% placed (release 1.2), 55.8% routed (die less the group outlines) | `make group-check-floorplan`, `make top-place`, `make checks`, release 1.3 run |
+| outline | group at most 1,132,000 um2, die at most 6,470,000 um2, 1.20 to 1.30 | group 1,026.24 x 1,099.98 um (1,128,843 um2); die 2,880.4 x 2,243.96 um (6,463,545 um2), 1.284:1 | `signoff` goals, release 1.3 run |
+| plain channels | at most 25 um | 11.66 to 20.16 um | `make checks`, release 1.3 run |
+| static IR drop | 3% per rail (group 1%, top 2%), sensor 1% | group 0.030%, top 0.102%; sensor pins 0.094% and 0.097% (estimate, vectorless group power) | `signoff`, `make checks`, release 1.3 run |
+| DRC, LVS | clean, no waiver | both levels 0 DRC markers and LVS clean | `signoff`, release 1.3 run |
+| slew, capacitance | 1 ns in the SDC, Liberty limits | no pin over its limit on either level | `signoff`, release 1.3 run |
+| antennas, stricter deck | not judged by `signoff`; ratio 200, up to 220 may stand | no gate marked on the top's GDS or the group's (release 1.2: 7 on the top, 3 over 220) | `make checks-antenna`, release 1.3 run |
+| line and branch coverage | 90% | group 100% and 100%, top 100% and 99.5% | `signoff`, release 1.3 run |
+| scan | full scan, chains of about 1,000 at most | 20 chains: 16 of 762 or 763 in the groups, 974, 984 and 973 and one of 193 in the top; shift simulation passes | `make scan-shift-group`, `scan-shift-top`, release 1.3 run |
 
 ## Closed and open
 
@@ -100,6 +117,17 @@ Closed:
 - Hand-off views built and checked by `make handoff` (`doc/integration.rst`), with an
   early Liberty view of each level and corner for `read_liberty -min`, the sensor record
   (`doc/sensor.rst`) and the integration notes.
+- Release 1.3's ECO `thermal_peak` (`doc/eco.rst`): `THERM_PEAK` specified
+  (`doc/interface.rst`) and reviewed (`doc/design_review.rst`, rows P1 to P10), the RTL,
+  model and testbench changes as patches in `eco/thermal_peak/` that `make eco-peak-sources`
+  applies to a copy, the bench's `thermal_peak` run (BENCH PASS on the RTL and both
+  netlists, every drawn mutant of the changed units caught or proved equivalent), the
+  scripted edit of release 1.2's routed top (`make eco-peak`, 7.5 minutes against 24 for
+  the top's build), and `SIGNOFF PASS` on `signoff/pgc_top_thermal_peak.toml` with the
+  release 1.2 layout frozen (`runs/pgc_top_thermal_peak_eco.rst`).
+- The stricter antenna deck in `make checks` on both levels' GDS (`doc/checks.rst`): the 7
+  gates that it marked on release 1.2's top lie where the top's routing adds to the
+  charge, and release 1.3 guards them with diodes at their pins, so none is marked.
 
 Open:
 
@@ -112,14 +140,16 @@ Open:
 - The top's own register skew is 0.83 ns (release 1.1: 0.34 ns), for the same reason;
   timing is met with it, and the top's registers come within 0.14 ns of the groups' mean
   in flat timing.
-- The kit's antenna deck made stricter (`signoff help closing`), which `signoff` does not
-  run, marks 7 gates on the top's final GDS of the release 1.2 run: three inside the group
-  copies over the limit of 200 (205.1, 214.3 and 223.7, the last over the 220 that may
-  stand by that note), two inside the group copies at 199.1 and 199.6, and two in the spine
-  beside the north SRAM stack at 124.1, marked on Metal5 and above
-  (`runs/signoff_release_1_2.rst`). The kit's own deck passes on both levels.
+- The group's own Metal3 from three input pins to their first gates reaches 178.0 to 193.3
+  of the stricter antenna deck's limit of 200 (`cfg_wdata[17]`, `cfg_wdata[20]`,
+  `vec_data[25]`). The top guards the pins in release 1.3, and a diode at each of these
+  inputs inside the group is left for the group's next build (`signoff/pending`,
+  `runs/pgc_top_thermal_peak_eco.rst`).
+- The ECO's RTL, model and bench changes live as patches against release 1.2, and the
+  hand-off is of the changed top; the RTL of `rtl/` is still release 1.2's.
 
-`signoff/pending` is empty: no check of `signoff` and no project item is open there.
+`signoff/pending` holds one project row, `group_antenna_inputs` (above), and no check of
+`signoff`.
 
 ## Test
 
@@ -129,16 +159,19 @@ make ci
 
 This is what `.ci/run` calls. It runs the model's self-test and regenerates the cases,
 checks the sensor views, runs `signoff run --only lock,design,bench,coverage,mutants` on
-both levels, takes the group through placement with its floorplan and scan chain checks
+both levels and `--only lock,design,bench` on the ECO's configuration after applying its
+patches, takes the group through placement with its floorplan and scan chain checks
 and `signoff run --early`, writes the group's views, and takes the top through placement
 with its floorplan and scan chain checks and `signoff run --early` on its synthesized
-netlist. A clean clone of 9cb38db passed `env HOME= bash .ci/run` in 13 minutes on this machine
-(15 cores).
+netlist. A clean clone of e793478 passed `env HOME= bash .ci/run` in 12.4 minutes on this
+machine (15 cores), beside the release 1.3 run.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, with both levels'
-post-route repairs, runs `signoff` on each (the group's beside the top's build) and then
-the project's layout checks, flat timing and the netlist simulations (`flow/signoff.mk`,
-summary in `build/signoff_run`). The release 1.2 run took 1 hour 23 minutes on this machine.
+`make signoff` rebuilds both levels of release 1.2 from a clean checkout to GDS, with both
+levels' post-route repairs, builds the ECO on release 1.2's top, runs `signoff` on the
+group (beside the top's build) and on the changed top, and then the project's layout
+checks, flat timing and the netlist simulations on the changed top (`flow/signoff.mk`,
+summary in `build/signoff_run`). The release 1.3 run took 1 hour 46 minutes on this
+machine.
 `make handoff` then writes the hand-off views into `build/handoff` and checks each one
 (`doc/integration.rst`).
 
@@ -156,9 +189,12 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
 | `group-final`, `group-eco` | the group to GDS, and its post-route repair in two passes (variants `eco_first` and `eco`) |
 | `group-views`, `group-final-views` | the group's abstract and per-corner Liberty, from placement (estimates) or from the repaired layout |
 | `top-synth`, `top-floorplan`, `top-place`, `top-final`, `top-eco` | the top through placement, with its checks and picture, to GDS, and its post-route repair in two passes |
-| `checks`, `checks-flat` | the project's layout checks, clock reports and flat timing on the final layouts (`doc/checks.rst`) |
+| `checks`, `checks-flat` | the project's layout checks, clock reports and flat timing on the final layouts, the shipped top by default (`doc/checks.rst`) |
 | `scan-shift-group`, `scan-shift-top`, `xcheck-group`, `xcheck-top` | the netlist simulations |
-| `signoff` | everything above from a clean checkout, then `signoff` on both levels |
+| `eco-peak-sources`, `eco-peak-synth`, `eco-peak`, `eco-peak-image` | the ECO's patched sources, their synthesis, the edit of release 1.2's routed top to GDS, and the picture of its cells |
+| `checks-antenna`, `checks-antenna-selftest` | the stricter antenna deck on both levels' GDS, and its parser on bad reports |
+| `signoff` | everything above from a clean checkout, then `signoff` on the group and the changed top |
+| `signoff-top-signoff` | `signoff` on release 1.2's top, after `make signoff` |
 | `handoff`, `handoff-selftest` | the hand-off views with their checks, and each check run on a bad input |
 | `ci` | the checks that CI runs |
 
@@ -168,7 +204,8 @@ Build products go to `build/`, which is not part of the repository.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog of both levels, one module per file |
+| `rtl/` | the SystemVerilog of both levels, one module per file, as in release 1.2 |
+| `eco/` | the ECO's patches and scripts |
 | `tb/` | the testbench, the netlist simulations and the models the project's own runs need |
 | `model/`, `tests/cases/` | the reference model and the generated cases with their generator |
 | `constraints/` | SDC by level and mode |
