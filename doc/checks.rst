@@ -378,7 +378,8 @@ diffusion larger than 0.16 um2, and it holds every gate to the limit without a d
 
 KLayout runs the copy with one thread on ``ANTENNA_GROUP_GDS`` (cell ``pgc_group``) and on
 ``ANTENNA_TOP_GDS`` (cell ``pgc_top``), which default to the ``6_final.gds`` of the repaired
-group and top. A report is made again only when its GDS, or the path given for it, changes.
+group and of the shipped top (``SHIP_TOP_VARIANT``, the ECO ``thermal_peak`` in release
+1.3). A report is made again only when its GDS, or the path given for it, changes.
 On the layouts of release 1.2 (b66edaa), run side by side with ``make -j2 checks-antenna``,
 the deck took 534 s on the top and 245 s on the group.
 
@@ -415,7 +416,9 @@ database, lacks a category of the deck, or holds an item or a value that it cann
 and when a gate, its pin, instance or net cannot be found or OpenROAD stops.
 
 On release 1.2's layouts the group's own GDS has no mark, and the top's check fails on
-three gates over 220 (230.3, 225.3 and 223.5), with four warnings from 201.6 to 215.8.
+three gates over 220 (230.3, 225.3 and 223.5), with four warnings from 201.6 to 215.8. The
+release 1.3 top guards those seven gates with diodes at their pins, and in the release 1.3
+run the check marks no gate on either GDS (``runs/pgc_top_thermal_peak_eco.rst``).
 
 .. list-table::
    :header-rows: 1
