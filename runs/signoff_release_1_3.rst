@@ -6,8 +6,8 @@ Sign-off of release 1.3
 for the top's and the ECO's). It rebuilt release 1.2's group and top, built the ECO
 ``thermal_peak`` on release 1.2's routed top (``doc/eco.rst``,
 ``runs/pgc_top_thermal_peak_eco.rst``), and signed off the group and the changed top.
-``make handoff`` and ``signoff run --release`` on the changed top followed in the same
-checkout, beside ``env HOME= bash .ci/run`` on a clean clone of e793478.
+``make handoff`` and ``signoff run --release`` on each level followed in the same checkout,
+beside ``env HOME= bash .ci/run`` on clean clones of e793478 and 45928fb.
 
 How the run went
 ----------------
@@ -100,12 +100,13 @@ The flat netlist shifted all 20 chains (15,324 scan flip-flops, longest 984).
 
 ``signoff run signoff/pgc_top_thermal_peak.toml --release``, which allows nothing open and
 compares the figures with their rows in ``runs/signoff.csv``, ended ``SIGNOFF PASS
-pgc_top_thermal_peak: 32 passed; not applicable: rebuilt, faults``. The project row of
-``signoff/pending`` held it open in no check.
+pgc_top_thermal_peak: 32 passed; not applicable: rebuilt, faults``, and on the group
+``SIGNOFF PASS pgc_group: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The
+project row of ``signoff/pending`` held neither open. A clean clone of 45928fb passed
+``env HOME= bash .ci/run`` in 721 s beside the group's release run.
 
 What was not run
 ----------------
 
-``signoff run --release`` was not run on the group in this checkout; the group's layout is
-that of release 1.2, on which it passed. ``make handoff-selftest`` was not rerun, since the
+``make handoff-selftest`` was not rerun, since the
 hand-off scripts are those of c8a6faa, on which it passed.

@@ -33,7 +33,8 @@ nothing changes at the ports.
 One `make signoff` on a clean checkout of 942bca7 rebuilt release 1.2's databases, built the
 ECO on them and ended `SIGNOFF PASS` on `pgc_group` (29 checks passed) and on
 `signoff/pgc_top_thermal_peak.toml` (31 checks passed, with `lock`, `frozen`,
-`equiv`, `rtl` and the ECO's cell-count goals among them). The project's checks, flat
+`equiv`, `rtl` and the ECO's cell-count goals among them), and `signoff run --release`
+ends `SIGNOFF PASS` on both. The project's checks, flat
 timing and the netlist simulations pass on the changed top, and so does the stricter
 antenna deck (no gate marked). Later commits change only documents, pictures, the ECO's
 reference model patch, the picture target of the routed top and a project row of
@@ -163,8 +164,8 @@ both levels and `--only lock,design,bench` on the ECO's configuration after appl
 patches, takes the group through placement with its floorplan and scan chain checks
 and `signoff run --early`, writes the group's views, and takes the top through placement
 with its floorplan and scan chain checks and `signoff run --early` on its synthesized
-netlist. A clean clone of e793478 passed `env HOME= bash .ci/run` in 12.4 minutes on this
-machine (15 cores), beside the release 1.3 run.
+netlist. A clean clone of 45928fb passed `env HOME= bash .ci/run` in 12 minutes on this
+machine (15 cores).
 
 `make signoff` rebuilds both levels of release 1.2 from a clean checkout to GDS, with both
 levels' post-route repairs, builds the ECO on release 1.2's top, runs `signoff` on the
