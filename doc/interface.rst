@@ -909,3 +909,8 @@ reset, two edges after the pin rises.
 The SRAM control pins and the sensor's ``EN`` and ``START`` come from flip-flops that
 are cleared by the synchronized reset, so a reset takes effect at a clock edge and never
 inside an SRAM's or the sensor's setup or hold window.
+
+This holds only with ``test_mode`` = 0. In test mode a reset pin acts at once and can
+fall at any point of a cycle, so a memory write that it meets (a host write or a fail
+record of a run) leaves that memory's contents undefined. Pulse a reset in test mode only
+while no run is active and no memory access is in flight.
