@@ -293,7 +293,9 @@ at edge ``T + 5 + e``, so the drive latency at offset 0 is 5 cycles in every gro
 Codes 5 to 7 are refused. The strobe field of channel c (c = 0 to 7) also times compare
 channel c of all eight sockets, in every format. On channels 8 to 31 the strobe field is
 used only as the return edge. Between vectors, after a run and while no run is active,
-the pads keep their last values. After reset they are 0.
+the pads keep their last values. After reset they are 0. A timing-set or format write
+while no run is active changes no pad, and the new values act from the first vector of
+the next run.
 
 Toggle rule. Two successive toggles of one drive pad, or of one enable pad, must be at
 least two cycles apart, within a vector and across the boundary into the next vector,
@@ -333,7 +335,10 @@ upwards and pairs in the order (0,0), (0,1), ... (1,0), ..., and keeps the resul
 ``ctl_run`` falls. A field at or above the period fails every pair that holds its set.
 The run starts issuing only
 when all four groups are ready, and ends with the error status if any group reports an
-error.
+error. The run control decides only after every group has answered the check of this
+run, so ``ERROR_INFO`` bits 7:4 name every group that reported an error. The groups need
+not answer in the same cycle, because a host read of a group's ``TSET`` or ``FORMAT``
+during the check can delay that group's answer.
 
 Compare and signatures
 ----------------------
