@@ -844,6 +844,9 @@ Requests that meet
        the check has judged can change during the run
    * - result register read during a run
      - OKAY, the value of that moment
+   * - timing set, format, static mask or ``PERIOD`` read during a run
+     - OKAY, the register's value, in the check state as well, while the group's check
+       reads the same registers
    * - ``THERM_*``, ``IRQ_*``, ``CTRL`` access during a run
      - OKAY, except writes to the read-only ``THERM_CODE`` and ``THERM_PEAK``, which
        are ERROR at any time
