@@ -871,8 +871,8 @@ Resets
 on both edges by two flip-flops: the domain is in reset from the second edge of its clock
 after the pin falls until the second edge after the pin rises. Each reset is also
 synchronized into the other domain, where it clears that domain's side of both crossing
-FIFOs. Both clocks must run while either reset is low. With ``test_mode`` = 1 the resets
-act directly.
+FIFOs. Both clocks must run while either reset is low, in test mode as well. With
+``test_mode`` = 1 the resets act directly, without their synchronizers.
 
 Minimum length. Each reset pin must be held low for at least 80 ns, four cycles of
 ``fab_clk``, the slower clock. This lets the other domain see the reset through its
