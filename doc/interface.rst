@@ -849,6 +849,9 @@ Requests that meet
        the check has judged can change during the run
    * - result register read during a run
      - OKAY, the value of that moment
+   * - timing set, format, static mask or ``PERIOD`` read during a run
+     - OKAY, the register's value, in the check state as well, while the group's check
+       reads the same registers
    * - ``THERM_*``, ``IRQ_*``, ``CTRL`` access during a run
      - OKAY, except writes to the read-only ``THERM_CODE`` and ``THERM_PEAK``, which
        are ERROR at any time
@@ -873,8 +876,8 @@ Resets
 on both edges by two flip-flops: the domain is in reset from the second edge of its clock
 after the pin falls until the second edge after the pin rises. Each reset is also
 synchronized into the other domain, where it clears that domain's side of both crossing
-FIFOs. Both clocks must run while either reset is low. With ``test_mode`` = 1 the resets
-act directly.
+FIFOs. Both clocks must run while either reset is low, in test mode as well. With
+``test_mode`` = 1 the resets act directly, without their synchronizers.
 
 Minimum length. Each reset pin must be held low for at least 80 ns, four cycles of
 ``fab_clk``, the slower clock. This lets the other domain see the reset through its
