@@ -869,7 +869,7 @@ on both edges by two flip-flops: the domain is in reset from the second edge of 
 after the pin falls until the second edge after the pin rises. Each reset is also
 synchronized into the other domain, where it clears that domain's side of both crossing
 FIFOs. Both clocks must run while either reset is low. With ``test_mode`` = 1 the resets
-act directly.
+act directly, see "Test mode" below.
 
 Minimum length. Each reset pin must be held low for at least 80 ns, four cycles of
 ``fab_clk``, the slower clock. This lets the other domain see the reset through its
@@ -909,3 +909,12 @@ reset, two edges after the pin rises.
 The SRAM control pins and the sensor's ``EN`` and ``START`` come from flip-flops that
 are cleared by the synchronized reset, so a reset takes effect at a clock edge and never
 inside an SRAM's or the sensor's setup or hold window.
+
+Test mode. With ``test_mode`` = 1 each reset pin bypasses its synchronizers in both
+domains. A domain is in reset while its pin is low and leaves reset when the pin rises,
+and the other domain clears its side of both crossing FIFOs at each of its clock edges in
+that time. The minimum length, the table above and the alignment apply as in functional
+use, so after a pattern reset alone the registers are at their reset values and no
+command from before the reset is carried out again. Keep ``test_mode`` at 1 until both
+pins have been high for three ``fab_clk`` cycles, because each synchronizer takes over
+with the value that it last sampled.
