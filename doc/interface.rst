@@ -147,7 +147,10 @@ in the cycle after edge ``T+1`` (the top's broadcast register), and the group's 
 input register loads it at edge ``T+2``. ``evt_strobe`` and ``evt_fail`` are registered:
 for a sample taken at edge E (see "Compare") they are 1 in the cycle after edge ``E+2``,
 so a top register samples them at edge ``E+3``. ``ctl_clear`` and ``ctl_run`` reach the
-group through one top register stage like the vector bus.
+group through one top register stage like the vector bus. ``ctl_clear`` is 1 in the first
+cycle of every run, which is the first cycle in which ``ctl_run`` is 1, except that a new
+run started from stopped keeps ``ctl_run`` at 1 and pulses ``ctl_clear`` alone. ``ctl_run``
+therefore never rises without ``ctl_clear``.
 
 Vector format
 -------------
@@ -334,6 +337,14 @@ upwards and pairs in the order (0,0), (0,1), ... (1,0), ..., and keeps the resul
 The run starts issuing only
 when all four groups are ready, and ends with the error status if any group reports an
 error.
+
+The check judges at most one channel a cycle, so it ends at least 32 cycles after the
+cycle in which ``ctl_clear`` is 1. The ready and error bits of ``GROUP_STATUS`` stay 0
+until the last channel has been judged, and are set at the edge that raises ``evt_ready``
+or ``evt_error``. A stop in the check state ends the check where it stands. Ready and
+error then stay 0, and the channel and pair fields keep the first failure found before the
+stop, or 0 if none was found. A stop taken fewer than 32 cycles after the start command
+therefore always leaves ready and error at 0.
 
 Compare and signatures
 ----------------------
