@@ -9,7 +9,7 @@
  module pgc_tb;
  
    import pgc_pkg::*;
-@@ -554,6 +556,7 @@ module pgc_tb;
+@@ -559,6 +561,7 @@ module pgc_tb;
    `include "pgc_tb_case.svh"
    `include "pgc_tb_directed.svh"
    `include "pgc_tb_reset.svh"
@@ -17,7 +17,7 @@
  
    // Resets
    // Both pins go low together and stay low past the 80 ns minimum, so a fresh state
-@@ -707,6 +710,14 @@ module pgc_tb;
+@@ -712,6 +715,14 @@ module pgc_tb;
      end
    end
  
@@ -32,7 +32,7 @@
    // Main
    initial begin : main
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -762,6 +773,7 @@ module pgc_tb;
+@@ -767,6 +778,7 @@ module pgc_tb;
      known_test |= test_name == "reset_pat";
      known_test |= test_name == "reset_fab";
      known_test |= test_name == "reset_min";
