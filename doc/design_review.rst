@@ -369,3 +369,99 @@ a result at its edge, and the clear and a taken result never meet.
        seen to fail the final layout with the slew limit set to 0.2 ns.
      - ``make eco-peak``; ``signoff`` electrical
      - fixed
+
+Release 1.3.1, surviving mutants
+--------------------------------
+
+Release 1.3.1 strengthens the testbench against the mutants that survived the draws of
+release 1.3 (see "Mutants" in :doc:`verification`). Where a survivor showed that
+"Interface and registers" left a behaviour open, the rule was written into the
+specification first and the new check was written from it. The design did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - M1
+     - A pattern reset given alone in test mode was not specified. A fabric side that
+       ignores it keeps its FIFO pointers, so once the crossing is up the hub carries out
+       the old commands again and every later read returns the answer before it.
+     - medium
+     - "Resets", test mode: each pin bypasses its synchronizers in both domains, the
+       other side of the crossing is cleared, and the reset table and alignment hold as
+       in functional use. Test mode is kept until both pins have been high for three
+       ``fab_clk`` cycles.
+     - bench ``test=reset_pat``, step "pattern reset alone in test mode"
+     - fixed
+   * - M2
+     - In test mode a reset pin reaches the SRAM control flip-flops without its
+       synchronizer and can clear them inside a macro's setup or hold window, while
+       "Resets" said that every SRAM write met by a reset is done whole or not at all.
+     - low
+     - "Resets": the window rule holds only with ``test_mode`` = 0, a memory write met
+       by a test-mode reset leaves the memory undefined, and test-mode resets are pulsed
+       only with no run active and no access in flight.
+     - bench ``test=reset_pat`` (test-mode resets after a run has ended, with the vector
+       words kept)
+     - fixed
+   * - M3
+     - A test-mode reset with ``pat_clk`` stopped could be read as legal. A gated
+       register whose clock gate opens in reset then keeps its old value (a timing set
+       read back 0x0005_0306 after such a reset).
+     - low
+     - "Resets": both clocks must run while either reset is low, in test mode as well.
+     - bench ``test=reset_pat`` and ``reset_min`` (every reset with both clocks running);
+       a reset with a stopped clock is outside the specification and is not run
+     - fixed
+   * - M4
+     - Whether a ``FORMAT`` or ``TSET`` write while no run is active may change a pad
+       was not stated. A group that keeps matching the last phase after a run drives
+       the pads of channels 16 to 23 on such a write.
+     - medium
+     - "Drive channels": such writes change no pad and act from the first vector of the
+       next run.
+     - bench ``test=config``, step "pads held through writes while idle"
+     - fixed
+   * - M5
+     - A host read of a group's ``TSET`` or ``FORMAT`` during the check delays that
+       group's answer by a cycle. A run control that decides on the first error leaves
+       the late group out of ``ERROR_INFO`` (0xD9 in place of 0xF9).
+     - low
+     - "Timing-set check": the run control decides only after every group has answered
+       the check of this run.
+     - bench ``test=errors``, step "timing-set error with group 1 answering late"
+     - fixed
+   * - M6
+     - A timing-set read during the check state, where the check reads the same
+       registers, had no stated result. A read register loaded a cycle late returned
+       another channel's set.
+     - low
+     - "Requests that meet": such a read is OKAY with the register's value, in the check
+       state as well.
+     - bench ``test=periods``, step "RZ and RO pads of every channel" (a ``TSET`` read
+       in each group's check state)
+     - fixed
+   * - M7
+     - The specification did not say when ``GROUP_STATUS`` shows the check's result, nor
+       what a stop in the check state leaves. A group that sets ready or error before the
+       last channel is judged showed them after a stop in the check.
+     - low
+     - "Timing-set check": ready and error stay 0 until the last channel is judged, and
+       a stop in the check leaves them at 0 with the first failure found so far.
+     - bench ``test=commands``, step "stop during the timing-set check"
+     - fixed
+   * - M8
+     - Whether ``ctl_run`` can rise at a group without ``ctl_clear`` was not stated, so
+       the check's own start detection could not be judged at the group's ports.
+     - low
+     - "Top-to-group timing": ``ctl_clear`` is 1 in the first cycle of every run, and
+       ``ctl_run`` never rises without it.
+     - argument in :doc:`verification`, "Mutants" (the top never makes such a
+       sequence)
+     - fixed

@@ -104,7 +104,9 @@ Runs
      - The pads in every cycle, the expected reads, one marker pulse per vector and the
        three ``FIGURE`` lines. Its activity gives power.
    * - ``periods``
-     - Cases ``period64`` and ``period5``, and a directed program at period 4.
+     - Cases ``period64`` and ``period5``, a directed program at period 4, four directed
+       runs at period 8 with every channel of every group in RZ and then in RO, and a
+       run at period 5 with legal timing sets at their limits.
      - Edges at offsets 0 and P - 1, and a pair of timing sets that is legal only at
        period 5. The directed program runs RZ sets 0/0/2 at period 4 on 17 channels
        through four loop levels of count 1, a one-vector loop of count 8, nested loops
@@ -114,7 +116,12 @@ Runs
        that differs from the expected one, and is sampled unmasked elsewhere. The table
        entries used lie in both of the table's SRAMs. Group 2 of ``period64`` runs every
        channel in RZ or RO and group 3 every channel in I/O, with offsets whose bits are
-       1 in one timing set and 0 in the other.
+       1 in one timing set and 0 in the other. The RZ and RO pads of every channel are
+       compared in every cycle with values computed from the drive-channel table, and a
+       ``TSET`` read in each group's check state returns the register. After legal sets
+       at their limits (data at P - 1 in an odd period, an off channel with data 63, an
+       unused strobe of 63) every ``GROUP_STATUS`` reads ready, with a read during the
+       check that makes group 0 answer a cycle after the others.
    * - ``faillog``
      - Case ``faillog``, directed runs of exactly 512 and 513 fail records, then three
        runs with no reset between them: two that set each signature to a chosen value
@@ -134,15 +141,20 @@ Runs
        signatures equal those of the run without a pause.
    * - ``errors``
      - Cases ``tset_illegal``, ``unused_strobe`` and the eight ``pattern_error_*``
-       cases, and eight directed starts with one more illegal channel in each group, by
-       the NRZ data rule and the RZ pulse rule in turn.
+       cases, eight directed starts with one more illegal channel in each group, by
+       the NRZ data rule and the RZ pulse rule in turn, a start with channel 9 illegal in
+       every group and a read of group 1 during the check, and pairs that break the rules
+       only across the vector boundary at period 5.
      - A run with an illegal timing set never starts and the pads stay. Fields that a
        format does not use are not judged, on off channels either. Each pattern error
        stops the run before the faulty vector, with its cause and word address. Every
        channel of every group is named once in ``GROUP_STATUS`` as the first failing one.
+       ``ERROR_INFO`` names all four groups when one of them answers late, and a pair
+       that fails only at (0,1) or only at (1,1) is named.
    * - ``config``
-     - Register checks while idle, case ``period64`` with writes during its run, and a
-       directed run at period 64 with accesses during it.
+     - Register checks while idle, case ``period64`` with writes during its run, a
+       directed run at period 64 with accesses during it, a run of 11 vectors that use
+       mask entries 0 and 2 to the power b, and format and timing-set writes after a run.
      - Reset values, reserved bits, refused values, read-only and unlisted registers,
        size and alignment errors, unmapped addresses, IDLE and BUSY transfers,
        broadcast writes, half-word writes to the vector memory and the interrupt. Every
@@ -152,21 +164,26 @@ Runs
        a run, writes to a timing set, format, static mask, mask table, ``PERIOD``,
        ``START_ADDR`` or a group's ``PERIOD`` and memory accesses are answered ERROR
        while the pads go on matching the case. Result, thermal, interrupt and control
-       registers are answered OKAY.
+       registers are answered OKAY. Each mask-table address line selects its own entry:
+       the fail log shows the sockets that each entry leaves unmasked, and the entries
+       read back from every group. The pads hold in every cycle while formats and timing
+       sets are written after a run.
    * - ``commands``
-     - Directed runs at periods 4, 16 and 64, and case ``workload`` with a stop and a
-       resume.
+     - Directed runs at periods 4, 16, 32 and 64, and case ``workload`` with a stop and
+       a resume.
      - Start, stop and resume at one edge from the pins and from ``CTRL``, and a held pin
        against a ``CTRL`` write, in the precedence stop, start, resume. A stop one edge
        before a boundary and at a boundary, a stop in check and in stopped, and the resume
        within 4 cycles. A pause and a stop at one boundary, a resume into paused while the
        alarm is active, and an alarm released while stopped. The workload's pads follow
-       the trace shifted by the stop, and its end edge and reads are checked.
+       the trace shifted by the stop, and its end edge and reads are checked. A start
+       from the pin or from ``CTRL`` in run, in a thermal pause and in stopping is
+       ignored, and ``GROUP_STATUS`` keeps ready and error at 0 after a stop in the check.
    * - ``reset_pat``
      - A pattern reset in a directed run with a read in flight, resets at each of the four
        phases of a period-4 vector, resets that cut a vector memory write, resets
-       during sensor conversions, and both resets together with ``test_mode`` at 1 after a
-       run has ended.
+       during sensor conversions, both resets together with ``test_mode`` at 1 after a
+       run has ended, and a pattern reset alone in test mode after two register writes.
      - The cut read and every transfer in reset are answered ERROR, a transfer in the
        first ``fab_clk`` cycle after the reset gets ERROR and one 10 cycles later OKAY.
        Pads and status pins are 0, registers return to their reset values, memories keep
@@ -175,11 +192,17 @@ Runs
        results are at reset and the next run counts its vectors from 0. In test mode the
        pads and status pins are 0 one ``pat_clk`` edge after the pins fall and the slave's
        outputs idle one ``fab_clk`` edge after, where the synchronizers would take two.
+       After a pattern reset alone in test mode the registers are at their reset values
+       and no command from before it is carried out again.
    * - ``reset_fab``
-     - Case ``workload`` with two fabric resets during its run.
+     - Case ``workload`` with two fabric resets during its run, and fabric resets just
+       after the hub takes a ``PERIOD`` write, at two phases of ``fab_clk`` against
+       ``pat_clk``.
      - The pads go on matching the trace, the slave's outputs are idle in reset, the
        transfers in the first and tenth cycle after the reset get ERROR and OKAY, a cut
-       write is done once or not at all, and a cut read leaves no response behind.
+       write is done once or not at all, and a cut read leaves no response behind. After
+       a cut ``PERIOD`` write, ``ID`` reads correctly ten cycles later, ``PERIOD`` holds
+       the old or the new value and equals a group's copy.
    * - ``reset_min``
      - Each reset at 80 ns, alone and both, from a random state and a random point of a
        run, then a reset of each domain at every cycle of a write and of a read, then
@@ -230,6 +253,8 @@ The bench relies on these readings where "Interface and registers" is not explic
 * With ``test_mode`` at 1 a reset acts without its synchronizer, so the pads and status
   pins are 0 from the first ``pat_clk`` edge after the pin falls and the slave is in
   reset from the first ``fab_clk`` edge.
+* The hub either takes a command or not, so a fabric reset that cuts a write later than
+  one that was completed also finds the write completed.
 
 Results
 -------
