@@ -266,40 +266,44 @@ Results
      - time (s)
      - result
    * - ``workload``
-     - 1.0
+     - 1.1
      - pass, with ``vector_gap_cycles`` 4, ``drive_latency_cycles`` 5 and
        ``drive_latency_spread_cycles`` 0
    * - ``periods``
-     - 1.5
+     - 2.1
      - pass
    * - ``faillog``
-     - 4.9
+     - 4.4
      - pass
    * - ``thermal``
      - 0.5
      - pass
    * - ``errors``
-     - 4.2
+     - 3.8
      - pass
    * - ``config``
-     - 3.6
+     - 3.5
      - pass
    * - ``commands``
-     - 2.1
+     - 1.6
      - pass
    * - ``reset_pat``
-     - 1.4
+     - 1.1
      - pass
    * - ``reset_fab``
-     - 1.4
+     - 1.2
      - pass
    * - ``reset_min``
-     - 2.7
+     - 2.6
      - pass
 
-The times are those of ``tb/run_bench.sh`` on b5ab288 (the RTL with ``TIMING_SETS`` = 2),
-23.4 s for the ten runs together, with the build of about 140 s not counted, on a machine
-shared with other jobs. The steps added for coverage (see "Coverage") lengthen
+The times are those of the sign-off bench check of ``pgc_group`` (``signoff run
+signoff/pgc_group.toml --only design,bench,coverage -j 3``) on 1bfa645, with the steps of
+release 1.3.1: 21.9 s and 4,703 µs of simulated time for the ten runs together, with two
+other checks of the same size beside it. The shipped top's bench took 22.3 s for its
+eleven runs in the same way. Before release 1.3.1, ``tb/run_bench.sh`` on b5ab288 (the RTL
+with ``TIMING_SETS`` = 2) took 23.4 s for the ten runs, with the build of about 140 s not
+counted, on a machine shared with other jobs. The steps added for coverage (see "Coverage") lengthen
 ``reset_pat`` by 18 µs and ``reset_min`` by 20 µs of simulated time, 4,498 µs for the ten
 runs against 4,460 µs before them. The sign-off bench check (``signoff run
 signoff/NAME.toml --only bench,mutants``) on b5ab288 gave the same results and figures,
@@ -385,11 +389,12 @@ Both checks pass their lines and branches items. ``make ci`` runs them at both l
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic at each level
-(``signoff run signoff/NAME.toml --only lock,design,bench,mutants``), and needs 26 and
-14 of them caught. The group's mutants are tested through the top's bench. Each survivor
-of the earlier draws was answered by one of the checks below, written from "Interface and
-registers" and not from the RTL.
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and
+needs 26 and 14 of them caught. The group's mutants are tested through the top's bench:
+the draw replaces the module ``pgc_group``, so all four copies carry the mutant. A mutant
+of the top is in the one instance that its text names. You repeat a draw with
+``signoff run signoff/NAME.toml --only mutants --seed N``. The checks that answered the
+survivors of earlier releases are these, each written from "Interface and registers":
 
 .. list-table::
    :header-rows: 1
@@ -426,75 +431,314 @@ registers" and not from the RTL.
      - results, vector index and pads after a reset in every cycle of a vector period,
        and a full run after it
 
+Draws of release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 drew the mutants of both levels, ``pgc_group`` and the shipped top
+``signoff/pgc_top_thermal_peak.toml``, with the default seed and with seeds 2 to 5, each
+draw over all modules and over control logic. The draws were run as ``--only mutants``
+runs side by side (3 cores each), first with the testbench of release 1.3 and then with
+the new steps. A draw depends only on the RTL's text, so both runs of a seed drew the same
+mutants.
+
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - before
-     - after
-     - survivors after
-   * - top, all modules
-     - 25 of 30
-     - 28 of 30
-     - broadcast ``vec_start`` register of group 2 without its reset, vector index of
-       group 1 cleared to 2,048
-   * - top, control
-     - 17 of 20
-     - 19 of 20
-     - read clock-gate enable of group 2 held on
-   * - top, all modules, ``--seed 2``
-     - 27 of 30
-     - 29 of 30
-     - ``hreadyout`` decode of the AHB slave taking every cycle as an address phase
-   * - top, control, ``--seed 2``
-     - 20 of 20
-     - 20 of 20
-     - none
-   * - group, all modules
-     - 26 of 30
-     - 28 of 30
-     - read data register loaded with 2,048 in place of 0, an off channel judged
-       by the data rule
-   * - group, control
-     - 18 of 20
-     - 19 of 20
-     - an error flag of the register block inverted
+     - release 1.3 bench, all / control
+     - release 1.3.1 bench, all / control
+   * - top, default seed
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 20 of 20
+   * - top, seed 2
+     - 28 of 30 / 20 of 20
+     - 28 of 30 / 20 of 20
+   * - top, seed 3
+     - 25 of 30 (fail) / 17 of 20
+     - 27 of 30 / 20 of 20
+   * - top, seed 4
+     - 24 of 30 (fail) / 16 of 20
+     - 26 of 30 / 19 of 20
+   * - top, seed 5
+     - 25 of 30 (fail) / 20 of 20
+     - 28 of 30 / 20 of 20
+   * - group, default seed
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+   * - group, seed 2
+     - 28 of 30 / 16 of 20
+     - 28 of 30 / 16 of 20
+   * - group, seed 3
+     - 25 of 30 (fail) / 20 of 20
+     - 28 of 30 / 20 of 20
+   * - group, seed 4
+     - 30 of 30 / 17 of 20
+     - 30 of 30 / 18 of 20
+   * - group, seed 5
+     - 28 of 30 / 16 of 20
+     - 30 of 30 / 17 of 20
 
-The draws were recorded in 9824422, which does not name the commit that each ran on. The
-"before" column of the ``--seed 2`` draw is the run with every check above except the
-pipelined transfers, the RZ pulse rule and the upper mask entries, which answered its
-survivors in the timing-set check of group 1 and the mask table of group 0.
+The ten draws left 50 survivors with the release 1.3 bench. The table gives each one with
+its answer: the new step that catches it, or the argument (below the table) why no
+sequence that the specification allows shows it at the top's ports. Every new step was
+seen to fail with its mutant in place and to pass without it. None of the survivors was
+proved equivalent. At the top every proof was cut by its CPU limit (20 s) without a
+verdict. At the group the proof found a difference for every survivor but one (group,
+seed 4, number 108, which reached its conflict limit), because the group's inputs are
+free there, while inside the top they follow the top's protocol.
 
-The survivors left were run alone with ``+trace_ahb`` in all ten runs. Every AHB transfer,
-its response, data and edges, was the same as without the mutant, and every pin check
-passed, so none of them changed what the ports show in these runs. The mutants of the
-group's read data register and error flag changed no response of the configuration bus
-that reaches the AHB slave, and "Interface and registers" gives the group's response only
-in its acknowledge cycle. The off channels of case ``unused_strobe`` break the data rule
-on purpose, and the check still passes them with the mutant in place. The read clock gate
-held on changes power only. The broadcast register without its reset and the cleared
-vector index were met by the resets at every phase and by the runs without a reset
-between them, and neither showed at the ports.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
 
-With the steps added for coverage, ``--only bench,mutants`` on b5ab288 caught 28 of 30 and
-19 of 20 at the top and 28 of 30 at the group, with the survivors above. The group's
-control draw gave 18 of 20. Its new survivor, the write flag of the register block
-without its reset, had been proved equivalent in the draw before, and its proof was cut
-this time by its CPU limit on the loaded machine (at 9.0 s, where it had finished in
-8.1 s). A run of the same tests on a quieter machine, before f348173 widened the top's
-scan ports, proved it again and gave 19 of 20.
+   * - draw, number
+     - mutant, and where it would show
+     - answer
+   * - top 1, 27
+     - group 1's vector index cleared to 2,048 in place of 0 (``VECTOR_INDEX``, fail log)
+     - argument A1
+   * - top 1, 99
+     - group 2's read clock-gate enable held on (``TSET`` read in the check state)
+     - caught, ``periods``, "RZ and RO pads of every channel"
+   * - top 2, 1
+     - AHB slave: in its ERROR state the next ``hreadyout`` follows the address phase
+     - argument A2
+   * - top 2, 9
+     - fetch's item cause without its reset
+     - argument A3
+   * - top 3, 0
+     - group 3, channel 26, timing set 0 without its reset
+     - argument A4
+   * - top 3, 1
+     - expander's previous vector without its reset
+     - argument A5
+   * - top 3, 13
+     - group 0's second mask SRAM enabled at every access (mask entries)
+     - caught, ``config``, "mask-table address lines"
+   * - top 3, 18
+     - response FIFO: read-pointer synchronizer stage 2, bit 1 stuck at 0
+     - argument A6
+   * - top 3, 21
+     - test-mode bypass of the pattern reset into the fabric domain stuck at 1
+     - caught, ``reset_pat``, "pattern reset alone in test mode"
+   * - top 3, 92
+     - group 1, channel 16: return edge matched at every phase (pads)
+     - caught, ``periods``, "RZ and RO pads of every channel"
+   * - top 3, 104
+     - group 0, channel 19: RO channel never returns (pads)
+     - caught, ``periods``, "RZ and RO pads of every channel"
+   * - top 3, 106
+     - group 3's check sets its error bit at every judged channel (``GROUP_STATUS``)
+     - caught, ``commands``, "stop during the timing-set check"
+   * - top 4, 3
+     - fail log's issue delay without its reset
+     - argument A7
+   * - top 4, 9
+     - group 2's data limit of set 1, bit 2 stuck at 1 (``ERROR_INFO``)
+     - caught, ``errors``, "timing-set pairs across the vector boundary"
+   * - top 4, 19
+     - command FIFO: read-pointer synchronizer stage 2, bit 0 stuck at 1
+     - argument A6
+   * - top 4, 21
+     - group 0's second mask SRAM: ``A_MEN`` stuck at 1 (mask entries)
+     - caught, ``config``, "mask-table address lines"
+   * - top 4, 23
+     - thermal controller's pause register without its reset
+     - argument A8
+   * - top 4, 29
+     - thermal controller's sensor clock-gate enable without its reset
+     - argument A9
+   * - top 4, 94
+     - run control decides the check before every group has answered (``ERROR_INFO``)
+     - caught, ``errors``, "timing-set error with group 1 answering late"
+   * - top 4, 105
+     - group 3's check loads its pair-b register outside judged channels
+       (``GROUP_STATUS``)
+     - caught, ``periods``, "legal timing sets at the limits"
+   * - top 4, 107
+     - group 1's error event follows any bad pair in every cycle of a run
+     - caught, ``periods``, "legal timing sets at the limits"
+   * - top 4, 109
+     - group 3's register decode without its reset
+     - argument A4
+   * - top 5, 10
+     - run control takes a start in every state (pads, ``VECTOR_COUNT``)
+     - caught, ``commands``, "start during a run"
+   * - top 5, 11
+     - command FIFO: full compare, bit 0 inverted
+     - argument A6
+   * - top 5, 16
+     - register hub pushes the response of a command cut by a fabric reset
+       (``ahb_hrdata``)
+     - caught, ``reset_fab``, "fabric reset in a PERIOD write"
+   * - top 5, 19
+     - command FIFO: read-pointer synchronizer stage 1, bit 0 inverted
+     - argument A6
+   * - top 5, 25
+     - group 2's check: the term of pair (1,1) masked (``ERROR_INFO``)
+     - caught, ``errors``, "timing-set pairs across the vector boundary"
+   * - group 1, 20
+     - ``cfg_rdata`` bit 11 at 1 outside the acknowledge cycle
+     - argument A10
+   * - group 1, 25
+     - check: pair (0,0)'s leaving-edge term judged on off channels
+     - argument A11
+   * - group 1, 96
+     - register block's error flag inverted, toggling while idle
+     - argument A10
+   * - group 2, 0
+     - static mask of socket 2 without its reset
+     - argument A4
+   * - group 2, 8
+     - second mask SRAM clocked on the falling edge
+     - argument A12
+   * - group 2, 92
+     - mask SRAM read on a host write
+     - argument A13
+   * - group 2, 93
+     - ``evt_ready`` also raised by a failing check when channel 31 passes
+     - argument A14
+   * - group 2, 97
+     - check starts on ``ctl_clear`` alone, without a rise of ``ctl_run``
+     - argument A15
+   * - group 2, 108
+     - ``evt_ready`` also raised when channel 31 is the only failure
+     - argument A14
+   * - group 3, 0
+     - request clock-gate enable held on
+     - argument A10
+   * - group 3, 1
+     - mask-table address bit 5 stuck at 0, for vectors and the host (mask entries)
+     - caught, ``config``, "mask-table address lines"
+   * - group 3, 2
+     - channel 23: RO pad returns to 0 (pads)
+     - caught, ``periods``, "RZ and RO pads of every channel"
+   * - group 3, 5
+     - MISR read multiplexer: bit 27 of the default item
+     - argument A10
+   * - group 3, 29
+     - read clock-gate enable held on in reset and after it (``TSET`` read in the check
+       state)
+     - caught, ``periods``, "RZ and RO pads of every channel", and ``errors``,
+       "timing-set error with group 1 answering late"
+   * - group 4, 93
+     - check sets its ready bit at every judged channel (``GROUP_STATUS``)
+     - caught, ``commands``, "stop during the timing-set check"
+   * - group 4, 98
+     - vector input register's clock gate held on
+     - argument A16
+   * - group 4, 108
+     - vector index pipeline's last stage without its reset
+     - argument A4
+   * - group 5, 15
+     - check: period bit 0 stuck at 0 in set 1's data limit (``ERROR_INFO``)
+     - caught, ``periods``, "legal timing sets at the limits"
+   * - group 5, 22
+     - channels 16 to 23 keep matching edges after a run (pads)
+     - caught, ``config``, "pads held through writes while idle"
+   * - group 5, 95
+     - channel 23: RO channel never returns (pads)
+     - caught, ``periods``, "RZ and RO pads of every channel"
+   * - group 5, 98
+     - vector input register's clock gate held on (by its reset term)
+     - argument A16
+   * - group 5, 104
+     - mask SRAM read on a host write
+     - argument A13
+   * - group 5, 111
+     - register block's result-read gate open without a request
+     - argument A10
 
-After the top's register banks were put behind clock gates, ``--only mutants`` on 5bcc10c
-caught 29 of 30 and 19 of 20 at the top, with two survivors from the table above: the
-vector index of group 1 cleared to 2,048 and the read clock-gate enable of group 2 held on.
-With ``--seed 2`` it caught 28 of 30 and 20 of 20. One survivor is the ``hreadyout``
-decode above. The other is new: the fetch's item cause field without its reset. The field
-is read only with a valid item, and every item loads it first. Its gate is also open while
-the reset is asserted, when the field loads the cause of the reset state, which is 0, so
-no port shows the mutant, and its proof was cut by its CPU limit. No mutant of a new gate
-enable survived. Those drawn (the fetch's read-address, replay, resume and begin-count
-gates, a broadcast copy's gate, the node's header load and the vector memory's
-high-beat load) were caught or, for the resume gate, proved equivalent.
+The arguments below name the sequence that would show each mutant and why the
+specification excludes it. Each mutant was also run through every run with a bench copy
+(not committed) that folds every output port into a hash at each clock edge, and the
+hash was the same as without the mutant. The hash was seen to change with a caught mutant.
+
+A1
+   The cleared index is recorded only by a sample taken between the run's clear and its
+   first vector. A run starts only from idle, done, error or stopped, entered 16 cycles
+   after the last period, and the samples of a vector end with its period, so no sample
+   falls there. The first vector sets the index to 0.
+A2
+   The slave is in its ERROR state only while it drives ``ahb_hreadyout`` at 0, so the
+   bus's ``HREADY``, which is the slave's own, is 0 and no address phase is taken. The
+   mutant shows only with ``HREADY`` at 1 in the first ERROR cycle, which AHB-Lite
+   forbids. A bench copy that forced it showed the difference.
+A3
+   The cause is loaded with every item, which also sets the item's valid flag, and that
+   flag has its reset. The cause is read only with a valid item.
+A4
+   The register's clock gate is open while reset is low, and its input is cleared by the
+   reset, so the first ``pat_clk`` edge in reset loads 0. The mutant shows only after a
+   reset with no ``pat_clk`` edge, and "Resets" requires both clocks to run while either
+   reset is low, in test mode as well (M3 in :doc:`design_review`). A test-mode reset
+   with ``pat_clk`` held low, outside the specification, showed the difference.
+A5
+   The previous vector is read only by a repeat or delta word. Such a word before the
+   run's first vector is pattern error 7 and issues nothing, so the register always holds
+   a literal of the same run when it is read.
+A6
+   Each of these changes only the write side's full flag of a crossing FIFO. The slave
+   has one transfer in flight, so each FIFO holds at most one word: a command is pushed
+   only after the answer to the one before has arrived, by which time the pop of that
+   command has crossed back (3 edges), and the hub pushes an answer only after it has
+   taken the command. At every push the synchronized pointer therefore equals the write
+   pointer, where neither the design nor the mutant sets the flag. Showing it needs two
+   transfers in flight, which the AHB-Lite slave does not accept, or a push while the
+   pointers cross after a reset, which the alignment excludes.
+A7
+   The issue delay is cleared at every run start, before the first vector, together with
+   the registers that use it.
+A8
+   The register loads the alarm and the pause enable at every edge, and the alarm has its
+   reset, so it is 0 from the first edge in reset (see A4 for the running clocks).
+A9
+   The sensor's clock gate closes one edge later, still in reset. The sensor gets one more
+   clock with ``EN`` at 0, which ends any conversion, and its result, the alarm and the
+   pause are the same. The sensor's clock is not a port.
+A10
+   These change the group's configuration port only outside the acknowledge cycle, or
+   load registers that are read only after a load that the design also makes. The
+   configuration node holds a request's address and data until every acknowledge, takes
+   ``cfg_rdata`` and ``cfg_error`` only in the acknowledge cycle, and sends no new
+   request to a group before its acknowledgement. None of the group's configuration
+   ports is a port of the top.
+A11
+   On an off channel the term compares data with data + P - 2, which fails only for a
+   period below 2. ``PERIOD`` takes 4 to 64 and refuses other values, at the top and at
+   each group, and resets to 8.
+A12
+   An SRAM clocked half a cycle early differs only for two reads on successive edges or
+   for a reset in the second half of the cycle before a write. The configuration bus has
+   one request outstanding, answered 2 to 8 cycles later, the vector period is at least
+   4, host mask accesses are refused during a run, and resets act at clock edges except
+   in test mode, where the specification allows them only with no access in flight (M2
+   in :doc:`design_review`).
+A13
+   A host write that also reads changes only the SRAM's read data. Every use of an entry
+   follows its own read with no write between, because host writes are refused during a
+   run and a host read's data is taken before the next request.
+A14
+   ``evt_error`` rises at the same edge, the top counts a group as answered on either
+   level, and an error ends the run in error. ``GROUP_STATUS`` takes its ready bit from a
+   register of its own. Only the group's ``evt_ready`` pin differs, which is not a port of
+   the top, and the bench does not reach inside the design.
+A15
+   ``ctl_run`` never rises at a group without ``ctl_clear`` (M8 in :doc:`design_review`):
+   the run control loads both at the same edge, and both pass the same two register
+   stages to the group.
+A16
+   Inside the top the group's ``vec_data`` comes from the broadcast register, which
+   changes only at the edges after which ``vec_start`` is 1, so the vector input register
+   loads the same value in every cycle. The group's own port rule lets ``vec_data``
+   change while ``vec_start`` is 0, and a bench of the group alone could show this mutant.
+   The group is signed off only inside the top, through the top's bench, so no run makes
+   that sequence.
+
+The last rows leave three weaknesses. The crossing FIFOs' full flags are never set in
+use, so every mutant in them will survive future draws too. A group that raises both
+``evt_ready`` and ``evt_error``, and a group whose vector register loads between
+``vec_start`` pulses, would show only at the group's own ports.
 
 Thermal peak run (release 1.3)
 ------------------------------
@@ -723,7 +967,7 @@ ECO's sensor model, as committed from e706b6d on.
      - ECO model
      - pass, 29 of 30 (1 proved equivalent, 2 set aside) and 19 of 20 (1 set aside). The
        survivors are the vector index of group 1 cleared to 2,048 and the read clock gate
-       of group 2 held on, both in the table of "Mutants"
+       of group 2 held on, both in the survivor table of "Mutants"
    * - ``--only mutants --seed 2``
      - ECO model
      - pass, 28 of 30 (1 equivalent) and 20 of 20 (2 equivalent, 1 set aside). The
@@ -751,8 +995,8 @@ other survivors of that draw are in the groups (a channel's timing-set register 
 its reset, the return logic of two channels stuck, a mask SRAM enable stuck at 1 and the
 timing-set check's last-channel compare stuck at 1), in the expander (the previous vector
 without its reset) and in the crossing (a synchronizer stage stuck at 0 and the test-mode
-bypass of a reset synchronizer). That draw was not among those of release 1.2, and these
-survivors are not answered here.
+bypass of a reset synchronizer). That draw was not among those of release 1.2. Release
+1.3.1 answers these survivors in "Mutants", where the draw passes (27 of 30 and 20 of 20).
 
 The run also passed with seeds 1 to 5, in a Verilator build of the same sources outside
 sign-off with the ECO's sensor model, with the switches at slot edges 11 or 12 (enable), 8

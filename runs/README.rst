@@ -275,3 +275,13 @@ figures.
      - 0 router markers, 0 DRC, LVS clean
      - 341,016 (group), 317,061 (top)
      - ``signoff_release_1_3.rst``
+   * - mutant draws of release 1.3.1
+     - both levels, 870f04e and 1bfa645 (release 1.3's RTL)
+     - ``--only mutants``, default seed and seeds 2 to 5
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants_release_1_3_1.rst``
