@@ -301,7 +301,12 @@ The times are those of the sign-off bench check of ``pgc_group`` (``signoff run
 signoff/pgc_group.toml --only design,bench,coverage -j 3``) on 1bfa645, with the steps of
 release 1.3.1: 21.9 s and 4,703 µs of simulated time for the ten runs together, with two
 other checks of the same size beside it. The shipped top's bench took 22.3 s for its
-eleven runs in the same way. Before release 1.3.1, ``tb/run_bench.sh`` on b5ab288 (the RTL
+eleven runs in the same way. All ten runs also passed with seeds 11, 22, 33, 44 and 55
+on fb17b53. Before that commit the stop and resume of the workload in ``commands`` failed
+with seeds 11, 33 and 55: the bench waited for the end of a stopped case only as long as
+for a case without a stop, and the new steps before it had moved its random stop and
+resume later. The wait now grows by the trace's shift, and the end edge is still checked
+exactly. Before release 1.3.1, ``tb/run_bench.sh`` on b5ab288 (the RTL
 with ``TIMING_SETS`` = 2) took 23.4 s for the ten runs, with the build of about 140 s not
 counted, on a machine shared with other jobs. The steps added for coverage (see "Coverage") lengthen
 ``reset_pat`` by 18 µs and ``reset_min`` by 20 µs of simulated time, 4,498 µs for the ten

@@ -117,6 +117,22 @@ of them were shown with a sequence outside the specification (a reset with ``pat
 held low, ``HREADY`` forced to 1 in the slave's first ERROR cycle, a test-mode reset in
 the second half of a cycle), which confirms where they would show.
 
+A bench fault on the way
+------------------------
+
+The new bench passed every run with its default seeds, and also with seeds 11 to 55 except
+for ``commands``, which failed with seeds 11, 33 and 55::
+
+    BENCH FAIL stop and resume in the workload: case workload: the run does not reach state 6 within 1596 cycles (191361.0 ns, pattern edge 22513)
+
+The release 1.3 bench passed the same seeds. Its wait for the end of a case counted the
+case's limit from ``T0`` also when the case had been stopped and resumed, so a late stop
+with a long wait before the resume ran past it. The new steps before this one draw
+random numbers too, which moved the stop from ``T0+371`` to ``T0+325`` and the resume
+later. The limit now grows by the trace's shift, the run ended at ``T0+1610`` with seed 11,
+and the end edge is still checked exactly (resume + remaining vectors x P + 16). All ten
+runs then passed with the five seeds.
+
 Draws after
 -----------
 
