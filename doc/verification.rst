@@ -443,8 +443,8 @@ Release 1.3.1 drew the mutants of both levels, ``pgc_group`` and the shipped top
 ``signoff/pgc_top_thermal_peak.toml``, with the default seed and with seeds 2 to 5, each
 draw over all modules and over control logic. The draws were run as ``--only mutants``
 runs side by side (3 cores each), first with the testbench of release 1.3 and then with
-the new steps. A draw depends only on the RTL's text, so both runs of a seed drew the same
-mutants.
+the new steps (on 1bfa645, and again on fb17b53 with the same verdict for every mutant). A
+draw depends only on the RTL's text, so every run of a seed drew the same mutants.
 
 .. list-table::
    :header-rows: 1

@@ -136,7 +136,8 @@ runs then passed with the five seeds.
 Draws after
 -----------
 
-The same ten draws on 1bfa645 drew the same mutants and passed:
+The same ten draws on 1bfa645 drew the same mutants and passed, and a third run of them on
+fb17b53, after the fix above, gave every mutant the same verdict:
 
 .. list-table::
    :header-rows: 1
@@ -144,47 +145,47 @@ The same ten draws on 1bfa645 drew the same mutants and passed:
    * - draw
      - before, all / control
      - after, all / control
-     - time before / after (s)
+     - time before / after / fb17b53 (s)
    * - top, default
      - 29 / 19
      - 29 / 20
-     - 570 / 407
+     - 570 / 407 / 423
    * - top, seed 2
      - 28 / 20
      - 28 / 20
-     - 550 / 412
+     - 550 / 412 / 429
    * - top, seed 3
      - 25 / 17 (fail)
      - 27 / 20
-     - 810 / 484
+     - 810 / 484 / 478
    * - top, seed 4
      - 24 / 16 (fail)
      - 26 / 19
-     - 806 / 559
+     - 806 / 559 / 552
    * - top, seed 5
      - 25 / 20 (fail)
      - 28 / 20
-     - 692 / 435
+     - 692 / 435 / 416
    * - group, default
      - 28 / 19
      - 28 / 19
-     - 364 / 315
+     - 364 / 315 / 308
    * - group, seed 2
      - 28 / 16
      - 28 / 16
-     - 370 / 347
+     - 370 / 347 / 318
    * - group, seed 3
      - 25 / 20 (fail)
      - 28 / 20
-     - 313 / 235
+     - 313 / 235 / 252
    * - group, seed 4
      - 30 / 17
      - 30 / 18
-     - 302 / 248
+     - 302 / 248 / 266
    * - group, seed 5
      - 28 / 16
      - 30 / 17
-     - 417 / 340
+     - 417 / 340 / 384
 
 The 29 survivors left are exactly those answered by an argument, and no new survivor
 appeared. The times depend on the machine's load, which was higher in the first runs.
