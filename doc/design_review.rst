@@ -294,7 +294,7 @@ a result at its edge, and the clear and a taken result never meet.
        checkout applied the RTL patch alone and the bench failed on an unknown test.
      - high
      - Both patches are committed, and CI applies them before the ECO's bench.
-     - CI ``ci-signoff-peak`` (``--only lock,design,bench``)
+     - CI ``ci-signoff-peak`` (``--only lock,design,bench,coverage,mutants``)
      - fixed
    * - P2
      - After a reset or an enable, a first result of code 0 makes ``THERM_PEAK`` read

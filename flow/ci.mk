@@ -6,7 +6,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 GROUP_PLACED_ODB = $(GROUP_RESULTS)/3_place.odb
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
-CI_PEAK_CHECKS ?= lock,design,bench
+CI_PEAK_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-signoff-peak ci-flow
 
 # Quick checks first, then sign-off benches and the flows side by side
@@ -38,8 +38,8 @@ ci-signoff-top:
 	  --out build/signoff/ci_pgc_top > $(CI_OUT)/signoff_top.log 2>&1; \
 	  status=$$?; tail -40 $(CI_OUT)/signoff_top.log; exit $$status
 
-# Release 1.3's thermal peak ECO: its patches applied, and its design and bench on the
-# patched RTL
+# Release 1.3's thermal peak ECO: its patches applied, and its design, bench, coverage and
+# mutants on the patched RTL
 ci-signoff-peak:
 	$(MAKE) --no-print-directory eco-peak-sources
 	signoff run signoff/pgc_top_thermal_peak.toml --only $(CI_PEAK_CHECKS) -j $(CI_SIGNOFF_CORES) \

@@ -160,8 +160,7 @@ make ci
 
 This is what `.ci/run` calls. It runs the model's self-test and regenerates the cases,
 checks the sensor views, runs `signoff run --only lock,design,bench,coverage,mutants` on
-both levels and `--only lock,design,bench` on the ECO's configuration after applying its
-patches, takes the group through placement with its floorplan and scan chain checks
+both levels and on the ECO's configuration after applying its patches, takes the group through placement with its floorplan and scan chain checks
 and `signoff run --early`, writes the group's views, and takes the top through placement
 with its floorplan and scan chain checks and `signoff run --early` on its synthesized
 netlist. A clean clone of 45928fb passed `env HOME= bash .ci/run` in 12 minutes on this
