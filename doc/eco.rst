@@ -9,9 +9,10 @@ routed and repaired top. The groups, the ports and every other register are unch
 Sources
 -------
 
-The release 1.2 RTL, testbench and model stay as they are, so that ``make`` still builds
-release 1.2's databases. The ECO's changes are patches that ``make eco-peak-sources``
-applies to a copy under ``build/eco/thermal_peak``:
+The release 1.2 RTL and model stay as they are, so that ``make`` still builds release 1.2's
+databases. The testbench is the project's own, with the checks of release 1.3.1. The ECO's
+changes are patches that ``make eco-peak-sources`` applies to a copy under
+``build/eco/thermal_peak``:
 
 .. list-table::
    :header-rows: 1

@@ -285,3 +285,14 @@ figures.
      - -
      - -
      - ``mutants_release_1_3_1.rst``
+   * - sign-off of release 1.3.1
+     - both levels, fb17b53 (release 1.3's RTL and layouts, new bench)
+     - ``make signoff`` (``pgc_group eco``, ``pgc_top eco`` and
+       ``pgc_top_thermal_peak``), flat timing, hand-off
+     - +0.797 (group), +1.155 (top), +0.981 (flat)
+     - 0
+     - +0.070 (group), +0.068 (top), +0.050 (flat)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - 341,016 (group), 317,061 (top)
+     - ``signoff_release_1_3_1.rst``

@@ -19,26 +19,40 @@ ECO's cells around the thermal controller in `doc/images/pgc_top_thermal_peak_ec
 
 ## State
 
-Release **1.3** is 942bca7. It is release 1.2's top with one ECO, `thermal_peak`, which
-adds the read-only register `THERM_PEAK` (0x44, the highest thermal result since the
-controller was enabled) by a script on release 1.2's routed and repaired top
-(`doc/eco.rst`, `runs/pgc_top_thermal_peak_eco.rst`). The ECO copies the changed
-registers' logic cones from the patched RTL's synthesis (190 gates, 60 release 1.2 gates
-kept in place of copies, 88 removed), adds 11 scan registers on free clock leaves and in
-the chain that passes the thermal controller (973 to 984), routes only the changed nets,
-and guards the 7 gates that the stricter antenna deck marked on release 1.2's top with
-diodes at their pins. No release 1.2 cell moved. The groups are those of release 1.2, and
-nothing changes at the ports.
+Release **1.3.1** is fb17b53. It is release 1.3's design with a stronger testbench: the
+RTL, constraints, views, flow and layouts are those of release 1.3, and only `tb/`, the
+ECO's bench patch (line offsets) and the specification's text changed. The mutants of
+both levels were drawn with the default seed and with seeds 2 to 5, each draw over all
+modules and over control logic. With release 1.3's bench the ten draws left 50 survivors,
+and four of them failed their bar. Ten new steps in the existing runs catch 21 of the
+survivors, and each of the other 29 has a written argument that no sequence allowed by
+the specification shows it at the top's ports. All ten draws now pass their bars
+(`doc/verification.rst`, "Mutants"; `runs/mutants_release_1_3_1.rst`). Where a survivor
+showed a behaviour that the specification left open, the rule was added to
+`doc/interface.rst` first (rows M1 to M8 of `doc/design_review.rst`): resets in test mode,
+configuration writes while idle, the check's status bits and host reads during the check,
+and when the run control decides.
 
-One `make signoff` on a clean checkout of 942bca7 rebuilt release 1.2's databases, built the
-ECO on them and ended `SIGNOFF PASS` on `pgc_group` (29 checks passed) and on
-`signoff/pgc_top_thermal_peak.toml` (31 checks passed, with `lock`, `frozen`,
-`equiv`, `rtl` and the ECO's cell-count goals among them), and `signoff run --release`
-ends `SIGNOFF PASS` on both. The project's checks, flat
-timing and the netlist simulations pass on the changed top, and so does the stricter
-antenna deck (no gate marked). Later commits change only documents, pictures, the ECO's
-reference model patch, the picture target of the routed top and a project row of
-`signoff/pending` (`runs/signoff_release_1_3.rst`).
+One `make signoff` on a clean checkout of fb17b53 rebuilt release 1.2's databases, built the
+ECO on them and ended `SIGNOFF PASS` on `pgc_group` and on
+`signoff/pgc_top_thermal_peak.toml`, with the new bench on the RTL and on both netlists,
+coverage and the default mutant draw. `signoff run --release` ends `SIGNOFF PASS` on both,
+`make signoff-top-signoff` passes on release 1.2's top with the new bench, and `make
+handoff` passes. The layouts' final netlists have the same checksums as in the release 1.3
+run, so every layout figure below is release 1.3's. Later commits change only documents
+and CI, which now also runs coverage and mutants on the shipped top
+(`runs/signoff_release_1_3_1.rst`).
+
+Release 1.3 stays at 942bca7, which still builds with `make signoff` (release 1.3.1 builds
+the same layouts). Its ECO `thermal_peak` adds the read-only register
+`THERM_PEAK` (0x44, the highest thermal result since the controller was enabled) by a
+script on release 1.2's routed and repaired top (`doc/eco.rst`,
+`runs/pgc_top_thermal_peak_eco.rst`). The ECO copies the changed registers' logic cones
+from the patched RTL's synthesis (190 gates, 60 release 1.2 gates kept in place of copies,
+88 removed), adds 11 scan registers on free clock leaves and in the chain that passes the
+thermal controller (973 to 984), routes only the changed nets, and guards the 7 gates that
+the stricter antenna deck marked on release 1.2's top with diodes at their pins. No release
+1.2 cell moved. The groups are those of release 1.2, and nothing changes at the ports.
 
 Release 1.2 stays at b66edaa, and every later commit still builds its databases: `make
 signoff` builds them on the way to the ECO, and `make signoff-top-signoff` signs off release
@@ -48,7 +62,8 @@ stays at 64a16e5.
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. The figures below come from
 the release 1.3 run (recorded with `--record` in `runs/signoff.csv`) and its project
-checks, and the views from `make handoff` in the same checkout. The group's figures are
+checks, which the release 1.3.1 run repeated with the same values, and the views from
+`make handoff` in the same checkout. The group's figures are
 those of release 1.2, whose layout it keeps.
 
 | power at the workload, typical corner | release 1.1 | release 1.2 | release 1.3 | target |
@@ -86,7 +101,8 @@ those of release 1.2, whose layout it keeps.
 | DRC, LVS | clean, no waiver | both levels 0 DRC markers and LVS clean | `signoff`, release 1.3 run |
 | slew, capacitance | 1 ns in the SDC, Liberty limits | no pin over its limit on either level | `signoff`, release 1.3 run |
 | antennas, stricter deck | not judged by `signoff`; ratio 200, up to 220 may stand | no gate marked on the top's GDS or the group's (release 1.2: 7 on the top, 3 over 220) | `make checks-antenna`, release 1.3 run |
-| line and branch coverage | 90% | group 100% and 100%, top 100% and 99.5% | `signoff`, release 1.3 run |
+| line and branch coverage | 90% | group 100% and 100%, top 100% and 99.5% | `signoff`, release 1.3.1 run |
+| mutants | 26 of 30, and 14 of 20 in control logic | default draw: group 28 and 19, top 29 and 20; seeds 2 to 5 on both levels pass, 29 survivors answered by argument | `signoff`, release 1.3.1 run; `--only mutants --seed N` on fb17b53 |
 | scan | full scan, chains of about 1,000 at most | 20 chains: 16 of 762 or 763 in the groups, 974, 984 and 973 and one of 193 in the top; shift simulation passes | `make scan-shift-group`, `scan-shift-top`, release 1.3 run |
 
 ## Closed and open
@@ -101,7 +117,11 @@ Closed:
   synthesized flip-flops behind them, `doc/plan.rst`), with the released testbench
   unchanged.
 - The testbench: ten runs ending in BENCH PASS on the RTL and on both levels' netlists
-  (`gatesim`), coverage above 90%, mutants at both levels (`doc/verification.rst`).
+  (`gatesim`), coverage above 90%, mutants at both levels (`doc/verification.rst`). In
+  release 1.3.1 the ten draws of both levels (default seed and seeds 2 to 5) pass their
+  bars; each of their 50 survivors with release 1.3's bench is caught by a new step (21)
+  or answered by a written argument (29), and the specification's rules that the
+  survivors showed open are rows M1 to M8 of `doc/design_review.rst`.
 - Scan: 20 chains stitched by location and checked in CI and on the final layouts, shifted
   on the final netlists; the reset X check finds no unknown control output.
 - Clock trees of both levels built from gated leaves (`flow/clock_gate_leaves.tcl`), the
@@ -148,6 +168,11 @@ Open:
   `runs/pgc_top_thermal_peak_eco.rst`).
 - The ECO's RTL, model and bench changes live as patches against release 1.2, and the
   hand-off is of the changed top; the RTL of `rtl/` is still release 1.2's.
+- The 29 mutants answered by argument stay in the draws as survivors. The crossing FIFOs'
+  full flags are never set in use, so a mutant in them survives any draw. A group that
+  raises both `evt_ready` and `evt_error`, or whose vector register loads between
+  `vec_start` pulses, shows only at the group's own ports, and the group is tested only
+  through the top's bench (`doc/verification.rst`, "Mutants").
 
 `signoff/pending` holds one project row, `group_antenna_inputs` (above), and no check of
 `signoff`.
@@ -163,14 +188,14 @@ checks the sensor views, runs `signoff run --only lock,design,bench,coverage,mut
 both levels and on the ECO's configuration after applying its patches, takes the group through placement with its floorplan and scan chain checks
 and `signoff run --early`, writes the group's views, and takes the top through placement
 with its floorplan and scan chain checks and `signoff run --early` on its synthesized
-netlist. A clean clone of 45928fb passed `env HOME= bash .ci/run` in 12 minutes on this
-machine (15 cores).
+netlist. A clean clone of be620d6 passed `env HOME= bash .ci/run` in 844 s (14 minutes) on
+this machine (15 cores), beside the later stages of a `make signoff`.
 
 `make signoff` rebuilds both levels of release 1.2 from a clean checkout to GDS, with both
 levels' post-route repairs, builds the ECO on release 1.2's top, runs `signoff` on the
 group (beside the top's build) and on the changed top, and then the project's layout
 checks, flat timing and the netlist simulations on the changed top (`flow/signoff.mk`,
-summary in `build/signoff_run`). The release 1.3 run took 1 hour 46 minutes on this
+summary in `build/signoff_run`). The release 1.3.1 run took 1 hour 41 minutes on this
 machine.
 `make handoff` then writes the hand-off views into `build/handoff` and checks each one
 (`doc/integration.rst`).
