@@ -111,7 +111,9 @@ neither open.
 
 CI: a clean clone of e2505cf passed ``env HOME= bash .ci/run`` in 706 s, and one of
 be620d6, which adds coverage and the default mutant draw of the shipped top to CI, in
-844 s. Both ran beside this run's later stages on the same machine.
+844 s. Both ran beside this run's later stages on the same machine. A clean clone of
+248d284, which changes only documents after be620d6, passed in 666 s with nothing else
+running.
 
 What was not run
 ----------------

@@ -188,8 +188,9 @@ checks the sensor views, runs `signoff run --only lock,design,bench,coverage,mut
 both levels and on the ECO's configuration after applying its patches, takes the group through placement with its floorplan and scan chain checks
 and `signoff run --early`, writes the group's views, and takes the top through placement
 with its floorplan and scan chain checks and `signoff run --early` on its synthesized
-netlist. A clean clone of be620d6 passed `env HOME= bash .ci/run` in 844 s (14 minutes) on
-this machine (15 cores), beside the later stages of a `make signoff`.
+netlist. A clean clone of 248d284 passed `env HOME= bash .ci/run` in 666 s (11 minutes) on
+this machine (15 cores) with nothing else running, and one of be620d6 in 844 s beside the
+later stages of a `make signoff`.
 
 `make signoff` rebuilds both levels of release 1.2 from a clean checkout to GDS, with both
 levels' post-route repairs, builds the ECO on release 1.2's top, runs `signoff` on the
