@@ -12,9 +12,10 @@ SIGNOFF_CORES ?= 8
 # Steps in order. The group's sign-off runs beside the top's build, which needs only the
 # group's views and layout; a step that starts with "and-" runs in the background beside
 # the step before it and is waited for before the next one.
-SIGNOFF_STEPS = group-build group-final-views top-build and-group-signoff peak-build peak-signoff \
+SIGNOFF_STEPS_1_3_1 = group-build group-final-views top-build and-group-signoff peak-build peak-signoff \
   project-checks project-sims
-SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS))
+SIGNOFF_STEPS = $(SIGNOFF_STEPS_1_3_1)
+SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS_1_3_1))
 
 .PHONY: signoff signoff-top-signoff $(addprefix signoff-,$(SIGNOFF_STEP_NAMES))
 
@@ -23,21 +24,22 @@ SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS))
 define signoff_step_shell
 run_step() { \
   echo "signoff: $$1 started at $$(date +%H:%M)"; \
-  if $(MAKE) -j1 --no-print-directory signoff-$$1 > $(SIGNOFF_RUN)/$$1.log 2>&1; then \
-    echo "PASS  $$1" | tee -a $(SIGNOFF_RUN)/summary.txt; \
+  if $(MAKE) -j1 --no-print-directory signoff-$$1 > $$run_dir/$$1.log 2>&1; then \
+    echo "PASS  $$1" | tee -a $$run_dir/summary.txt; \
   else \
-    echo "FAIL  $$1" | tee -a $(SIGNOFF_RUN)/summary.txt; return 1; \
+    echo "FAIL  $$1" | tee -a $$run_dir/summary.txt; return 1; \
   fi; \
   echo "signoff: $$1 ended at $$(date +%H:%M)"; \
 }
 endef
 
-signoff:
-	rm -rf $(SIGNOFF_RUN)
-	mkdir -p $(SIGNOFF_RUN)
-	git rev-parse HEAD > $(SIGNOFF_RUN)/commit.txt
-	@$(signoff_step_shell); status=0; \
-	steps="$(SIGNOFF_STEPS) end"; set -- $$steps; \
+# Run a list of steps into a folder: $(1) folder, $(2) steps
+define signoff_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	git rev-parse HEAD > $(1)/commit.txt
+	@run_dir=$(1); $(signoff_step_shell); status=0; \
+	steps="$(2) end"; set -- $$steps; \
 	while [ "$$1" != end ]; do \
 	  step=$$1; shift; \
 	  case $$1 in \
@@ -48,12 +50,22 @@ signoff:
 	      wait $$partner_pid || status=1;; \
 	    *) run_step $$step || status=1;; \
 	  esac; \
-	  if [ $$status != 0 ] && grep -q "^FAIL  .*-build$$" $(SIGNOFF_RUN)/summary.txt; then \
+	  if [ $$status != 0 ] && grep -q "^FAIL  .*-build$$" $(1)/summary.txt; then \
 	    echo "signoff: stopped, a build step made no layout"; break; \
 	  fi; \
 	done; \
-	grep -h "^SIGNOFF " $(SIGNOFF_RUN)/*-signoff.log | tee -a $(SIGNOFF_RUN)/summary.txt; \
+	grep -h "^SIGNOFF " $(1)/*-signoff.log | tee -a $(1)/summary.txt; \
 	exit $$status
+endef
+
+signoff:
+	$(call signoff_run,$(SIGNOFF_RUN),$(SIGNOFF_STEPS))
+
+# Release 1.3.1: both levels of the 8.5 ns grade, the thermal peak ECO and their checks
+SIGNOFF_RUN_1_3_1 = $(PROJECT_ROOT)/build/signoff_run_1_3_1
+.PHONY: signoff-release-1.3.1
+signoff-release-1.3.1:
+	$(call signoff_run,$(SIGNOFF_RUN_1_3_1),$(SIGNOFF_STEPS_1_3_1))
 
 # Group: placement with its floorplan and chain checks, to GDS, the post-route repair, and
 # the chains again on the repaired layout
