@@ -1,6 +1,7 @@
 # dachstein-pgc build
 
 include flow/common.mk
+include flow/grade_133.mk
 
 .DEFAULT_GOAL := group-place
 
@@ -65,7 +66,9 @@ GROUP_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(GROUP_CONFIG) WORK_HOME=$(GROUP_WORK) NUM_CORES=$(GROUP_CORES)
 GROUP_ECO_RESULTS = $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/eco
 GROUP_ECO_FIRST_RESULTS = $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/eco_first
-GROUP_ECO_SPEF = $(PROJECT_ROOT)/build/signoff/pgc_group_base/parasitics
+GROUP_SIGNOFF_CONFIG = signoff/pgc_group.toml
+GROUP_SIGNOFF_OUT = build/signoff/pgc_group
+GROUP_ECO_SPEF = $(PROJECT_ROOT)/$(GROUP_SIGNOFF_OUT)_base/parasitics
 
 # One pass: $(1) variant, $(2) source variant, $(3) slow and $(4) fast parasitics
 define group_eco_pass
@@ -81,8 +84,8 @@ endef
 
 .PHONY: group-eco
 group-eco: platform
-	-signoff run signoff/pgc_group.toml --only parasitics -j 4 -D variant=base \
-	  --out build/signoff/pgc_group_base
+	-signoff run $(GROUP_SIGNOFF_CONFIG) --only parasitics -j 4 -D variant=base \
+	  --out $(GROUP_SIGNOFF_OUT)_base
 	$(call group_eco_pass,eco_first,base,$(GROUP_ECO_SPEF)/slow_1p08V_125C.spef,$(GROUP_ECO_SPEF)/fast_1p32V_m40C.spef)
 	$(call group_eco_pass,eco,eco_first,$(GROUP_ECO_FIRST_RESULTS)/6_final.spef,$(GROUP_ECO_FIRST_RESULTS)/6_final.spef)
 	$(GROUP_ECO_ORFS) FLOW_VARIANT=eco do-gds

@@ -65,7 +65,9 @@ top-check-final-chains:
 # one antenna round follows it.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
-TOP_ECO_SIGNOFF = $(PROJECT_ROOT)/build/signoff/pgc_top_$(TOP_VARIANT)_parasitics
+TOP_SIGNOFF_CONFIG = signoff/pgc_top.toml
+TOP_SIGNOFF_OUT = build/signoff/pgc_top
+TOP_ECO_SIGNOFF = $(PROJECT_ROOT)/$(TOP_SIGNOFF_OUT)_$(TOP_VARIANT)_parasitics
 TOP_ECO_SPEF ?= $(TOP_ECO_SIGNOFF)/parasitics
 TOP_ECO_ROUTE_ITERATIONS ?= 5
 TOP_ECO_ANTENNA_ITERATIONS ?= 1
@@ -97,7 +99,7 @@ endef
 
 $(TOP_ECO_FIRST_RESULTS)/6_final.gds: $(TOP_ECO_SOURCE)/6_final.odb
 	-if [ ! -f $(TOP_ECO_SPEF)/slow_1p08V_125C.spef ] || [ ! -f $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef ]; then \
-	  signoff run signoff/pgc_top.toml --only parasitics -j $(TOP_CORES) -D variant=$(TOP_VARIANT) \
+	  signoff run $(TOP_SIGNOFF_CONFIG) --only parasitics -j $(TOP_CORES) -D variant=$(TOP_VARIANT) \
 	    --out $(TOP_ECO_SIGNOFF); \
 	fi
 	$(call top_eco_pass,$(TOP_ECO_FIRST),$(TOP_ECO_SOURCE),$(TOP_ECO_SPEF)/slow_1p08V_125C.spef,$(TOP_ECO_SPEF)/fast_1p32V_m40C.spef)
