@@ -742,3 +742,176 @@ setup and +0.070 ns hold alone, and flat timing across both levels passes at bot
 in both modes. Across the group ports of all four copies the worst setup slack is +1.636 ns
 into a group and +2.372 ns out of one, and the worst hold slack +0.139 ns (into
 ``u_group1``), so one set of budgets still holds in all four placed contexts.
+
+133 MHz grade
+-------------
+
+The 133 MHz grade is the same block with ``pat_clk`` at 7.5 ns (133.3 MHz), met at the slow
+corner with hold met at the fast corner, with release 1.3's function, die outline and port
+positions, so the chip can take either grade without a change to its floorplan. Both levels
+are implemented again from release 1.3's sources: the group from ``rtl/``, the top from
+``rtl/`` with the thermal peak ECO's patches (``make eco-peak-sources``). Every limit other
+than the pattern period stays as it is at 8.5 ns: the port budgets in ns, the IR limits, the
+layers, the cell ceilings and the outline. The scan shift clock stays at 40 ns and
+``fab_clk`` at 20 ns. Every bound that is set to the pattern period, on the reset pins and on
+the crossing's pointers and FIFO words, takes 7.5 ns. The grade's files carry ``_133`` in
+their names, and ``make ... GRADE=133`` runs a level target on them.
+
+The grade's budgets follow from release 1.3's layouts timed at 7.5 ns. Flat timing of the
+routed top and its four group copies with the grade's SDC (``scripts/flat_timing.tcl``,
+release 1.3.1's layouts of fb17b53, sign-off parasitics) gives -0.019 ns of setup slack at the
+slow corner, on the top's fetch-to-vector-memory path (``u_fetch/replaying_q`` to
+``u_vector_memory/bank_read_q[1]``), and +0.050 ns of hold at the fast corner. Every path
+loses exactly 1 ns against release 1.3, and every boundary and port path keeps at least
+0.6 ns. The grade therefore needs no new architecture, only implementation at the new period.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside (ns)
+     - inside at 7.5 ns (ns)
+     - release 1.3 layouts at 7.5 ns, slack (ns)
+   * - socket compare in, socket drive out
+     - 4.6
+     - 7.5 - 4.6 - 0.25 = 2.65
+     - 0.718 (``skt2_compare``), 1.539 (out)
+   * - run control in (``run_*``)
+     - 3.4
+     - 7.5 - 3.4 - 0.25 = 3.85
+     - 2.047 (``run_start``)
+   * - status out (``sts_*``)
+     - 3.4
+     - 3.85
+     - from ``make checks-flat``
+   * - AHB-Lite in and out, on ``fab_clk``
+     - 9.0
+     - 20 - 9.0 - 0.25 = 10.75
+     - 8.99 (``ahb_hready``)
+
+Of the 2.65 ns inside the die on a socket path, the group takes 2.35 ns and the top 0.3 ns
+for its port buffer and the route from the group edge to the die edge, so the group's
+socket ports keep their 4.9 ns budget.
+
+The sensor's pins are timed against its data sheet, which gives the same figures at every
+corner: outputs valid 3.5 ns after ``CLK`` and inputs with 3.0 ns setup and 0.3 ns hold. From
+the sensor, ``CODE`` and ``VALID`` leave 7.5 - 0.25 - 3.5 = 3.75 ns for the route and the
+capturing register's setup. Into the sensor, ``EN`` and ``START`` leave 7.5 - 0.25 - 3.0 =
+4.25 ns for the launching register and the route. Release 1.3's top had 3.38 to 4.09 ns of
+setup slack on these pins at 8.5 ns, so about 2.4 ns remain at 7.5 ns. Hold does not
+depend on the period.
+
+Group port budgets
+~~~~~~~~~~~~~~~~~~
+
+The group's spine-side budgets are measured as before (see "Port budgets of the group"), at
+7.5 ns on release 1.3's layouts. They are one set of delays per class that holds for all four
+copies. The copies' mean arrival is 2.75 to 2.77 ns at the slow corner and 1.13 ns at the
+fast one. Each ``-max`` is the worst late figure over the four copies and both corners plus
+0.2 ns, rounded up to 0.05 ns. Each ``-min`` keeps release 1.3's figure where it is still
+below the worst early figure less 0.05 ns, and the control class drops to 0.0 ns, since its
+earliest arrival is now 0.016 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - worst late, slow / fast (ns)
+     - worst early, slow / fast (ns)
+     - ``-max`` (ns)
+     - ``-min`` (ns)
+     - group's share of 7.5 ns (ns)
+   * - vector, in
+     - 1.072 / 0.392
+     - 0.178 / 0.044
+     - 1.30
+     - -0.05
+     - 5.95
+   * - control, in
+     - 0.986 / 0.364
+     - 0.076 / 0.016
+     - 1.20
+     - 0.00
+     - 6.05
+   * - reset, in
+     - 2.796 / 1.040
+     - 1.511 / 0.546
+     - 3.00
+     - 0.70
+     - 4.25
+   * - configuration requests, in
+     - 2.470 / 0.873
+     - 0.177 / 0.051
+     - 2.70
+     - 0.05
+     - 4.55
+   * - configuration responses, out
+     - 2.186 / 0.858
+     - 0.580 / 0.255
+     - 2.40
+     - 0.00
+     - 4.85
+   * - events, out
+     - 0.693 / 0.272
+     - 0.202 / 0.092
+     - 0.90
+     - -0.25
+     - 6.35
+   * - scan, in and out (``func``)
+     - 5.194 / 4.022
+     - 0.353 / 0.136
+     - 5.40
+     - 0.10
+     - 1.85
+
+The group's share is 7.5 ns less the budget and the 0.25 ns setup uncertainty. The shift SDC
+keeps the functional budgets at the spine-side pins and 17.8 ns at the scan ports, as in
+release 1.3. Flat timing of the grade's own layouts (``make checks-flat GRADE=133``) confirms
+the set, and the budgets are measured again whenever either level is routed again.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+An SRAM read is the longest fixed path of the grade. The macro's Liberty at the slow corner
+gives about 6.42 ns from ``A_CLK`` to ``A_DOUT``. Every read data pin goes straight to a
+register (an ``sg13g2_sdfrbpq_1``, about 0.33 ns of setup at the slow corner with the scan
+mux), so with the 5% late derate on the launch, the 5% early derate on the capture clock and
+the 250 ps uncertainty, the read slack is
+
+    slack = 7.5 + 0.95 L_r - 0.25 - 0.33 - 1.05 L_s - 1.05 x 6.42
+
+where ``L_s`` is the clock arrival at the SRAM and ``L_r`` at the capturing register. With
+``L_s = L_r - D``, this is 0.18 - 0.10 L_r + 1.05 D. With the group's register latency of
+about 2 ns the read has no margin at all when the SRAM and the register are clocked
+together (D = 0), so the SRAM clock must arrive early by D.
+
+The SRAM's inputs take that margin back. Its address, data and control pins need up to
+0.97 ns of setup at the slow corner, and they come from registers through at most about
+1.9 ns of clock-to-output, wire and buffers. Their slack is about 4.4 - 0.10 L_r - 0.95 D.
+The macro's input hold (up to 1.05 ns at the slow corner and 0.41 ns at the fast one) only
+gains from an early SRAM clock, and ``A_DOUT``'s hold at the fast corner loses D there.
+
+A read margin of 0.5 ns, left for the routed wire and the gap between estimated and
+extracted parasitics, needs D of at least 0.5 ns, and an input margin of 0.5 ns allows D up to
+about 3.9 ns. The grade plans D of about 1 ns in the group and keeps release 1.3's structure at
+the top:
+
+- In the group (``flow/pgc_group_133/pre_cts.tcl``) the clock pin drives two ``sg13g2_buf_8``
+  beside it. One is the root of the register tree, which the tree builder builds as in release
+  1.3. The other drives the two SRAM clock pins as a root net of their own
+  (``sram_clock``), which the tree builder buffers alone and does not balance against the
+  registers. A trial tree on release 1.3's placement reached the SRAMs at 1.035 ns and the
+  registers at 2.04 ns on average (slow corner, placement parasitics, an estimate), which
+  is D = 1.0 ns and 1.02 ns of read slack.
+- At the top (``flow/pgc_top/pre_cts.tcl``, unchanged) each SRAM has a driver of its own on the
+  root net, beside the band drivers, so the SRAMs are reached one buffer after the root,
+  and the registers one band tree later. Release 1.3's routed top reached the SRAM clock pins
+  at 1.02 ns and its own registers at 2.91 ns on average at the slow corner, which is
+  D = 1.9 ns.
+
+Both offsets lie inside the window of 0.5 to 3.9 ns, and the tree builds them, so no repair
+is asked to skew a clock. The inputs' setup at the slow corner and ``A_DOUT``'s hold at the
+fast corner are checked by sign-off's timing at both levels and by flat timing.

@@ -26,7 +26,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 # The top's sensor, simulated by its model where the group is tested in the top's bench
 [[macro]]
 name = "thermal_sensor"
-model = ["tb/thermal_sensor_model.sv"]
+model = ["build/eco/thermal_peak/tb/thermal_sensor_drive.sv", "build/eco/thermal_peak/tb/thermal_sensor_model.sv"]
 
 # Socket ports: the die's 4.6 ns plus the top's route from the group edge to the pad
 [[timing.port]]
