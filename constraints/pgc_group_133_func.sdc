@@ -17,6 +17,11 @@ set_timing_derate -late 1.05 -net_delay
 # timing repair also sees the shift paths.
 if {![info exists ::env(LEAVE_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # Both pins are static in every mode (case analysis here and in shift), so no path starts at
+  # them. At 7.5 ns the scan inputs' functional budget leaves scan_en 1.85 ns to reach every
+  # scan flip-flop, which only a shift-mode path needs, so the flow does not time it.
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # Port groups
@@ -60,18 +65,18 @@ set_output_delay {*}$pat_outside -min 0.0 $socket_outputs
 
 # Spine interface
 # Each class's delays are the worst that flat timing of release 1.3's routed top gives at the pins
-# of the four copies at 7.5 ns, at the slow and the fast corner, with 0.2 ns more for setup, and
-# release 1.3's hold figures. They count from the copy's own mean clock arrival, as these do. A
+# of the four copies at 7.5 ns, at the slow and the fast corner, with 0.2 ns more for setup and
+# 0.05 ns less for hold. They count from the copy's own mean clock arrival, as these do. A
 # negative -min means that the top's registers need the data held past the group's mean clock
 # edge.
 set_input_delay {*}$pat_outside -max 1.30 $vector_inputs
 set_input_delay {*}$pat_outside -min -0.05 $vector_inputs
 set_input_delay {*}$pat_outside -max 1.20 $control_inputs
-set_input_delay {*}$pat_outside -min 0.00 $control_inputs
+set_input_delay {*}$pat_outside -min -0.05 $control_inputs
 set_input_delay {*}$pat_outside -max 3.00 $reset_input
-set_input_delay {*}$pat_outside -min 0.70 $reset_input
+set_input_delay {*}$pat_outside -min 0.45 $reset_input
 set_input_delay {*}$pat_outside -max 2.70 $request_inputs
-set_input_delay {*}$pat_outside -min 0.05 $request_inputs
+set_input_delay {*}$pat_outside -min 0.00 $request_inputs
 set_output_delay {*}$pat_outside -max 2.40 $response_outputs
 set_output_delay {*}$pat_outside -min 0.00 $response_outputs
 set_output_delay {*}$pat_outside -max 0.90 $event_outputs
@@ -79,8 +84,9 @@ set_output_delay {*}$pat_outside -min -0.25 $event_outputs
 
 # Test interface
 # The scan ports carry the top's own 3.4 ns port budget and the route to the south edge, so they
-# take the most. scan_en and test_mode are static and share the scan inputs' figures.
+# take the most. scan_en and test_mode are static and share the scan inputs' figures. The scan
+# outputs need less than the inputs in flat timing at 7.5 ns and get their own figure.
 set_input_delay {*}$pat_outside -max 5.40 $test_inputs
-set_input_delay {*}$pat_outside -min 0.10 $test_inputs
-set_output_delay {*}$pat_outside -max 5.40 $test_outputs
-set_output_delay {*}$pat_outside -min 0.10 $test_outputs
+set_input_delay {*}$pat_outside -min 0.05 $test_inputs
+set_output_delay {*}$pat_outside -max 4.35 $test_outputs
+set_output_delay {*}$pat_outside -min 0.05 $test_outputs

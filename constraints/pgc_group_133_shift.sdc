@@ -57,11 +57,11 @@ set_output_delay {*}$pat_outside -min 0.0 $socket_outputs
 set_input_delay {*}$pat_outside -max 1.30 $vector_inputs
 set_input_delay {*}$pat_outside -min -0.05 $vector_inputs
 set_input_delay {*}$pat_outside -max 1.20 $control_inputs
-set_input_delay {*}$pat_outside -min 0.00 $control_inputs
+set_input_delay {*}$pat_outside -min -0.05 $control_inputs
 set_input_delay {*}$pat_outside -max 3.00 $reset_input
-set_input_delay {*}$pat_outside -min 0.70 $reset_input
+set_input_delay {*}$pat_outside -min 0.45 $reset_input
 set_input_delay {*}$pat_outside -max 2.70 $request_inputs
-set_input_delay {*}$pat_outside -min 0.05 $request_inputs
+set_input_delay {*}$pat_outside -min 0.00 $request_inputs
 set_output_delay {*}$pat_outside -max 2.40 $response_outputs
 set_output_delay {*}$pat_outside -min 0.00 $response_outputs
 set_output_delay {*}$pat_outside -max 0.90 $event_outputs
@@ -71,6 +71,6 @@ set_output_delay {*}$pat_outside -min -0.25 $event_outputs
 # The scan ports carry the tester's 16 ns at the top's scan pins and the route to the south
 # edge, from flat timing in shift with the same margins.
 set_input_delay {*}$pat_outside -max 17.80 $test_inputs
-set_input_delay {*}$pat_outside -min 0.10 $test_inputs
+set_input_delay {*}$pat_outside -min 0.05 $test_inputs
 set_output_delay {*}$pat_outside -max 17.80 $test_outputs
-set_output_delay {*}$pat_outside -min 0.10 $test_outputs
+set_output_delay {*}$pat_outside -min 0.05 $test_outputs

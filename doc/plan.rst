@@ -860,14 +860,23 @@ earliest arrival is now 0.016 ns at the fast corner.
      - 0.90
      - -0.25
      - 6.35
-   * - scan, in and out (``func``)
+   * - scan, in (``func``)
      - 5.194 / 4.022
-     - 0.353 / 0.136
+     - 0.457 / 0.136
      - 5.40
      - 0.10
      - 1.85
+   * - scan, out (``func``)
+     - 4.116 / 3.749
+     - 0.353 / 0.208
+     - 4.35
+     - 0.10
+     - 2.90
 
-The group's share is 7.5 ns less the budget and the 0.25 ns setup uncertainty. The shift SDC
+The group's share is 7.5 ns less the budget and the 0.25 ns setup uncertainty. ``scan_en`` and
+``test_mode`` share the scan inputs' budget, which would leave ``scan_en`` 1.85 ns to reach
+all 3,050 scan flip-flops. Both are held at 0 by case analysis in ``func``, so only the flow
+sees those paths, where they are false paths, and ``shift`` times them against 17.8 ns. The shift SDC
 keeps the functional budgets at the spine-side pins and 17.8 ns at the scan ports, as in
 release 1.3. Flat timing of the grade's own layouts (``make checks-flat GRADE=133``) confirms
 the set, and the budgets are measured again whenever either level is routed again.

@@ -7,13 +7,16 @@ GROUP_PLACED_ODB = $(GROUP_RESULTS)/3_place.odb
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 
 CI_PEAK_CHECKS ?= lock,design,bench,coverage,mutants
-.PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-signoff-peak ci-flow
+CI_GRADE_CHECKS ?= lock,design,bench
+.PHONY: ci ci-model ci-views ci-signoff-group ci-signoff-top ci-signoff-peak ci-signoff-group-133 \
+  ci-signoff-top-133 ci-flow
 
 # Quick checks first, then sign-off benches and the flows side by side
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) --no-print-directory ci-model ci-views
-	$(MAKE) --no-print-directory -k -j 4 ci-signoff-group ci-signoff-top ci-signoff-peak ci-flow
+	$(MAKE) --no-print-directory -k -j 6 ci-signoff-group ci-signoff-top ci-signoff-peak ci-signoff-group-133 \
+	  ci-signoff-top-133 ci-flow
 	@echo "ci: every step passed"
 
 # Model self-test, and the committed cases against a fresh generation
@@ -40,11 +43,21 @@ ci-signoff-top:
 
 # Release 1.3's thermal peak ECO: its patches applied, and its design, bench, coverage and
 # mutants on the patched RTL
-ci-signoff-peak:
-	$(MAKE) --no-print-directory eco-peak-sources
+ci-signoff-peak: eco-peak-sources
 	signoff run signoff/pgc_top_thermal_peak.toml --only $(CI_PEAK_CHECKS) -j $(CI_SIGNOFF_CORES) \
 	  --out build/signoff/ci_pgc_top_thermal_peak > $(CI_OUT)/signoff_peak.log 2>&1; \
 	  status=$$?; tail -40 $(CI_OUT)/signoff_peak.log; exit $$status
+
+# The 133 MHz grade's design and bench at both levels, on the patched sources
+ci-signoff-group-133: eco-peak-sources
+	signoff run signoff/pgc_group_133.toml --only $(CI_GRADE_CHECKS) -j $(CI_SIGNOFF_CORES) \
+	  --out build/signoff/ci_pgc_group_133 > $(CI_OUT)/signoff_group_133.log 2>&1; \
+	  status=$$?; tail -40 $(CI_OUT)/signoff_group_133.log; exit $$status
+
+ci-signoff-top-133: eco-peak-sources
+	signoff run signoff/pgc_top_133.toml --only $(CI_GRADE_CHECKS) -j $(CI_SIGNOFF_CORES) \
+	  --out build/signoff/ci_pgc_top_133 > $(CI_OUT)/signoff_top_133.log 2>&1; \
+	  status=$$?; tail -40 $(CI_OUT)/signoff_top_133.log; exit $$status
 
 # The flow's own make runs serially (-j1), since its stage files are not all declared
 # as targets and a parallel make reaches a stage before its inputs exist.

@@ -14,8 +14,9 @@ SIGNOFF_CORES ?= 8
 # the step before it and is waited for before the next one.
 SIGNOFF_STEPS_1_3_1 = group-build group-final-views top-build and-group-signoff peak-build peak-signoff \
   project-checks project-sims
-SIGNOFF_STEPS = $(SIGNOFF_STEPS_1_3_1)
-SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS_1_3_1))
+SIGNOFF_STEPS_133 = sources group-build group-final-views top-build and-group-signoff top-signoff \
+  project-checks project-sims
+SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS_1_3_1) $(SIGNOFF_STEPS_133))
 
 .PHONY: signoff signoff-top-signoff $(addprefix signoff-,$(SIGNOFF_STEP_NAMES))
 
@@ -59,7 +60,11 @@ define signoff_run
 endef
 
 signoff:
-	$(call signoff_run,$(SIGNOFF_RUN),$(SIGNOFF_STEPS))
+	$(MAKE) --no-print-directory signoff-grade-run GRADE=133
+
+.PHONY: signoff-grade-run
+signoff-grade-run:
+	$(call signoff_run,$(SIGNOFF_RUN),$(SIGNOFF_STEPS_133))
 
 # Release 1.3.1: both levels of the 8.5 ns grade, the thermal peak ECO and their checks
 SIGNOFF_RUN_1_3_1 = $(PROJECT_ROOT)/build/signoff_run_1_3_1
@@ -76,7 +81,7 @@ signoff-group-build:
 	$(MAKE) -j1 --no-print-directory group-check-final-chains
 
 signoff-group-signoff:
-	signoff run signoff/pgc_group.toml -j $(SIGNOFF_CORES) --record --out build/signoff/pgc_group
+	signoff run $(GROUP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(GROUP_SIGNOFF_OUT)
 
 signoff-group-final-views:
 	$(MAKE) -j1 --no-print-directory group-final-views
@@ -91,9 +96,13 @@ signoff-top-build:
 	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
 	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
 
-# Release 1.2's top, which make signoff builds but no longer signs off
+# The grade's top, or release 1.2's top, which release 1.3.1's run builds but no longer signs off
 signoff-top-signoff:
-	signoff run signoff/pgc_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/pgc_top
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(TOP_SIGNOFF_OUT)
+
+# The ECO's patched sources, which the grade's levels read
+signoff-sources:
+	$(MAKE) -j1 --no-print-directory eco-peak-sources
 
 # Thermal peak ECO: the patched sources and their synthesis, the edit of release 1.2's
 # routed top, and the chains on the changed layout

@@ -48,21 +48,21 @@ load_ff = 20
 [[timing.port]]
 name = "ctl_*"
 modes = ["func"]
-input_ns = [0.0, 1.2]
+input_ns = [-0.05, 1.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "pat_rst_n"
 modes = ["func"]
-input_ns = [0.7, 3.0]
+input_ns = [0.45, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.05, 2.7]
+input_ns = [0.0, 2.7]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -83,8 +83,8 @@ load_ff = 20
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["func"]
-input_ns = [0.1, 5.4]
-output_ns = [0.1, 5.4]
+input_ns = [0.05, 5.4]
+output_ns = [0.05, 4.35]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -117,21 +117,21 @@ load_ff = 20
 [[timing.port]]
 name = "ctl_*"
 modes = ["shift"]
-input_ns = [0.0, 1.2]
+input_ns = [-0.05, 1.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "pat_rst_n"
 modes = ["shift"]
-input_ns = [0.7, 3.0]
+input_ns = [0.45, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = ["cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes = ["shift"]
-input_ns = [0.05, 2.7]
+input_ns = [0.0, 2.7]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -152,8 +152,8 @@ load_ff = 20
 [[timing.port]]
 name = ["scan_*", "test_mode"]
 modes = ["shift"]
-input_ns = [0.1, 17.8]
-output_ns = [0.1, 17.8]
+input_ns = [0.05, 17.8]
+output_ns = [0.05, 17.8]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -176,3 +176,8 @@ reason = "the group takes its reset from the top's synchronizer, whose bypass te
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after placement; the RTL declares the ports with the outputs tied low"
+
+# A group at the workload, typical corner: release 1.2's 7.0 mW target scaled by 8.5/7.5
+[[goal]]
+figure = "power_mw"
+max = 7.9

@@ -149,3 +149,8 @@ reason = "the slave pushes one command per transfer and the next only after the 
 module = "pgc_reg_hub"
 text = ["if (!crossing_up || orphan_q || !response_full) begin"]
 reason = "the hub answers one command at a time and the slave pops every answer before it pushes another command, so the two-entry response FIFO is never full when an answer is ready. After a reset of either domain, held for its 80 ns minimum, the cleared pointers have crossed before the crossing is aligned again"
+
+# The subsystem at the workload, typical corner, each group from its own run: release 1.2's 46 mW target scaled by 8.5/7.5
+[[goal]]
+figure = "power_mw"
+max = 52.0
