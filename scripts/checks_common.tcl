@@ -51,6 +51,13 @@ proc require_files {files} {
   }
 }
 
+# Project SDC of a level and mode, relative to the root
+# GRADE_SUFFIX picks a speed grade's own constraints, such as _133 for pgc_top_133_func.sdc.
+proc project_sdc {design mode} {
+  set suffix [expr {[info exists ::env(GRADE_SUFFIX)] ? $::env(GRADE_SUFFIX) : ""}]
+  return constraints/$design${suffix}_$mode.sdc
+}
+
 proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }

@@ -188,8 +188,9 @@ if {[catch {
   if {$level eq "flat"} {
     lappend inputs $top_netlist $group_netlist
   }
+  set func_sdc [project_sdc $design func]
   if {$sdc_file eq "none"} {
-    lappend inputs $root/constraints/${design}_func.sdc
+    lappend inputs $root/$func_sdc
   } else {
     lappend inputs $sdc_file
   }
@@ -230,7 +231,7 @@ if {[catch {
   # The OCV derates are dropped, so each figure is the plain delay of the tree at the corner.
   set ::clock_tree_built 1
   if {$sdc_file eq "none"} {
-    read_constraints $root constraints/${design}_func.sdc func $cell_corner $corner
+    read_constraints $root $func_sdc func $cell_corner $corner
   } else {
     read_sdc $sdc_file
   }

@@ -105,7 +105,8 @@ if {[catch {
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib \
     $root/views/thermal_sensor_$corner.lib]
-  set inputs [concat $libraries [list $top_netlist $group_netlist $root/constraints/pgc_top_$mode.sdc]]
+  set sdc [project_sdc pgc_top $mode]
+  set inputs [concat $libraries [list $top_netlist $group_netlist $root/$sdc]]
   if {$parasitics eq "spef"} {
     set top_spef [setting FLAT_TOP_SPEF]
     set group_spef [setting FLAT_GROUP_SPEF]
@@ -138,7 +139,7 @@ if {[catch {
     item 0 "FLAT_CLOCKS is '$clocks', propagated or ideal expected"
     finish
   }
-  read_constraints $root constraints/pgc_top_$mode.sdc $mode $cell_corner $corner
+  read_constraints $root $sdc $mode $cell_corner $corner
   if {$clocks eq "propagated"} {
     foreach clock [all_clocks] {
       if {![$clock is_virtual]} {

@@ -73,7 +73,8 @@ if {[catch {
     if {$early_libraries eq "none"} {
       set early_libraries {}
     }
-    require_files [concat $libraries $early_libraries [list $odb_file $spef $root/constraints/${name}_func.sdc]]
+    set sdc [project_sdc $name func]
+    require_files [concat $libraries $early_libraries [list $odb_file $spef $root/$sdc]]
     foreach library $libraries {
       read_liberty $library
     }
@@ -88,7 +89,7 @@ if {[catch {
       proc $command {args} {}
     }
     set ::clock_tree_built 1
-    read_constraints $root constraints/${name}_func.sdc func [lindex [corner_names $corner] 0] $corner
+    read_constraints $root $sdc func [lindex [corner_names $corner] 0] $corner
     foreach command {set_driving_cell set_input_delay set_output_delay} {
       rename $command {}
       rename kept_$command $command

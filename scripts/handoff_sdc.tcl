@@ -30,7 +30,7 @@ if {[catch {
   set libraries [setting SDC_LIBS]
   set handoff_sdc [setting SDC_OUT]
   set figures_file [file rootname $handoff_sdc].timing.tsv
-  set source_sdc constraints/${name}_$mode.sdc
+  set source_sdc [project_sdc $name $mode]
   puts "constraints of $name, mode $mode: $role $handoff_sdc"
   if {$role eq "write"} {
     require_files [concat $libraries [list $odb_file $spef $root/$source_sdc]]

@@ -103,7 +103,7 @@ if {[catch {
     read_spef $spef
     set ::clock_tree_built 1
   }
-  read_constraints $root constraints/${level}_func.sdc func $corner typical
+  read_constraints $root [project_sdc $level func] func $corner typical
   if {$parasitics eq "spef"} {
     foreach clock [all_clocks] {
       if {![$clock is_virtual]} {

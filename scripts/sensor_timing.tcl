@@ -49,7 +49,7 @@ if {[catch {
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib \
     $root/views/thermal_sensor_$corner.lib \
     [setting CHECK_GROUP_LIB]]
-  set sdc constraints/pgc_top_$mode.sdc
+  set sdc [project_sdc pgc_top $mode]
   set inputs [concat $libraries [list $odb_file $root/$sdc]]
   switch -- $parasitics {
     spef {

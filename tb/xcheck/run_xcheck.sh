@@ -40,13 +40,20 @@ esac
 for file in "${sources[@]}"; do
   [ -n "$file" ] && [ -f "$file" ] || fail "missing input '${file}'"
 done
+
+# Take the pattern clock's period from the level's functional SDC in the grade of GRADE_SUFFIX
+sdc=constraints/pgc_${level}${GRADE_SUFFIX:-}_func.sdc
+[ -f "$sdc" ] || fail "missing input '$sdc'"
+period=$(sed -n 's/^create_clock -name pat_clk -period \([0-9.]*\) .*/\1/p' "$sdc")
+[[ "$period" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "no single pat_clk period in $sdc"
 command -v iverilog > /dev/null || fail "iverilog not found"
 command -v vvp > /dev/null || fail "vvp not found"
 
 # Compile with the functional SRAM model
 echo "xcheck: $level netlist $netlist${group_netlist:+, group netlist $group_netlist}"
 start=$(date +%s.%N)
-timeout "$timeout_s" iverilog -g2012 -DFUNCTIONAL -s "xcheck_${level}_tb" -o "$out/xcheck.vvp" "${sources[@]}" \
+timeout "$timeout_s" iverilog -g2012 -DFUNCTIONAL -s "xcheck_${level}_tb" -P "xcheck_${level}_tb.PAT_PERIOD_NS=$period" \
+  -o "$out/xcheck.vvp" "${sources[@]}" \
   > "$out/compile.log" 2>&1 || { grep -v '^.*: sorry: ifnone' "$out/compile.log" | tail -20; fail "compile failed"; }
 compiled=$(date +%s.%N)
 printf 'xcheck: compiled in %.1f s\n' "$(echo "$compiled - $start" | bc)"

@@ -2,9 +2,9 @@
 
 `timescale 1ns/10ps
 
-module xcheck_group_tb;
+// run_xcheck.sh sets the period from the level's SDC, so that each grade runs at its own.
+module xcheck_group_tb #(parameter real PAT_PERIOD_NS);
 
-  localparam real PAT_PERIOD_NS = 8.5;
   localparam real RESET_NS = 80.0;
   localparam int PRE_RESET_CYCLES = 4;
   localparam int CHECK_CYCLES = 200;

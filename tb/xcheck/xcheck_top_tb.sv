@@ -2,9 +2,9 @@
 
 `timescale 1ns/10ps
 
-module xcheck_top_tb;
+// run_xcheck.sh sets the period from the level's SDC, so that each grade runs at its own.
+module xcheck_top_tb #(parameter real PAT_PERIOD_NS);
 
-  localparam real PAT_PERIOD_NS = 8.5;
   localparam real FAB_PERIOD_NS = 20.0;
   localparam real FAB_PHASE_NS = 3.1;
   localparam real RESET_NS = 80.0;
