@@ -3,7 +3,6 @@
 CHECKS_OUT = $(PROJECT_ROOT)/build/checks
 CHECKS_THREADS = 4
 CHECKS_SCRIPTS = $(PROJECT_ROOT)/scripts
-CHECKS_SIGNOFF = $(PROJECT_ROOT)/build/signoff
 CHECKS_OPENROAD = openroad -no_init -exit -threads $(CHECKS_THREADS)
 CHECKS_STA = sta -no_splash -exit
 CHECKS_KIT_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
@@ -31,9 +30,9 @@ FLAT_CLOCKS = propagated
 endif
 
 # Extracted parasitics, one file per corner, from the sign-off runs of both levels
-CHECK_GROUP_SPEF_slow ?= $(CHECKS_SIGNOFF)/pgc_group/parasitics/slow_1p08V_125C.spef
-CHECK_GROUP_SPEF_typ ?= $(CHECKS_SIGNOFF)/pgc_group/parasitics/typ_1p20V_25C.spef
-CHECK_GROUP_SPEF_fast ?= $(CHECKS_SIGNOFF)/pgc_group/parasitics/fast_1p32V_m40C.spef
+CHECK_GROUP_SPEF_slow ?= $(PROJECT_ROOT)/$(GROUP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+CHECK_GROUP_SPEF_typ ?= $(PROJECT_ROOT)/$(GROUP_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+CHECK_GROUP_SPEF_fast ?= $(PROJECT_ROOT)/$(GROUP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 CHECK_TOP_SPEF_slow ?= $(SHIP_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 CHECK_TOP_SPEF_typ ?= $(SHIP_TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 CHECK_TOP_SPEF_fast ?= $(SHIP_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
@@ -230,9 +229,11 @@ checks-selftest-flat: $(CHECK_GROUP_NETLIST) $(CHECK_TOP_NETLIST)
 # Clock report's own cases
 # clock_pin and clock_sram disconnect a clock pin in the group's database, clock_parasitics
 # drops the pat_clk port's net from the group's SPEF, and clock_constraints reads an SDC with
-# no clock of that name.
+# no clock of that name, at the period of the grade's pat_clk.
 CLOCK_CUT_SPEF = $(SELFTEST_OUT)/pgc_group_clock_cut.spef
 CLOCK_EMPTY_SDC = $(SELFTEST_OUT)/no_clock.sdc
+CLOCK_EMPTY_PERIOD = $(shell sed -n 's/^create_clock -name pat_clk -period \([0-9.]*\) .*/\1/p' \
+  $(PROJECT_ROOT)/constraints/pgc_group$(GRADE_SUFFIX)_func.sdc)
 CLOCK_PIN_FAIL = [0-9]* clock pins of registers.* without: [^ )]
 
 checks-selftest-clock: platform
@@ -243,6 +244,6 @@ checks-selftest-clock: platform
 	awk '/^\*[0-9]+ pat_clk$$/ {id = $$1} /^\*D_NET/ {skip = ($$2 == id)} !skip; /^\*END/ {skip = 0}' \
 	  $(CHECK_GROUP_SPEF_slow) > $(CLOCK_CUT_SPEF)
 	$(call expect_fail,clock_parasitics,$(subst $(CHECK_GROUP_SPEF_slow),$(CLOCK_CUT_SPEF),$(call CLOCK_GROUP,slow,$(SELFTEST_OUT)/clock)),parasitics on every net of the tree)
-	echo 'create_clock -name other_clk -period 8.5 [get_ports pat_clk]' > $(CLOCK_EMPTY_SDC)
+	echo 'create_clock -name other_clk -period $(CLOCK_EMPTY_PERIOD) [get_ports pat_clk]' > $(CLOCK_EMPTY_SDC)
 	$(call expect_fail,clock_constraints,CLOCK_SDC=$(CLOCK_EMPTY_SDC) $(call CLOCK_GROUP,slow,$(SELFTEST_OUT)/clock),clock pat_clk defined)
 	@echo "checks-selftest-clock: every case failed on its bad input"

@@ -23,4 +23,12 @@ override SHIP_TOP_VARIANT = eco
 override TOP_FINAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pgc_top/eco
 override SHIP_TOP_RESULTS = $(TOP_FINAL_RESULTS)
 override SHIP_TOP_SIGNOFF = $(PROJECT_ROOT)/$(TOP_SIGNOFF_OUT)
+
+# Checks, simulations and hand-off
+# The checks' scripts read the grade's SDC by GRADE_SUFFIX. SIMS_OUT is set without override,
+# so that make handoff can still point it at its own folder.
+export GRADE_SUFFIX
+override CHECKS_OUT = $(PROJECT_ROOT)/build/checks_133
+SIMS_OUT = $(PROJECT_ROOT)/build/sims_133
+HANDOFF_OUT = $(PROJECT_ROOT)/build/handoff_133
 endif

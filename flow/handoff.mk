@@ -12,7 +12,7 @@ HANDOFF_GROUP_RESULTS ?= $(GROUP_ECO_RESULTS)
 HANDOFF_GROUP_VIEWS ?= $(GROUP_VIEWS)
 HANDOFF_GROUP_LEF ?= $(GROUP_LEF)
 HANDOFF_TOP_RESULTS ?= $(SHIP_TOP_RESULTS)
-HANDOFF_GROUP_SPEF ?= $(PROJECT_ROOT)/build/signoff/pgc_group/parasitics
+HANDOFF_GROUP_SPEF ?= $(PROJECT_ROOT)/$(GROUP_SIGNOFF_OUT)/parasitics
 HANDOFF_TOP_SPEF ?= $(SHIP_TOP_SIGNOFF)/parasitics
 # The target that writes the group's views into HANDOFF_GROUP_VIEWS, or empty to take them as
 # they are
@@ -159,7 +159,7 @@ handoff-top-views: $(addprefix handoff-top-views-,$(HANDOFF_CORNERS))
 $(addprefix handoff-top-views-,$(HANDOFF_CORNERS)): handoff-top-views-%:
 	$(call handoff_step,top_views_$*,VIEW_NAME=pgc_top VIEW_CORNER=$* \
 	  VIEW_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_OUT)/spef/pgc_top_$(call spef_corner,$*).spef \
-	  VIEW_SDC=constraints/pgc_top_func.sdc VIEW_LIBS="$(call HANDOFF_TOP_LIBS,$*)" VIEW_DIR=$(HANDOFF_OUT)/lib \
+	  VIEW_SDC=constraints/pgc_top$(GRADE_SUFFIX)_func.sdc VIEW_LIBS="$(call HANDOFF_TOP_LIBS,$*)" VIEW_DIR=$(HANDOFF_OUT)/lib \
 	  VIEW_LEF=$(if $(filter slow,$*),$(HANDOFF_OUT)/lef/pgc_top.lef,none) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/handoff_write_views.tcl)
 	$(MAKE) --no-print-directory -j1 handoff-early-pgc_top-$*
@@ -175,7 +175,7 @@ $(addprefix handoff-early-,$(HANDOFF_EARLY_RUNS)): handoff-early-%:
 	$(call handoff_step,early_views_$(subst -,_,$*),VIEW_NAME=$(call early_level,$*) VIEW_CORNER=$(call early_corner,$*) \
 	  VIEW_ODB=$(if $(filter pgc_top,$(call early_level,$*)),$(HANDOFF_TOP_RESULTS),$(HANDOFF_GROUP_RESULTS))/6_final.odb \
 	  VIEW_SPEF=$(HANDOFF_OUT)/spef/$(call early_level,$*)_$(call spef_corner,$(call early_corner,$*)).spef \
-	  VIEW_SDC=constraints/$(call early_level,$*)_func.sdc \
+	  VIEW_SDC=constraints/$(call early_level,$*)$(GRADE_SUFFIX)_func.sdc \
 	  VIEW_LIBS="$(call HANDOFF_EARLY_LIBS,$(call early_level,$*),$(call early_corner,$*))" \
 	  VIEW_DIR=$(HANDOFF_EARLY) VIEW_LEF=none $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/handoff_write_views.tcl)
 	python3 $(HANDOFF_SCRIPTS)/handoff_early_lib.py merge --view $(HANDOFF_OUT)/lib/$(subst -,_,$*).lib \

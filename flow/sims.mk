@@ -1,14 +1,14 @@
 # Netlist simulations, included by the root Makefile
 
-SIMS_OUT = $(PROJECT_ROOT)/build/sims
+SIMS_OUT ?= $(PROJECT_ROOT)/build/sims
 SIMS_KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIMS_CELLS = $(SIMS_OUT)/cells/sg13g2_stdcell_qdelay.v
 
 # Netlists
-SCAN_GROUP_NETLIST ?= $(PROJECT_ROOT)/build/pgc_group/results/$(PLATFORM)/pgc_group/eco/6_final.v
+SCAN_GROUP_NETLIST ?= $(GROUP_ECO_RESULTS)/6_final.v
 SCAN_TOP_NETLIST ?= $(SHIP_TOP_RESULTS)/6_final.v
-XCHECK_GROUP_NETLIST ?= $(PROJECT_ROOT)/build/pgc_group/results/$(PLATFORM)/pgc_group/base/1_2_yosys.v
-XCHECK_TOP_NETLIST ?= $(PROJECT_ROOT)/build/pgc_top/results/$(PLATFORM)/pgc_top/base/1_2_yosys.v
+XCHECK_GROUP_NETLIST ?= $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/base/1_2_yosys.v
+XCHECK_TOP_NETLIST ?= $(TOP_WORK)/results/$(PLATFORM)/pgc_top/base/1_2_yosys.v
 
 .PHONY: scan-shift-group scan-shift-top scan-shift-group-broken xcheck-group xcheck-top xcheck-group-broken
 
