@@ -447,6 +447,43 @@ stage are estimates. The top's check of routing over the sensor fails there, bec
 placed database has no signal routing. The clock reports are left out, because there is no
 tree yet, and so is the antenna check, which reads the final GDS.
 
+The 133 MHz grade
+-----------------
+
+With ``GRADE=133`` every target above, the netlist simulations of :doc:`verification` and
+``make handoff`` run on the grade's layouts, parasitics, group views and constraints
+(``constraints/pgc_top_133_MODE.sdc`` and ``constraints/pgc_group_133_MODE.sdc``), for
+example:
+
+.. code-block:: sh
+
+   make -k GRADE=133 checks checks-flat
+
+The grade writes into folders of its own, so that you can check it and release 1.3.1 in
+one checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - without ``GRADE``
+     - with ``GRADE=133``
+   * - checks and antenna check
+     - ``build/checks``
+     - ``build/checks_133``
+   * - scan shift and reset X check
+     - ``build/sims``
+     - ``build/sims_133``
+   * - hand-off views
+     - ``build/handoff``
+     - ``build/handoff_133``
+
+The inputs follow the level variables that ``flow/grade_133.mk`` sets, such as
+``GROUP_WORK`` and ``SHIP_TOP_SIGNOFF``. The make files export ``GRADE_SUFFIX`` (``_133``),
+from which each script names the SDC of its level and mode, and the reset X check takes
+the period of ``pat_clk`` from the level's functional SDC. No check holds a period of its
+own, so the grade's 7.5 ns comes from its constraints alone.
+
 Self-test
 ---------
 

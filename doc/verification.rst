@@ -1071,7 +1071,8 @@ Reset X check
 
 The benches ``tb/xcheck/xcheck_group_tb.sv`` and ``tb/xcheck/xcheck_top_tb.sv`` run in
 functional mode (``test_mode`` and ``scan_en`` 0) with every input at a known value and
-the AHB-Lite bus idle, ``pat_clk`` at 8.5 ns and ``fab_clk`` at 20 ns. Flip-flops and SRAM
+the AHB-Lite bus idle, ``pat_clk`` at the period of the level's functional SDC (8.5 ns, or
+7.5 ns with ``GRADE=133``) and ``fab_clk`` at 20 ns. Flip-flops and SRAM
 outputs start at X. The clocks run for a few cycles with the resets high, and the run
 fails unless some checked output is X then, since the check would prove nothing. Both
 resets are then held low for 80 ns, the minimum of "Interface and registers", section
