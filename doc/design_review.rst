@@ -465,3 +465,132 @@ specification first and the new check was written from it. The design did not ch
      - argument in :doc:`verification`, "Mutants" (the top never makes such a
        sequence)
      - fixed
+
+133 MHz grade
+-------------
+
+The grade's plan ("133 MHz grade" in :doc:`plan`) was reviewed before its constraints were
+final by a reader who had no part in it, with the requirements, the plan and the
+specification. The reader recomputed the budgets and the SRAM offset by hand and ran no
+tool. The rows give what the reader showed and what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - G1
+     - The reset's ``-min`` of 0.70 ns was release 1.3's figure, but release 1.3's layouts
+       reach the groups' reset loads at 0.546 ns at the fast corner, so every hold slack on
+       a ``pat_rst_n`` path was overstated by 0.15 ns.
+     - high
+     - ``-min`` 0.45 ns, the worst early figure less 0.05 ns, in both SDCs and in
+       ``signoff/pgc_group_133.toml``.
+     - sign-off timing of the group; ``make checks-flat GRADE=133`` at the fast corner
+     - fixed
+   * - G2
+     - The control, request and scan ``-min`` figures (0.00, 0.05 and 0.10 ns) left only
+       0.016, 0.001 and 0.036 ns against the worst early arrivals, not the 0.05 ns guard.
+     - medium
+     - -0.05, 0.00 and 0.05 ns.
+     - as G1
+     - fixed
+   * - G3
+     - The read margin used the 6.42 ns arc, while the macro's arc reaches 6.6 ns at the
+       slow corner, and took D against the mean of all registers rather than the read
+       registers, so the least offset (0.5 ns) was too small.
+     - medium
+     - The window is derived from the 6.6 ns arc and the read registers' own arrival,
+       for each level: 0.68 to 3.77 ns in the group and 0.76 to 3.67 ns at the top.
+     - sign-off timing of both levels; the clock reports of both levels
+     - fixed
+   * - G4
+     - The SRAM input slack left out the late derate on the data path (4.4 ns in place of
+       4.28 ns), and the plan used two setup figures for the read register.
+     - low
+     - Constant and bound corrected, and 0.33 ns used throughout.
+     - plan
+     - fixed
+   * - G5
+     - ``A_DOUT``'s hold at the fast corner was left to sign-off, although the group's
+       offset doubles.
+     - medium
+     - Worked out on a trial tree: D is 0.69 ns at the fast corner and the hold slack
+       1.48 ns.
+     - sign-off timing (``hold/func/fast``) of the group; flat timing at the fast corner
+     - fixed
+   * - G6
+     - The one path that fails on release 1.3's layouts at 7.5 ns (fetch to vector memory,
+       -0.019 ns) had no closure step, and an added register there would break the vector
+       gap of 4 at period 4.
+     - medium
+     - The top is synthesized and repaired at 7.5 ns; the RTL is not changed; the run
+       inputs' hold is held to 0.05 ns in flat timing.
+     - sign-off timing of the top; ``make checks-flat GRADE=133``
+     - fixed
+   * - G7
+     - The toggle rule of two cycles becomes 15 ns at 7.5 ns (17 ns at 8.5 ns), so a drive
+       pad toggles at up to 66.7 MHz, a change that the chip's pad ring must take.
+     - medium
+     - The plan and :doc:`integration` state the spacing in ns for both grades. The pad
+       ring's rate is the chip's to confirm; the RTL keeps the two-cycle rule.
+     - :doc:`integration`
+     - open for the chip
+   * - G8
+     - "Every path loses exactly 1 ns" was wrong for ``fab_clk``, shift and hold.
+     - low
+     - Limited to setup on ``pat_clk`` paths and bounds set to the period.
+     - plan
+     - fixed
+   * - G9
+     - The top's budgets did not say that they count from the registers' mean arrival, and
+       the status row gave no figure.
+     - low
+     - Reference point stated; the status slack comes from the grade's flat timing.
+     - ``make checks-flat GRADE=133``
+     - fixed
+   * - G10
+     - Figures in ns that follow the pattern period (25.5 ns for a fabric reset to reach the
+       pattern domain, the reset's pattern edges) were given only at 8.5 ns.
+     - low
+     - The grade's values are given in the plan.
+     - plan
+     - fixed
+   * - G11
+     - A skew figure that counted the SRAM clock pins would read the planned offset as
+       skew.
+     - low
+     - The clock reports give the SRAMs apart, and skew is over registers and gates.
+     - ``make checks-clock-group GRADE=133``
+     - fixed
+   * - G12
+     - The sensor runs at 133 MHz, and the data sheet's clock rate and the conversion
+       time against ``THERM_INTERVAL`` at 240 ns were not considered.
+     - low
+     - The data sheet gives no maximum clock rate and the conversion is counted in
+       cycles, so the sensor is taken to run at 133 MHz; :doc:`integration` says so.
+     - :doc:`integration`
+     - open for the chip
+   * - G13
+     - Spare cells, the antenna diodes at the group's inputs, power and IR drop at 7.5 ns,
+       the SRAM's pulse widths, the frozen top ports and the CI time were not yet in the
+       plan.
+     - medium
+     - Added to the plan: spare cells and diodes with their counts and places, power and
+       IR scaled from release 1.3 as estimates, the pulse width check, the committed DEF
+       of release 1.2's die and ports as the frozen start, and CI's grade steps.
+     - ``make signoff``; sign-off checks ``power``, ``ir``, ``frozen``, ``slack``;
+       ``make checks-antenna GRADE=133``; CI
+     - fixed
+   * - G14
+     - The power grid section called the SRAM stripes' 2 mV "0.17% of the top's share"; it
+       is 0.17% of the supply and about 8% of the top's 24 mV share, and 2.2 mV at 7.5 ns.
+     - low
+     - Wording and the 7.5 ns figure corrected.
+     - plan; sign-off ``ir`` of the top
+     - fixed

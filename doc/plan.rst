@@ -455,8 +455,8 @@ shared out as 1.0% in the group and 2.0% in the top, and the sensor's pins are h
 Each top SRAM is fed by a VDD and a VSS TopMetal1 strap at each end, inside its outline,
 and ten 4 um Metal5 stripes of each net cross its Metal4 supply pins. An SRAM takes 80 pJ
 an access (Liberty, typical), 7.8 mA at an access every cycle, spread along its 784 um.
-Fed from both ends, the stripes drop that current times about 0.25 ohm, 2 mV or 0.17% of
-the top's share, and leave 70% of Metal5 over the stack to the signals that drop there
+Fed from both ends, the stripes drop that current times about 0.25 ohm, 2 mV, which is 0.17%
+of the 1.2 V supply and about 8% of the top's 24 mV share (8.9 mA and 2.2 mV at 7.5 ns), and leave 70% of Metal5 over the stack to the signals that drop there
 from TopMetal1. The first grid fed each net from one end only through 8 um stripes, which
 covered 16 um of every 20 um.
 
@@ -755,18 +755,36 @@ than the pattern period stays as it is at 8.5 ns: the port budgets in ns, the IR
 layers, the cell ceilings and the outline. The scan shift clock stays at 40 ns and
 ``fab_clk`` at 20 ns. Every bound that is set to the pattern period, on the reset pins and on
 the crossing's pointers and FIFO words, takes 7.5 ns. The grade's files carry ``_133`` in
-their names, and ``make ... GRADE=133`` runs a level target on them.
+their names, and ``make ... GRADE=133`` runs a level target, a check or the hand-off on them.
 
-The grade's budgets follow from release 1.3's layouts timed at 7.5 ns. Flat timing of the
-routed top and its four group copies with the grade's SDC (``scripts/flat_timing.tcl``,
-release 1.3.1's layouts of fb17b53, sign-off parasitics) gives -0.019 ns of setup slack at the
-slow corner, on the top's fetch-to-vector-memory path (``u_fetch/replaying_q`` to
-``u_vector_memory/bank_read_q[1]``), and +0.050 ns of hold at the fast corner. Every path
-loses exactly 1 ns against release 1.3, and every boundary and port path keeps at least
-0.6 ns. The grade therefore needs no new architecture, only implementation at the new period.
+The cycle figures do not change: the vector gap is 4 at period 4, the drive latency 5 in every
+group, and the compare pin to MISR latency 3. The figures that the specification gives in
+cycles become shorter in ns. Two toggles of one drive or enable pad are at least two cycles
+apart, which is 15 ns at 7.5 ns (17 ns at 8.5 ns), so a pad toggles at up to 66.7 MHz and the
+pad ring must take that rate. A fabric reset reaches the pattern domain within three
+``pat_clk`` edges (22.5 ns), and the 80 ns minimum reset, set by four ``fab_clk`` cycles, now
+spans 10 or 11 pattern edges. The smallest ``THERM_INTERVAL`` of 32 cycles is 240 ns. The
+sensor's data sheet gives its output delay and input setup and hold, and no maximum clock
+rate, so the sensor is taken to run at 133 MHz as it does at 117.6 MHz.
+
+Release 1.3's layouts were timed at 7.5 ns first. Flat timing of the routed top and its four
+group copies with the grade's SDCs (``scripts/flat_timing.tcl`` on release 1.3.1's layouts of
+fb17b53 with their sign-off parasitics) gives -0.019 ns of setup slack at the slow corner, on
+the top's fetch-to-vector-memory path (``u_fetch/replaying_q`` to
+``u_vector_memory/bank_read_q[1]``), and +0.050 ns of hold at the fast corner. Setup on every
+``pat_clk`` path and on every bound set to the pattern period loses 1 ns against release 1.3,
+and ``fab_clk``, scan shift and hold figures do not change. Every boundary and port path keeps
+at least 0.6 ns. The grade needs no new architecture. The fetch path is closed by the top's
+synthesis and repair at 7.5 ns, since a register on it would add an edge to the loop-end
+redirect, whose four held words cover exactly four edges, and break the vector gap of 4 at
+period 4. Both flows keep their hold margin of 0.05 ns, and flat timing must show the run
+inputs' hold at 0.05 ns or more after both trees are rebuilt.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
+
+Every budget counts from the mean ``pat_clk`` (or ``fab_clk``) arrival at the level's
+registers, as ``at_mean_arrival`` in the SDCs sets it, not from the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -786,7 +804,7 @@ Top port budgets
    * - status out (``sts_*``)
      - 3.4
      - 3.85
-     - from ``make checks-flat``
+     - given by ``make checks-flat GRADE=133``
    * - AHB-Lite in and out, on ``fab_clk``
      - 9.0
      - 20 - 9.0 - 0.25 = 10.75
@@ -801,8 +819,8 @@ corner: outputs valid 3.5 ns after ``CLK`` and inputs with 3.0 ns setup and 0.3 
 the sensor, ``CODE`` and ``VALID`` leave 7.5 - 0.25 - 3.5 = 3.75 ns for the route and the
 capturing register's setup. Into the sensor, ``EN`` and ``START`` leave 7.5 - 0.25 - 3.0 =
 4.25 ns for the launching register and the route. Release 1.3's top had 3.38 to 4.09 ns of
-setup slack on these pins at 8.5 ns, so about 2.4 ns remain at 7.5 ns. Hold does not
-depend on the period.
+setup slack on these pins at 8.5 ns, and ``make checks-sensor-timing-func-slow GRADE=133`` on
+the same layout gives exactly 1 ns less. Hold does not depend on the period.
 
 Group port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -811,9 +829,8 @@ The group's spine-side budgets are measured as before (see "Port budgets of the 
 7.5 ns on release 1.3's layouts. They are one set of delays per class that holds for all four
 copies. The copies' mean arrival is 2.75 to 2.77 ns at the slow corner and 1.13 ns at the
 fast one. Each ``-max`` is the worst late figure over the four copies and both corners plus
-0.2 ns, rounded up to 0.05 ns. Each ``-min`` keeps release 1.3's figure where it is still
-below the worst early figure less 0.05 ns, and the control class drops to 0.0 ns, since its
-earliest arrival is now 0.016 ns at the fast corner.
+0.2 ns, and each ``-min`` the worst early figure less 0.05 ns, both rounded outward to
+0.05 ns. The responses and events keep release 1.3's lower ``-min``, which is the safer side.
 
 .. list-table::
    :header-rows: 1
@@ -834,19 +851,19 @@ earliest arrival is now 0.016 ns at the fast corner.
      - 0.986 / 0.364
      - 0.076 / 0.016
      - 1.20
-     - 0.00
+     - -0.05
      - 6.05
    * - reset, in
      - 2.796 / 1.040
      - 1.511 / 0.546
      - 3.00
-     - 0.70
+     - 0.45
      - 4.25
    * - configuration requests, in
      - 2.470 / 0.873
      - 0.177 / 0.051
      - 2.70
-     - 0.05
+     - 0.00
      - 4.55
    * - configuration responses, out
      - 2.186 / 0.858
@@ -864,63 +881,101 @@ earliest arrival is now 0.016 ns at the fast corner.
      - 5.194 / 4.022
      - 0.457 / 0.136
      - 5.40
-     - 0.10
+     - 0.05
      - 1.85
    * - scan, out (``func``)
      - 4.116 / 3.749
      - 0.353 / 0.208
      - 4.35
-     - 0.10
+     - 0.05
      - 2.90
 
 The group's share is 7.5 ns less the budget and the 0.25 ns setup uncertainty. ``scan_en`` and
 ``test_mode`` share the scan inputs' budget, which would leave ``scan_en`` 1.85 ns to reach
 all 3,050 scan flip-flops. Both are held at 0 by case analysis in ``func``, so only the flow
-sees those paths, where they are false paths, and ``shift`` times them against 17.8 ns. The shift SDC
-keeps the functional budgets at the spine-side pins and 17.8 ns at the scan ports, as in
-release 1.3. Flat timing of the grade's own layouts (``make checks-flat GRADE=133``) confirms
-the set, and the budgets are measured again whenever either level is routed again.
+sees those paths, where they are false paths, and ``shift`` times them against 17.8 ns. The
+shift SDC keeps the functional budgets at the spine-side pins and 17.8 ns at the scan ports,
+as in release 1.3. Flat timing of the grade's own layouts (``make checks-flat GRADE=133``)
+confirms the set, and the budgets are measured again whenever either level is routed again.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~
 
-An SRAM read is the longest fixed path of the grade. The macro's Liberty at the slow corner
-gives about 6.42 ns from ``A_CLK`` to ``A_DOUT``. Every read data pin goes straight to a
-register (an ``sg13g2_sdfrbpq_1``, about 0.33 ns of setup at the slow corner with the scan
-mux), so with the 5% late derate on the launch, the 5% early derate on the capture clock and
-the 250 ps uncertainty, the read slack is
+An SRAM read is the longest fixed path of the grade. At the slow corner the macro's
+``A_CLK`` to ``A_DOUT`` arc is 6.42 to 6.6 ns, with the longest at the largest load. Every
+read data pin goes straight to a register (an ``sg13g2_sdfrbpq_1``, about 0.33 ns of setup at
+the slow corner with its scan mux). With the 5% late derate on the launch and the data, the
+5% early derate on the capture clock and the 250 ps uncertainty, the read slack for the
+longest arc is
 
-    slack = 7.5 + 0.95 L_r - 0.25 - 0.33 - 1.05 L_s - 1.05 x 6.42
+    slack = 7.5 + 0.95 L_r - 0.25 - 0.33 - 1.05 L_s - 1.05 x 6.6
 
-where ``L_s`` is the clock arrival at the SRAM and ``L_r`` at the capturing register. With
-``L_s = L_r - D``, this is 0.18 - 0.10 L_r + 1.05 D. With the group's register latency of
-about 2 ns the read has no margin at all when the SRAM and the register are clocked
-together (D = 0), so the SRAM clock must arrive early by D.
+where ``L_s`` is the clock arrival at the SRAM and ``L_r`` the arrival at the read register
+that captures the word, not the mean of all registers. With ``L_s = L_r - D`` this is
+-0.01 - 0.10 L_r + 1.05 D, so a read fails outright when the SRAM and its read register are
+clocked together, and the SRAM clock must arrive early by D.
 
 The SRAM's inputs take that margin back. Its address, data and control pins need up to
 0.97 ns of setup at the slow corner, and they come from registers through at most about
-1.9 ns of clock-to-output, wire and buffers. Their slack is about 4.4 - 0.10 L_r - 0.95 D.
-The macro's input hold (up to 1.05 ns at the slow corner and 0.41 ns at the fast one) only
-gains from an early SRAM clock, and ``A_DOUT``'s hold at the fast corner loses D there.
+1.9 ns of clock-to-output, wire and buffers. With the late derate on that path their slack is
+7.5 - 0.25 - 0.97 - 1.05 x 1.9 - 0.10 L_r - 0.95 D = 4.28 - 0.10 L_r - 0.95 D. The macro's
+input hold (up to 1.05 ns at the slow corner and 0.41 ns at the fast one) only gains from an
+early SRAM clock.
 
-A read margin of 0.5 ns, left for the routed wire and the gap between estimated and
-extracted parasitics, needs D of at least 0.5 ns, and an input margin of 0.5 ns allows D up to
-about 3.9 ns. The grade plans D of about 1 ns in the group and keeps release 1.3's structure at
-the top:
+A margin of 0.5 ns on both sides, left for the routed wire and the step from estimated to
+extracted parasitics, gives the window for each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - read registers' arrival, L_r (ns)
+     - least D (ns)
+     - largest D (ns)
+     - planned D (ns)
+   * - group
+     - about 2.0
+     - (0.5 + 0.01 + 0.20) / 1.05 = 0.68
+     - (4.28 - 0.20 - 0.5) / 0.95 = 3.77
+     - about 1.0
+   * - top
+     - about 2.9
+     - (0.5 + 0.01 + 0.29) / 1.05 = 0.76
+     - (4.28 - 0.29 - 0.5) / 0.95 = 3.67
+     - about 1.9
+
+The tree builds both offsets, so no repair is asked to skew a clock:
 
 - In the group (``flow/pgc_group_133/pre_cts.tcl``) the clock pin drives two ``sg13g2_buf_8``
   beside it. One is the root of the register tree, which the tree builder builds as in release
-  1.3. The other drives the two SRAM clock pins as a root net of their own
-  (``sram_clock``), which the tree builder buffers alone and does not balance against the
-  registers. A trial tree on release 1.3's placement reached the SRAMs at 1.035 ns and the
-  registers at 2.04 ns on average (slow corner, placement parasitics, an estimate), which
-  is D = 1.0 ns and 1.02 ns of read slack.
+  1.3. The other drives the two SRAM clock pins as a root net of their own (``sram_clock``),
+  which the tree builder buffers alone and does not balance against the registers. A trial
+  tree on release 1.3's placement reached the SRAMs at 1.035 ns and the read registers at
+  1.98 ns at the slow corner (placement parasitics, an estimate), which is D = 0.95 ns and
+  1.02 ns of read slack, and 1.48 ns of hold slack on ``A_DOUT`` at the fast corner, where D is
+  0.69 ns.
 - At the top (``flow/pgc_top/pre_cts.tcl``, unchanged) each SRAM has a driver of its own on the
-  root net, beside the band drivers, so the SRAMs are reached one buffer after the root,
-  and the registers one band tree later. Release 1.3's routed top reached the SRAM clock pins
-  at 1.02 ns and its own registers at 2.91 ns on average at the slow corner, which is
+  root net, beside the band drivers, so the SRAMs are reached one buffer after the root and
+  the registers one band tree later. Release 1.3's routed top reached the SRAM clock pins at
+  1.02 ns and its own registers at 2.91 ns on average at the slow corner, which is
   D = 1.9 ns.
 
-Both offsets lie inside the window of 0.5 to 3.9 ns, and the tree builds them, so no repair
-is asked to skew a clock. The inputs' setup at the slow corner and ``A_DOUT``'s hold at the
-fast corner are checked by sign-off's timing at both levels and by flat timing.
+Sign-off's timing judges every read, input setup and ``A_DOUT`` hold path at both corners on
+each level, and flat timing judges them across both. The clock reports
+(``make checks-clock-group checks-clock-top GRADE=133``) give the SRAMs' arrival apart from the
+registers' and gates', so the offset is read off them and is not counted as skew. The group's
+skew and clock buffer count are reported over registers and gates against release 1.2's open
+targets of 0.30 ns and 600. The SRAM's smallest clock period and pulse widths are held by
+sign-off's pulse width check at 3.75 ns high and low.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Switching power scales with the clock rate, so release 1.3's figures at the workload (typical
+corner) give 38.25 x 8.5 / 7.5 = 43.4 mW for the subsystem and 6.72 x 8.5 / 7.5 = 7.62 mW for a
+group, an estimate against the grade's limits of 52 mW and 7.9 mW. The group's margin is
+0.28 mW, which the new root and SRAM clock buffers and the spare cells must stay within. The
+clock trees drew 2.64 mW of a group's 6.72 mW and 6.25 mW of the top's own cells at 8.5 ns.
+Static IR drop scales the same way: release 1.3's 0.030% in the group and 0.101% at the top
+become about 0.034% and 0.114%, against shares of 1% and 2%, and the sensor pins' 0.1% against
+their 1%.
