@@ -94,7 +94,7 @@ group-eco: platform
 .PHONY: group-image
 group-image:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_image.py $(GROUP_ECO_RESULTS)/6_final.gds \
-	  $(PROJECT_ROOT)/doc/images/pgc_group_routed.png 600
+	  $(PROJECT_ROOT)/doc/images/pgc_group$(GRADE_SUFFIX)_routed.png 600
 
 group-check-final-chains:
 	CHAIN_ODB=$(GROUP_ECO_RESULTS)/6_final.odb CHAIN_LIST="$(GROUP_CHAINS)" CHAIN_MAX=$(SCAN_CHAIN_MAX) \

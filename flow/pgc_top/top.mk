@@ -112,4 +112,4 @@ top-eco: platform $(TOP_ECO_FIRST_RESULTS)/6_final.gds
 .PHONY: top-image-routed
 top-image-routed:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/layout_image.py $(SHIP_TOP_RESULTS)/6_final.gds \
-	  $(PROJECT_ROOT)/doc/images/pgc_top_routed.png 700
+	  $(PROJECT_ROOT)/doc/images/pgc_top$(GRADE_SUFFIX)_routed.png 700
