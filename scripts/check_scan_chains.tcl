@@ -116,10 +116,14 @@ proc clock_root {net} {
 }
 
 # Count the scan flip-flops
+# Spare flip-flops (spare_*) stay off the chains, so they are counted apart.
 set all_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[lsearch -exact $scan_masters [$master getName]] >= 0} {
+  if {[lsearch -exact $scan_masters [$master getName]] >= 0 && [string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[lsearch -exact $scan_masters [$master getName]] >= 0} {
     incr all_flops
   } elseif {[$master isCore] && [$master isSequential] && ![string match sg13g2_*lgcp_* [$master getName]]} {
     report_check "scan flip-flops" 0 "[$inst getName] is a [$master getName]"
@@ -187,6 +191,16 @@ foreach {clock bit} $::env(CHAIN_LIST) {
 }
 report_check "every flip-flop on a chain" [expr {$chain_flops == $all_flops && [dict size $visited] == $all_flops}] \
   "$chain_flops on chains, $all_flops scan flip-flops"
+
+# Keep the spares off the chains
+if {$spare_flops > 0} {
+  set stitched_spares [lsearch -all -inline -glob [dict keys $visited] spare_*]
+  set detail "[expr {$spare_flops - [llength $stitched_spares]}] of $spare_flops left out of the chains"
+  if {[llength $stitched_spares] > 0} {
+    append detail ", [join [lrange $stitched_spares 0 4] {, }] on them"
+  }
+  report_check "spare flip-flops" [expr {[llength $stitched_spares] == 0}] $detail
+}
 
 # Chains through hardened blocks
 if {[info exists ::env(CHAIN_BLOCKS)]} {

@@ -53,8 +53,14 @@ proc scan_clock_root {net} {
 # Collect the scan flip-flops by clock
 set flops_by_clock [dict create]
 set flop_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  # Skip spare flip-flops, which have no clock and stay free for a metal-only change
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set clock_net [[$inst findITerm CLK] getNet]
@@ -298,6 +304,7 @@ foreach line $report {
   puts "Scan stitch: $line"
 }
 puts "Scan stitch: $stitched of $flop_count flip-flops on [llength $report] chains"
+puts "Scan stitch: $spare_flops spare flip-flops left out"
 if {$stitched != $flop_count} {
   utl::error FLW 937 "Scan stitch: $stitched flip-flops stitched, $flop_count found."
 }

@@ -53,7 +53,7 @@ def read_modules(paths):
 
 
 def count_cells(modules, top):
-    """Scan and other flip-flops of the flattened level."""
+    """Scan, other and spare flip-flops of the flattened level."""
     memo = {}
 
     def visit(name, trail):
@@ -61,22 +61,26 @@ def count_cells(modules, top):
             return memo[name]
         if name in trail:
             raise CheckError(f"module {name} instantiates itself")
-        scan = plain = 0
+        scan = plain = spare = 0
         for match in INSTANCE.finditer(modules[name]):
             cell = match.group(1).lstrip("\\")
             if cell in KEYWORDS:
                 continue
-            if cell.startswith("sg13g2_sdf"):
+            # Spare flip-flops (spare_*) are kept off the chains
+            if cell.startswith("sg13g2_sdf") and match.group(2).lstrip("\\").startswith("spare_"):
+                spare += 1
+            elif cell.startswith("sg13g2_sdf"):
                 scan += 1
             elif cell.startswith("sg13g2_df"):
                 plain += 1
             elif cell in modules:
-                sub_scan, sub_plain = visit(cell, trail | {name})
+                sub_scan, sub_plain, sub_spare = visit(cell, trail | {name})
                 scan += sub_scan
                 plain += sub_plain
+                spare += sub_spare
             elif not (cell.startswith("sg13g2_") or cell.startswith("RM_IHPSG13_") or cell == "thermal_sensor"):
                 raise CheckError(f"cell {cell} in module {name} is not defined in the netlists given")
-        memo[name] = (scan, plain)
+        memo[name] = (scan, plain, spare)
         return memo[name]
 
     if top not in modules:
@@ -230,13 +234,14 @@ def run(args):
 
     # Count the flip-flops of the flattened level
     modules = read_modules(netlists)
-    scan_flops, plain_flops = count_cells(modules, top_name)
+    scan_flops, plain_flops, spare_flops = count_cells(modules, top_name)
     if args.level == "top":
-        group_scan, _ = count_cells(modules, "pgc_group")
+        group_scan, _, _ = count_cells(modules, "pgc_group")
         say(f"scan flip-flops: {scan_flops - GROUP_COPIES * group_scan} of the top's own and "
             f"{GROUP_COPIES} x {group_scan} in the groups, {scan_flops} in all")
     else:
         say(f"scan flip-flops: {scan_flops}")
+    say(f"spare flip-flops: {spare_flops}, kept off the chains and out of the count")
     if plain_flops:
         say(f"{plain_flops} flip-flops without scan are left in the netlist")
         failures += 1
