@@ -298,8 +298,14 @@ if {[catch {
   set clock_pins [dict create]
   set unclocked {}
   set register_pins 0
+  set spare_flops 0
   foreach instance [get_cells -hierarchical *] {
     if {[get_property $instance is_hierarchical]} {
+      continue
+    }
+    # Leave out spare flip-flops, whose clock pin is tied off until a metal-only change uses them
+    if {[string match spare_* [get_name $instance]]} {
+      incr spare_flops [string match sg13g2_sdfr* [get_property $instance ref_name]]
       continue
     }
     set master [get_property $instance ref_name]
@@ -328,6 +334,9 @@ if {[catch {
   }
   item [expr {![llength $unclocked]}] \
     "$register_pins clock pins of registers, gates, SRAMs and groups clocked ([llength $unclocked] without: [lrange $unclocked 0 9])"
+  if {$spare_flops} {
+    puts "$spare_flops spare flip-flops left out"
+  }
 
   # Check the tree's nets for parasitics
   if {$parasitics eq "spef"} {
