@@ -31,6 +31,9 @@ export GRADE_SUFFIX
 override CHECKS_OUT = $(PROJECT_ROOT)/build/checks_133
 SIMS_OUT = $(PROJECT_ROOT)/build/sims_133
 HANDOFF_OUT = $(PROJECT_ROOT)/build/handoff_133
+
+# The stricter antenna deck marks no gate over 200 on the grade, with no allowance to 220
+override ANTENNA_LIMIT = 200
 endif
 
 # Release 1.2's die, rows and ports, the grade top's frozen start
