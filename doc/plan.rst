@@ -979,3 +979,57 @@ clock trees drew 2.64 mW of a group's 6.72 mW and 6.25 mW of the top's own cells
 Static IR drop scales the same way: release 1.3's 0.030% in the group and 0.101% at the top
 become about 0.034% and 0.114%, against shares of 1% and 2%, and the sensor pins' 0.1% against
 their 1%.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level's base holds spare cells, so that the next functional change can be made in metal
+only. They are placed before the design's cells by ``scripts/spare_cells.tcl``, run ahead of
+the first global placement (``flow/pgc_group_133/spares.tcl`` and
+``flow/pgc_top_133/spares.tcl``), on a regular grid over the free rows of the level, and are
+locked in place. A cluster is one each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_mux2_1``, ``sg13g2_a21o_1``, ``sg13g2_buf_4`` and
+``sg13g2_sdfrbpq_1`` (a scan flip-flop with reset), side by side in one row (38.88 um), with an
+``sg13g2_tielo`` that ties all 18 inputs, the flip-flop's clock, data, scan and reset pins
+among them. Outputs are left open. Cells are named ``spare_NN_CELL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - cells
+     - share of the placed cells
+     - places (cluster's left edge, um)
+   * - ``pgc_group``
+     - 24, 4 columns of 6
+     - 216
+     - about 1.1%
+     - columns at x 112.32, 366.72, 620.64 and 875.04, spread over the rows with room; the
+       columns under the SRAM stack hold their clusters below the lower SRAM and in the SRAM
+       channel (y 827.82 and 835.38)
+   * - ``pgc_top``
+     - 20, 4 columns of 5, on the spine
+     - 180
+     - about 1.2%
+     - columns at x 1120.80, 1320.96, 1520.64 (1521.12 in the north band, beside the
+       sensor's halo) and 1720.80; rows at y 325.08 (channel between banks 3 and 2), 971.46,
+       1217.16 and 1462.86 (centre band) and 2113.02 (north band)
+
+The spare flip-flops stay out of the scan chains: ``scripts/scan_stitch.tcl`` leaves
+``spare_*`` out, and ``scripts/check_scan_chains.tcl``, ``tb/scan/run_scan_shift.py`` and the
+clock report count them apart. Every cell but the flip-flop is ``dont_touch``, so no repair
+removes or resizes it, and the flip-flop is left free because a ``dont_touch`` flip-flop stops
+the tree builder.
+
+Antenna diodes at the group's inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's wires reach the group's input pins on Metal3 and add to the group's own metal on
+the same net, which the group's antenna repair cannot see. On release 1.3's group, the group's
+own Metal3 from ``cfg_wdata[17]``, ``cfg_wdata[20]`` and ``vec_data[25]`` to their first gates
+already reached 178 to 193 of the stricter deck's limit of 200. The grade's group therefore has
+an ``sg13g2_antennanp`` beside every input pin but ``pat_clk`` (175 diodes), placed ahead of
+global routing by ``flow/pgc_group_133/pre_grt.tcl``, so each gate is protected whatever the top
+adds. The diodes sit within about 25 um of their pins, on the free sites nearest each. The
+stricter deck (``make checks-antenna GRADE=133``) must mark no gate over 200 on either level.
