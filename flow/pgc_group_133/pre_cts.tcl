@@ -1,5 +1,55 @@
 # pgc_group clock tree, 133 MHz grade
 
+# Bring clock gates to their registers in the SRAM channel
+# A gate placed south of the lower SRAM whose registers all sit in the channel between the SRAMs
+# drove its one leaf across the SRAM, at 1.07 ns of slew at the slow corner, and its registers
+# were clocked 0.76 ns after the group's mean. Such a gate is moved to the middle of its
+# registers, ahead of the leaves that are built below.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    lappend srams [$inst getBBox]
+  }
+}
+set srams [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $srams]
+set channel [list [[lindex $srams 0] xMin] [[lindex $srams 0] yMax] [[lindex $srams 0] xMax] [[lindex $srams 1] yMin]]
+proc in_sram_channel {box channel} {
+  lassign $channel left bottom right top
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  expr {$x > $left && $x < $right && $y > $bottom && $y < $top}
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]] || [in_sram_channel [$inst getBBox] $channel]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set loads 0
+  set inside 0
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr loads
+    incr inside [in_sram_channel $box $channel]
+    incr x_sum [$box xMin]
+    incr y_sum [$box yMin]
+  }
+  if {$loads == 0 || $inside < $loads} {
+    continue
+  }
+  $inst setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
+  $inst setPlacementStatus PLACED
+  puts "Clock gates: [$inst getName] moved to its $loads registers in the SRAM channel"
+  incr moved_gates
+}
+puts "Clock gates: $moved_gates moved into the SRAM channel"
+
 # Build the channel drivers and gated leaves as release 1.3 does
 source [file join [file dirname [info script]] .. pgc_group pre_cts.tcl]
 
