@@ -24,6 +24,37 @@ release 1.2. The views below are those of the changed top (``SHIP_TOP_VARIANT`` 
 1.2's instead, once its top has its own sign-off parasitics (``make
 signoff-top-signoff``).
 
+133 MHz grade
+-------------
+
+Release 1.4 adds a speed grade: the same block with ``pat_clk`` at 7.5 ns (133.3 MHz). Its
+ports, pin shapes, pin order, outline and power pins are release 1.3's, so the chip can take
+either grade without a change to its floorplan. ``signoff``'s frozen check holds the grade's
+top to release 1.2's die, rows and ports (``flow/pgc_top_133/pgc_top_pins.def``, written from
+that top by ``make top-pins-def``), and the hand-off's abstract check holds the grade's LEF
+to its layout, so the LEF has release 1.3's footprint and pins. Function, register map and
+cycle figures are release 1.3's.
+
+``make handoff`` writes the grade's views into ``build/handoff_133``, and ``make
+handoff-release-1.3.1`` writes release 1.3.1's into ``build/handoff``, both as described
+below. The grade changes these things for you:
+
+- Its timing views. Arcs and insertion delays are those of the grade's own layouts, and the
+  hand-off SDC has ``pat_clk`` at 7.5 ns with every bound that follows the period (the
+  reset pins, the crossing's pointers and words) at 7.5 ns. The port budgets in ns are the
+  same as at 8.5 ns.
+- Its power, which rises with the clock rate (see "Power").
+- The toggle rate at the drive pads. Two toggles of one drive or enable pad stay at least two
+  cycles apart, which is 15 ns at 7.5 ns against 17 ns at 8.5 ns, so a pad toggles at up to
+  66.7 MHz. Your pad ring must take that rate.
+- The sensor's clock, which is ``pat_clk`` behind a gate and so runs at 133 MHz. The data
+  sheet gives the sensor's output delay and input setup and hold, and no maximum clock rate.
+  The smallest ``THERM_INTERVAL`` of 32 cycles is 240 ns.
+
+Each level has spare cells, in clusters of nine (:doc:`plan`, "Spare cells"), for a later
+change in metal only, and every input pin of the group has an antenna diode beside it.
+Neither changes anything at the ports.
+
 Views
 -----
 

@@ -14,6 +14,21 @@ pgc_group,setup_slack_ns,0.796987
 pgc_group,synth_cells,15763
 pgc_group,timed_endpoints,19342
 pgc_group,wire_length_um,1.31131e+06
+pgc_group_133,bench_drive_latency_cycles,5
+pgc_group_133,bench_drive_latency_spread_cycles,0
+pgc_group_133,bench_vector_gap_cycles,4
+pgc_group_133,cell_area_um2,345529
+pgc_group_133,core_area_um2,1.1106e+06
+pgc_group_133,die_area_um2,1.12884e+06
+pgc_group_133,excepted_endpoints,0
+pgc_group_133,exceptions,2
+pgc_group_133,hold_slack_ns,0.068996
+pgc_group_133,period_ns,7.5
+pgc_group_133,power_mw,7.52432
+pgc_group_133,setup_slack_ns,0.256952
+pgc_group_133,synth_cells,15763
+pgc_group_133,timed_endpoints,19342
+pgc_group_133,wire_length_um,1.30605e+06
 pgc_top,bench_drive_latency_cycles,5
 pgc_top,bench_drive_latency_spread_cycles,0
 pgc_top,bench_vector_gap_cycles,4

@@ -118,3 +118,10 @@ puts "SRAM clock: tree builder arguments $::env(CTS_ARGS)"
 
 global_connect
 detailed_placement
+
+# Hold both roots beside the clock pin
+# The tree builder moved each root to the middle of its sinks, which left the port's net 1 mm
+# long, 0.38 pF at the group's clock pin and 1.12 ns of slew there at the top.
+foreach name {clock_root_buffer sram_clock_root_buffer} {
+  [$block findInst $name] setPlacementStatus LOCKED
+}
