@@ -1,7 +1,8 @@
 # Die area and pins of a routed top
 
-# The DEF keeps the die, the rows that make the core and every port with its shape, and leaves
-# out cells, wires and the grid. A later build of the same outline is compared with it.
+# The DEF keeps the die, the rows that make the core, the macros in their places and every port
+# with its shape, and leaves out standard cells, wires and the grid. A later build of the same
+# outline is compared with it.
 foreach name {PINS_ODB PINS_DEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "write_top_pins_def: $name is not set"
@@ -11,7 +12,7 @@ foreach name {PINS_ODB PINS_DEF} {
 read_db $::env(PINS_ODB)
 set block [ord::get_db_block]
 
-# Remove the cells and the supply nets
+# Remove the standard cells and the supply nets
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
@@ -19,7 +20,9 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
-  odb::dbInst_destroy $inst
+  if {![[$inst getMaster] isBlock]} {
+    odb::dbInst_destroy $inst
+  }
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -48,6 +51,6 @@ foreach obstruction [$block getObstructions] {
 }
 
 set die [$block getDieArea]
-puts [format "Die %.3f x %.3f um, %d ports, %d rows" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
-  [llength [$block getBTerms]] [llength [$block getRows]]]
+puts [format "Die %.3f x %.3f um, %d ports, %d rows, %d macros" [ord::dbu_to_microns [$die dx]] \
+  [ord::dbu_to_microns [$die dy]] [llength [$block getBTerms]] [llength [$block getRows]] [llength [$block getInsts]]]
 write_def $::env(PINS_DEF)
