@@ -56,12 +56,15 @@ set pat_outside [at_mean_arrival pat_clk]
 # Socket interface
 # The outside keeps the die's 4.6 ns, and 0.3 ns more covers the top's port
 # buffer and its short route from the group's west edge to the die edge, so
-# the group never gets more of the period than the die allows. Every -min
-# delay is zero, which checks hold with no credit for the outside.
+# the group never gets more of the period than the die allows. The inputs'
+# -min is zero, which checks hold with no credit for the outside. The outputs
+# hold their data 0.1 ns past the group's mean clock edge: the top times them
+# against its own registers' mean arrival, and the first build of the grade missed
+# hold at 12 socket outputs of the top by up to 0.022 ns.
 set_input_delay {*}$pat_outside -max 4.9 $socket_inputs
 set_input_delay {*}$pat_outside -min 0.0 $socket_inputs
 set_output_delay {*}$pat_outside -max 4.9 $socket_outputs
-set_output_delay {*}$pat_outside -min 0.0 $socket_outputs
+set_output_delay {*}$pat_outside -min -0.10 $socket_outputs
 
 # Spine interface
 # Each class's delays are the worst that flat timing of release 1.3's routed top gives at the pins

@@ -48,7 +48,7 @@ set pat_outside [at_mean_arrival pat_clk]
 set_input_delay {*}$pat_outside -max 4.9 $socket_inputs
 set_input_delay {*}$pat_outside -min 0.0 $socket_inputs
 set_output_delay {*}$pat_outside -max 4.9 $socket_outputs
-set_output_delay {*}$pat_outside -min 0.0 $socket_outputs
+set_output_delay {*}$pat_outside -min -0.10 $socket_outputs
 
 # Spine interface
 # The top's logic does not slow down with the shift clock, so flat timing in shift gives the
