@@ -1,0 +1,117 @@
+133 MHz grade: from release 1.3's layouts to the grade's sign-off
+==================================================================
+
+The grade builds both levels again with ``pat_clk`` at 7.5 ns (``make ... GRADE=133``), from
+release 1.3's RTL, on release 1.3's outline and ports. This record follows the runs that
+decided its constraints, clock trees and closure, in order.
+
+Release 1.3's layouts at 7.5 ns
+-------------------------------
+
+Before any build, release 1.3.1's routed layouts (fb17b53, sign-off parasitics) were timed
+flat at 7.5 ns with the grade's SDCs (``scripts/flat_timing.tcl``). Setup on ``pat_clk`` loses
+exactly 1 ns everywhere:
+
+::
+
+    FAIL  setup WNS -0.019 ns (at least 0.0), TNS -0.019 ns
+    PASS  hold WNS 0.135 ns (at least 0.0), TNS 0.000 ns
+        -0.019  u_fetch/replaying_q$_DFFE_PN0P_/Q -> u_vector_memory/bank_read_q[1]$_DFF_PN0_/D
+    summary func  fast setup 1.883 ns (TNS 0.000), hold 0.050 ns (TNS 0.000)
+
+The port delays that the same run measures at the four group copies gave the group's spine
+budgets at 7.5 ns (``doc/plan.rst``, "133 MHz grade").
+
+First placement at 7.5 ns
+-------------------------
+
+The group's first placement at 7.5 ns (98994bf, before the spare cells) missed setup by
+1.625 ns at the slow corner with ideal clocks and placement parasitics:
+
+::
+
+    setup WNS (slow)                       -1.625 ns
+    setup TNS (slow)                    -1052.134 ns
+    -1.625   9      scan_en      g_channel[3].u_channel/g_set[0].set_q[3]$_DFF_PN0_/SCE
+
+Timed again with ``scan_en`` and ``test_mode`` set false, the same placement had no failing
+path. The worst paths by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst slack (ns)
+     - cause
+     - fix
+   * - ``scan_en`` to every scan flip-flop's ``SCE``
+     - 3,050
+     - -1.625
+     - the flow leaves ``scan_en`` free, and the scan inputs' functional budget of 5.40 ns
+       leaves it 1.85 ns to reach every flip-flop, a path that only shift has
+     - false path from ``scan_en`` and ``test_mode`` in the flow only; sign-off holds both
+       at 0 in ``func`` and times them in ``shift`` against 17.8 ns
+   * - SRAM read, ``A_DOUT`` to the read registers
+     - 128
+     - +0.047
+     - the 6.4 to 6.6 ns read arc, with the SRAM and its registers clocked together
+       (ideal clocks)
+     - the SRAM branch of the group's tree (about 1 ns early), see below
+   * - last chain flip-flop to ``scan_out``
+     - 3
+     - +0.548
+     - the scan outputs shared the inputs' 5.40 ns budget
+     - own budget of 4.35 ns from flat timing
+   * - ``scan_in`` to the first flip-flop's ``SCD``
+     - 4
+     - +1.109
+     - short paths against the 5.40 ns budget
+     - none needed
+   * - inside ``u_regs``
+     - 54
+     - +1.163
+     - -
+     - none needed
+   * - registers to ``skt_drive``, ``skt_drive_en``
+     - 64
+     - +1.243
+     - -
+     - none needed
+
+The top's first placement at 7.5 ns, with release 1.3's group views, had +0.087 ns of setup
+slack at the slow corner with ideal clocks, all of it on SRAM reads (the fail log and the
+vector memory banks), and no failing endpoint. The fetch path that failed on release 1.3's
+layouts did not appear among the worst; the top's synthesis and repair at 7.5 ns closed it.
+
+Clock trees
+-----------
+
+The group's SRAM branch (``flow/pgc_group_133/pre_cts.tcl``) was tried first on release
+1.3's placed group: the SRAMs were reached at 1.035 ns and the read registers at 1.98 ns at
+the slow corner (placement parasitics), with +1.02 ns of read slack and +1.48 ns of hold on
+``A_DOUT`` at the fast corner.
+
+The first full build of the grade's group (5148e41 and after) showed three faults of the
+tree, one after another:
+
+- Sign-off's structure check found the clock port's net written under the name of an
+  internal net (``undriven: clock_root_buffer.A``, ``drivers: pat_clk``): the first branch
+  kept the sinks on the net called ``pat_clk`` and moved the port to a new net. The port now
+  keeps its net, and the sinks move to ``pat_clk_tree``.
+- One clock gate (``u_mask_table/g_static[0].u_static_gate``) sat south of the lower SRAM
+  with all 8 of its registers in the SRAM channel, and drove its one leaf across the SRAM at
+  1.07 ns of slew (limit 1 ns). Its registers were clocked 0.76 ns after the group's mean, over
+  the 0.5 ns of sign-off's port skew. Such a gate is now moved to its registers before the
+  leaves are built.
+- The tree builder moved both root buffers from the clock pin to the middle of their sinks,
+  which left the port's net 1 mm long. The group's view gave its clock pin 0.381 pF (release
+  1.3: 0.149 pF), and the top drove two group pins at 1.12 ns of slew. Both roots are now
+  locked beside the pin; a trial tree then put 0.03 ns on the clock input and reached the
+  registers at 1.76 ns on average and the SRAMs at 0.84 ns.
+
+The same first build's top missed hold at 12 socket outputs by up to 0.022 ns at the slow
+corner (``u_group0/skt_drive_en[22]`` to ``skt0_drive_en[22]``): the top times them against
+its own registers' mean arrival, which lay 0.05 ns after the group's data once the late group
+pins had pulled the top's band trees later. The group's socket outputs now hold their data
+0.1 ns past its mean clock edge (``set_output_delay -min -0.10``).
