@@ -484,6 +484,9 @@ from which each script names the SDC of its level and mode, and the reset X chec
 the period of ``pat_clk`` from the level's functional SDC. No check holds a period of its
 own, so the grade's 7.5 ns comes from its constraints alone.
 
+The stricter antenna deck holds the grade to a ratio of 200 on both levels, without the
+allowance to 220 that release 1.3 has (``ANTENNA_LIMIT``).
+
 Self-test
 ---------
 

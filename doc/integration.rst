@@ -58,8 +58,9 @@ Neither changes anything at the ports.
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff`` and checks each one as it is
-made. ``make handoff-selftest`` then runs every check on a bad copy of its input and on a
+``make handoff`` writes every view of the 133 MHz grade into ``build/handoff_133``, and
+``make handoff-release-1.3.1`` release 1.3.1's into ``build/handoff``, and each checks every
+view as it is made. ``make handoff-selftest`` then runs every check on a bad copy of its input and on a
 missing input, and fails unless each check fails. The inputs are make variables
 (``HANDOFF_GROUP_RESULTS``, ``HANDOFF_TOP_RESULTS``, ``HANDOFF_GROUP_VIEWS``,
 ``HANDOFF_GROUP_LEF``, ``HANDOFF_GROUP_SPEF``, ``HANDOFF_TOP_SPEF``), whose defaults are

@@ -812,7 +812,9 @@ registers, as ``at_mean_arrival`` in the SDCs sets it, not from the clock pin.
 
 Of the 2.65 ns inside the die on a socket path, the group takes 2.35 ns and the top 0.3 ns
 for its port buffer and the route from the group edge to the die edge, so the group's
-socket ports keep their 4.9 ns budget.
+socket ports keep their 4.9 ns budget. The group's socket outputs hold their data 0.1 ns past
+the group's mean clock edge (``-min -0.10``), because the top times them against its own
+registers' mean arrival, which can lie after the group's (see ``runs/grade_133.rst``).
 
 The sensor's pins are timed against its data sheet, which gives the same figures at every
 corner: outputs valid 3.5 ns after ``CLK`` and inputs with 3.0 ns setup and 0.3 ns hold. From
@@ -947,9 +949,12 @@ extracted parasitics, gives the window for each level:
 The tree builds both offsets, so no repair is asked to skew a clock:
 
 - In the group (``flow/pgc_group_133/pre_cts.tcl``) the clock pin drives two ``sg13g2_buf_8``
-  beside it. One is the root of the register tree, which the tree builder builds as in release
-  1.3. The other drives the two SRAM clock pins as a root net of their own (``sram_clock``),
-  which the tree builder buffers alone and does not balance against the registers. A trial
+  locked beside it. One is the root of the register tree (``pat_clk_tree``), which the tree
+  builder builds as in release 1.3. The other drives the two SRAM clock pins as a root net of
+  their own (``sram_clock``), which the tree builder buffers alone and does not balance
+  against the registers. A clock gate whose registers all sit in the SRAM channel while the
+  gate lies outside it is moved to its registers first, so that its leaf does not cross an
+  SRAM. A trial
   tree on release 1.3's placement reached the SRAMs at 1.035 ns and the read registers at
   1.98 ns at the slow corner (placement parasitics, an estimate), which is D = 0.95 ns and
   1.02 ns of read slack, and 1.48 ns of hold slack on ``A_DOUT`` at the fast corner, where D is
