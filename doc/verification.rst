@@ -1008,6 +1008,37 @@ sign-off with the ECO's sensor model, with the switches at slot edges 11 or 12 (
 or 9 (disable) and 8 or 9 (reads). Not run: ``gatesim``, which also builds the bench with
 the macro's model, and the run at any other ``pat_clk`` period.
 
+The 133 MHz grade
+-----------------
+
+The grade is tested with the same bench, release 1.3's ``tb/`` with the thermal peak ECO's
+patch, with ``+period_ns=7.5`` on every run (sign-off adds it from the design description's
+period). The group is tested where it stands in the top's bench, so both levels run the same
+eleven runs. Ten of them pass at 7.5 ns, on the RTL and on both levels' synthesized and final
+netlists, with the same figures as at 8.5 ns: ``vector_gap_cycles`` 4, ``drive_latency_cycles``
+5 and ``drive_latency_spread_cycles`` 0.
+
+The ``thermal_peak`` run fails at 7.5 ns, at its last step. The steps that time a sensor result
+and a ``THERM_PEAK`` read against one exact ``pat_clk`` edge place their AHB transfers in slots
+of 17 ``fab_clk`` and 40 ``pat_clk`` cycles, which are equal only at 8.5 ns, and the bench
+stops with a miss when the period is another:
+
+::
+
+    [    90908.4 ns] step sensor result driven by the bench
+    BENCH FAIL sensor result driven by the bench: the exact-edge steps need pat_clk at 8.5 ns, not 7.500 ns (92568.4 ns, pattern edge 12342)
+
+Every earlier step of the run passes at 7.5 ns (the peak through a pause, single results, a
+disable and an enable, both resets, the refused write and results every ``THERM_INTERVAL``).
+The steps of the enable, disable and read edges do not run. This is a fault of the bench, and
+the grade leaves it as it is: slots of 3 ``fab_clk`` and 8 ``pat_clk`` cycles (60 ns) would
+serve 7.5 ns. It stands in ``signoff/pending`` under the bench, under ``gatesim`` (the same run
+on both netlists) and under ``coverage`` and ``mutants``, which both need every run to pass
+and so are not judged at 7.5 ns. At 8.5 ns the same bench passes every run, covers 100% of the
+lines and branches of the group and 100% and 99.5% of the top's, and passes every mutant
+draw (release 1.3.1). The top's ``levels`` check, which needs the group's own run to pass,
+stays open with it.
+
 Netlist simulations
 -------------------
 
