@@ -296,3 +296,43 @@ figures.
      - 0 router markers, 0 DRC, LVS clean
      - 341,016 (group), 317,061 (top)
      - ``signoff_release_1_3_1.rst``
+   * - release 1.3.1's layouts at 7.5 ns
+     - both levels, fb17b53 (release 1.3.1's layouts)
+     - flat timing with the grade's SDCs
+     - -0.019 (flat)
+     - -0.019
+     - +0.050 (flat)
+     - -
+     - -
+     - -
+     - ``grade_133.rst``
+   * - grade's first group placement
+     - pgc_group, 98994bf, 7.5 ns
+     - placement
+     - -1.625 (``scan_en``), +0.047 with ``scan_en`` false
+     - -1052
+     - -0.207
+     - -
+     - -
+     - 328,459
+     - ``grade_133.rst``
+   * - grade's top placement
+     - pgc_top, 5324038 with release 1.3's group views, 7.5 ns
+     - placement
+     - +0.087
+     - 0
+     - -0.696
+     - -
+     - -
+     - 292,360
+     - ``grade_133.rst``
+   * - grade's first full build
+     - both levels, 37ee72f, 7.5 ns
+     - ``signoff`` on both levels
+     - +0.257 (group), +0.012 (top)
+     - 0
+     - +0.069 (group), -0.022 (top)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean
+     - -
+     - ``grade_133.rst``
