@@ -18,3 +18,6 @@ export PRE_CTS_TCL = $(GROUP_133_FLOW_DIR)/pre_cts.tcl
 
 # Antenna diodes at the input pins, ahead of global routing
 export PRE_GLOBAL_ROUTE_TCL = $(GROUP_133_FLOW_DIR)/pre_grt.tcl
+
+# Repair after the tree, with the free registers balanced against the gated ones first
+export POST_CTS_TCL = $(GROUP_133_FLOW_DIR)/post_cts.tcl

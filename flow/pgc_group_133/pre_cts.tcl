@@ -53,6 +53,49 @@ puts "Clock gates: $moved_gates moved into the SRAM channel"
 # Build the channel drivers and gated leaves as release 1.3 does
 source [file join [file dirname [info script]] .. pgc_group pre_cts.tcl]
 
+# Give a far-reaching gate a driver beside it
+# A gate with more than 8 leaves drives one driver at the middle of each group of 8, and an
+# sg13g2_slgcp_1 that reached such a driver 280 um away gave it 0.41 ns of slew, and its
+# registers were the latest of the group. Where a gate's nearest load is over 100 um away, an
+# sg13g2_buf_8 beside the gate takes its output.
+set gate_driver_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gate_drivers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  set box [$inst getBBox]
+  set farthest 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    lappend loads $iterm
+    set load_box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$load_box xMin] - [$box xMin]) + abs([$load_box yMin] - [$box yMin])}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  if {$farthest <= [ord::microns_to_dbu 100]} {
+    continue
+  }
+  set driver [odb::dbInst_create $block $gate_driver_master clock_gate_driver_$gate_drivers]
+  set branch [odb::dbNet_create $block clock_gate_branch_$gate_drivers]
+  $branch setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $branch
+  $driver setLocation [$box xMin] [$box yMin]
+  $driver setPlacementStatus PLACED
+  incr gate_drivers
+}
+puts "Clock gates: $gate_drivers drivers beside gates whose loads lie over 100 um away"
+
 # Give the SRAMs a branch of their own from the clock pin
 # An SRAM read takes 6.4 to 6.6 ns at the slow corner, which leaves no margin in the 7.5 ns
 # period when its clock pin and the capturing register's arrive together. The register tree is therefore

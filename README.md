@@ -1,21 +1,23 @@
 # dachstein-pgc
 
 dachstein-pgc is the pattern expander and response compactor of a burn-in board driver
-chip, in IHP SG13G2 at 117.6 MHz (8.5 ns). The host loads compressed stimulus over
+chip, in IHP SG13G2, in two speed grades: 117.6 MHz (8.5 ns, release 1.3.1) and 133.3 MHz
+(7.5 ns, the 133 MHz grade of release 1.4). The host loads compressed stimulus over
 AHB-Lite; the top level `pgc_top` expands it into one 54-bit vector per period of 4 to 64
 cycles and broadcasts it to four socket-group partitions `pgc_group`, each of which drives
 32 channels with cycle-resolution edges and compacts 64 compare inputs into eight MISRs.
 The design holds 13 SRAMs (`RM_IHPSG13_1P_512x64_c2_bm_bist`) and a black-box thermal
 sensor, in two levels: the group is hardened once and placed four times.
 
-![routed top](doc/images/pgc_top_routed.png)
+![routed top of the 133 MHz grade](doc/images/pgc_top_133_routed.png)
 
-The picture is the routed top of release 1.3 (`make top-image-routed`, from the GDS of the release 1.3 run, `pgc_top thermal_peak`): the
-four groups at the corners, the spine between them with the SRAM stacks (banks 0 and 1 in
-the north, the fail log and banks 2 and 3 in the south), the sensor at the north edge, and
-the TopMetal2 supply stripes running east to west. The routed group alone, from the release
-1.2 run, whose layout release 1.3 keeps, is in `doc/images/pgc_group_routed.png`, and the
-ECO's cells around the thermal controller in `doc/images/pgc_top_thermal_peak_eco.png`.
+The picture is the routed top of the 133 MHz grade (`make top-image-routed GRADE=133`, from
+the GDS of the release 1.4 run): the four groups at the corners, the spine between them with
+the SRAM stacks (banks 0 and 1 in the north, the fail log and banks 2 and 3 in the south), the
+sensor at the north edge, and the TopMetal2 supply stripes running east to west. Release
+1.3's routed top is in `doc/images/pgc_top_routed.png`, its group in
+`doc/images/pgc_group_routed.png`, and the ECO's cells around the thermal controller in
+`doc/images/pgc_top_thermal_peak_eco.png`.
 
 ## State
 
