@@ -21,7 +21,46 @@ sensor at the north edge, and the TopMetal2 supply stripes running east to west.
 
 ## State
 
-Release **1.3.1** is fb17b53. It is release 1.3's design with a stronger testbench: the
+Release **1.4** is @REL14@: the 133 MHz grade, the same block with `pat_clk` at 7.5 ns, drop-in
+at release 1.3's outline and ports. Both levels are built again from release 1.3's RTL (the
+group from `rtl/`, the top with the thermal peak ECO's patches), with their own constraints,
+configurations and sign-off (`designs/*_133.json`, `constraints/*_133_*.sdc`,
+`flow/pgc_group_133/`, `flow/pgc_top_133/`, `signoff/*_133.toml`), and `make ... GRADE=133`
+runs any level target, check or hand-off on them (`flow/grade_133.mk`). The grade's plan,
+budgets and SRAM clock offset are in `doc/plan.rst` ("133 MHz grade"), its review in
+`doc/design_review.rst` (rows G1 to G14), its runs in `runs/grade_133.rst`, and what it
+changes for the chip in `doc/integration.rst`.
+
+One `make signoff` on a clean checkout of @RUNCOMMIT@ (@RUNTIME@) built both levels of the
+grade to GDS and ended `SIGNOFF OPEN` on `signoff/pgc_group_133.toml` and
+`signoff/pgc_top_133.toml`, not `SIGNOFF PASS`. Every check of both levels passes except those
+that need the bench's `thermal_peak` run, which fails at 7.5 ns on a fault of the bench (below);
+they stand in `signoff/pending`. Timing, clocks, electrical rules, DRC, LVS, equivalence,
+crossings, the frozen ports and outline, power, IR drop and the goals pass on both levels, and
+the project's checks, flat timing across both levels and the netlist simulations pass on the
+grade. The grade is therefore not signed off.
+
+The bench fault: the `thermal_peak` run's last steps time a sensor result and a `THERM_PEAK`
+read against one exact `pat_clk` edge, in slots of 17 `fab_clk` and 40 `pat_clk` cycles that
+are equal only at 8.5 ns (`eco/thermal_peak/tb.patch`), and the bench stops with a miss at
+7.5 ns. Its earlier steps and the ten other runs pass at 7.5 ns, on the RTL and both netlists.
+The grade leaves the bench as it is, so `bench`, `gatesim`, `coverage` and `mutants` of both
+levels and the top's `levels` stay open on it (`doc/verification.rst`, "The 133 MHz grade").
+
+Release **1.3.1** (fb17b53) stays the signed-off release, at 8.5 ns. `make
+signoff-release-1.3.1` builds and signs off its levels from this head: it ended `SIGNOFF PASS`
+on `pgc_group` and `pgc_top_thermal_peak`, with every project check and simulation passing,
+on a clean checkout of @R131COMMIT@ (@R131TIME@), and the files that it reads are the same at
+the head. `make handoff-release-1.3.1` writes its views. Release 1.3 (942bca7) and release
+1.2 (b66edaa) stay buildable as before (below).
+
+| 133 MHz grade | specification | release 1.4 (7.5 ns) | release 1.3 (8.5 ns) |
+|---|---|---|---|
+@TABLE@
+
+### Release 1.3.1 and earlier
+
+Release 1.3.1 is fb17b53. It is release 1.3's design with a stronger testbench: the
 RTL, constraints, views, flow and layouts are those of release 1.3, and only `tb/`, the
 ECO's bench patch (line offsets) and the specification's text changed. The mutants of
 both levels were drawn with the default seed and with seeds 2 to 5, each draw over all
@@ -57,10 +96,10 @@ the stricter antenna deck marked on release 1.2's top with diodes at their pins.
 1.2 cell moved. The groups are those of release 1.2, and nothing changes at the ports.
 
 Release 1.2 stays at b66edaa, and every later commit still builds its databases: `make
-signoff` builds them on the way to the ECO, and `make signoff-top-signoff` signs off release
-1.2's top (`signoff/pgc_top.toml`). `make checks SHIP_TOP_VARIANT=eco` and `make handoff
-SHIP_TOP_VARIANT=eco` check and hand off that top instead of the changed one. Release 1.1
-stays at 64a16e5.
+signoff-release-1.3.1` (before release 1.4, `make signoff`) builds them on the way to the ECO,
+and `make signoff-top-signoff` signs off release 1.2's top (`signoff/pgc_top.toml`). `make
+checks SHIP_TOP_VARIANT=eco` and `make handoff-release-1.3.1 SHIP_TOP_VARIANT=eco` check and
+hand off that top instead of the changed one. Release 1.1 stays at 64a16e5.
 
 Only `SIGNOFF PASS` from the `signoff` command is signed off. The figures below come from
 the release 1.3 run (recorded with `--record` in `runs/signoff.csv`) and its project
@@ -109,7 +148,23 @@ those of release 1.2, whose layout it keeps.
 
 ## Closed and open
 
-Closed:
+Closed in release 1.4 (the 133 MHz grade):
+
+- The grade's plan (`doc/plan.rst`, "133 MHz grade"): budgets at 7.5 ns from flat timing of
+  release 1.3's layouts, the group's spine budgets for all four copies, the SRAM clock
+  offset's window for each level, spare cells, input diodes, power and IR estimates; its
+  review (rows G1 to G14 of `doc/design_review.rst`).
+- Both levels built at 7.5 ns on release 1.3's outline, with the top's ports, pin shapes,
+  pin order and outline frozen against release 1.2's (`flow/pgc_top_133/pgc_top_pins.def`);
+  the SRAM clocks early by a built offset (a branch of their own in the group, a driver each
+  on the top's root); the group's clock gates and free registers balanced
+  (`flow/pgc_group_133/pre_cts.tcl`, `post_cts.tcl`); spare cells in both bases; a diode at
+  every group input.
+- Every check of `signoff` on both levels except those of the bench fault below; flat timing
+  at both corners in both modes; the project's checks, the stricter antenna deck (no gate over
+  200) and the netlist simulations on the grade; `make handoff` of the grade's views.
+
+Closed before:
 
 - The specification (`doc/interface.rst`, `doc/plan.rst`), the review table
   (`doc/design_review.rst`, with the review of the outline at RTL freeze) and the
@@ -154,6 +209,14 @@ Closed:
 
 Open:
 
+- The grade is not signed off: both levels end `SIGNOFF OPEN`. The bench's `thermal_peak`
+  run fails at 7.5 ns on a fault of the bench (its exact-edge steps assume 8.5 ns), which the
+  grade leaves as it is, so `bench`, `gatesim`, `coverage` and `mutants` of both levels and
+  the top's `levels` are listed in `signoff/pending`. Slots of 3 `fab_clk` and 8 `pat_clk`
+  cycles would serve 7.5 ns.
+- The toggle spacing of two cycles is 15 ns at 7.5 ns, so a drive pad toggles at up to
+  66.7 MHz; the pad ring's rate is the chip's to confirm. The sensor's data sheet gives no
+  maximum clock rate (`doc/integration.rst`).
 - The group's clock skew at the slow corner is 0.57 ns against the 0.30 ns target, and its
   tree holds 663 buffers against 600. Free registers hang on the tree builder's leaves and
   gated ones one or two buffers below a gate, and the builder reaches the 128 gates over
@@ -187,21 +250,23 @@ make ci
 
 This is what `.ci/run` calls. It runs the model's self-test and regenerates the cases,
 checks the sensor views, runs `signoff run --only lock,design,bench,coverage,mutants` on
-both levels and on the ECO's configuration after applying its patches, takes the group through placement with its floorplan and scan chain checks
-and `signoff run --early`, writes the group's views, and takes the top through placement
-with its floorplan and scan chain checks and `signoff run --early` on its synthesized
-netlist. A clean clone of 248d284 passed `env HOME= bash .ci/run` in 666 s (11 minutes) on
-this machine (15 cores) with nothing else running, and one of be620d6 in 844 s beside the
-later stages of a `make signoff`.
+both levels of release 1.3.1 and on the ECO's configuration after applying its patches, runs
+`signoff run --only lock,design,bench` on both levels of the 133 MHz grade (which end
+`SIGNOFF PARTIAL` with the bench fault open), takes the group through placement with its
+floorplan and scan chain checks and `signoff run --early`, writes the group's views, and
+takes the top through placement with its floorplan and scan chain checks and `signoff run
+--early` on its synthesized netlist. A clean clone of 4b08dd3 passed `env HOME= bash
+.ci/run` in 1,009 s (17 minutes) on this machine (15 cores) beside two `make signoff` runs.
 
-`make signoff` rebuilds both levels of release 1.2 from a clean checkout to GDS, with both
-levels' post-route repairs, builds the ECO on release 1.2's top, runs `signoff` on the
-group (beside the top's build) and on the changed top, and then the project's layout
-checks, flat timing and the netlist simulations on the changed top (`flow/signoff.mk`,
-summary in `build/signoff_run`). The release 1.3.1 run took 1 hour 41 minutes on this
-machine.
-`make handoff` then writes the hand-off views into `build/handoff` and checks each one
-(`doc/integration.rst`).
+`make signoff` builds both levels of the 133 MHz grade from a clean checkout to GDS, with both
+levels' post-route repairs, runs `signoff` on the group (beside the top's build) and on the
+top, and then the project's layout checks, flat timing and the netlist simulations on the
+grade (`flow/signoff.mk`, summary in `build/signoff_run`). @RUNTIME_TEXT@ `make
+signoff-release-1.3.1` does the same for release 1.3.1 (release 1.2's levels, the ECO on its
+top and their checks, summary in `build/signoff_run_1_3_1`), in 1 hour 42 minutes on a clean
+clone of 7dacb83. `make handoff` then writes the grade's hand-off views into
+`build/handoff_133` and checks each one, and `make handoff-release-1.3.1` release 1.3.1's
+into `build/handoff` (`doc/integration.rst`).
 
 Required tools, as installed on the build machine: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
@@ -221,9 +286,12 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
 | `scan-shift-group`, `scan-shift-top`, `xcheck-group`, `xcheck-top` | the netlist simulations |
 | `eco-peak-sources`, `eco-peak-synth`, `eco-peak`, `eco-peak-image` | the ECO's patched sources, their synthesis, the edit of release 1.2's routed top to GDS, and the picture of its cells |
 | `checks-antenna`, `checks-antenna-selftest` | the stricter antenna deck on both levels' GDS, and its parser on bad reports |
-| `signoff` | everything above from a clean checkout, then `signoff` on the group and the changed top |
-| `signoff-top-signoff` | `signoff` on release 1.2's top, after `make signoff` |
-| `handoff`, `handoff-selftest` | the hand-off views with their checks, and each check run on a bad input |
+| `GRADE=133` | with any target above: the 133 MHz grade's configurations, constraints, layouts and output folders |
+| `signoff` | the 133 MHz grade from a clean checkout, then `signoff` on both levels and the project's checks |
+| `signoff-release-1.3.1` | release 1.3.1 from a clean checkout: release 1.2's levels, the ECO, `signoff` on the group and the changed top, and the project's checks |
+| `signoff-top-signoff` | `signoff` on release 1.2's top, after `make signoff-release-1.3.1` (with `GRADE=133`: the grade's top) |
+| `top-pins-def` | the grade top's frozen start, release 1.2's die, rows, macros and ports, from release 1.2's routed top |
+| `handoff`, `handoff-release-1.3.1`, `handoff-selftest` | the grade's and release 1.3.1's hand-off views with their checks, and each check run on a bad input |
 | `ci` | the checks that CI runs |
 
 Build products go to `build/`, which is not part of the repository.
