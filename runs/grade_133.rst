@@ -115,3 +115,42 @@ corner (``u_group0/skt_drive_en[22]`` to ``skt0_drive_en[22]``): the top times t
 its own registers' mean arrival, which lay 0.05 ns after the group's data once the late group
 pins had pulled the top's band trees later. The group's socket outputs now hold their data
 0.1 ns past its mean clock edge (``set_output_delay -min -0.10``).
+
+The first clean-checkout run of the grade (``make signoff`` on 5b431ea) then signed the top off
+but for the bench fault (``SIGNOFF OPEN``, 26 checks passed, setup +0.452 ns and hold +0.054 ns),
+and the group failed one item of ``clocks``:
+
+::
+
+    fail port_skew/func/slow_1p08V_125C/pat_clk: 0.54596 ns (at most 0.5),
+      u_regs/config_word[21]$_DFF_PN0_/CLK at 2.038, mean 1.492; 40 of 3050 port registers over
+
+The registers behind the widest clock gates were the latest: ``u_regs/u_tree_gate`` had more
+than 8 leaves, so ``flow/clock_gate_leaves.tcl`` gave each group of 8 a driver at its middle,
+one of them 280 um from the gate, and the gate's ``sg13g2_slgcp_1`` drove it at 0.41 ns of
+slew. The free registers, below the tree builder's own register tree, came 0.27 ns before the
+gated registers' mean. Two changes went in at 405c0f2:
+
+- a ``sg13g2_buf_8`` beside each gate whose nearest load is over 100 um away (14 gates), which
+  takes the gate's output (``flow/pgc_group_133/pre_cts.tcl``);
+- a chain of ``sg13g2_buf_4`` ahead of the free register tree's root, added a buffer at a time
+  until the free registers' mean arrival meets the gated registers' (2 buffers, 1.554 to
+  1.824 ns against 1.818 ns, ``flow/pgc_group_133/post_cts.tcl``).
+
+On the same placement (placement parasitics, no derate, an estimate) the registers then spread
+from 1.505 to 2.061 ns around a mean of 1.810 ns, against 1.353 to 2.297 ns around 1.757 ns
+before, and the repair after the tree ended at +0.43 ns of setup slack.
+
+The same run's project checks passed every check and flat timing (func, slow: setup +0.402 ns,
+hold +0.195 ns; the run inputs at least +2.13 ns of setup), except the stricter antenna deck on
+the top, which marked two SRAM address gates:
+
+::
+
+    FAIL  gate 1 at (1445.30, 1867.04) u_vector_memory/u_bank0/u_macro/A_ADDR[5]: metal ratio 236.1 over 200
+    FAIL  gate 2 at (1445.30, 1698.20) u_vector_memory/u_bank1/u_macro/A_ADDR[5]: metal ratio 235.9 over 200
+
+Both hang on one repair buffer's net (``u_vector_memory/net7660``) that runs 520 um on Metal5
+and 230 um on TopMetal1 over the bank pair, with no diode, because the router's antenna repair
+counts the driver's diffusion that the stricter deck only credits through a higher metal. The
+top's flow adds diodes at the groups' pins only (``flow/pgc_top/pre_grt.tcl``).
