@@ -142,7 +142,7 @@ from 1.505 to 2.061 ns around a mean of 1.810 ns, against 1.353 to 2.297 ns arou
 before, and the repair after the tree ended at +0.43 ns of setup slack.
 
 The same run's project checks passed every check and flat timing (func, slow: setup +0.402 ns,
-hold +0.195 ns; the run inputs at least +2.13 ns of setup), except the stricter antenna deck on
+hold +0.195 ns; func, fast: hold +0.050 ns, the run inputs at least +0.075 ns of hold), except the stricter antenna deck on
 the top, which marked two SRAM address gates:
 
 ::
