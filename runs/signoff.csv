@@ -17,18 +17,18 @@ pgc_group,wire_length_um,1.31131e+06
 pgc_group_133,bench_drive_latency_cycles,5
 pgc_group_133,bench_drive_latency_spread_cycles,0
 pgc_group_133,bench_vector_gap_cycles,4
-pgc_group_133,cell_area_um2,345529
+pgc_group_133,cell_area_um2,344054
 pgc_group_133,core_area_um2,1.1106e+06
 pgc_group_133,die_area_um2,1.12884e+06
 pgc_group_133,excepted_endpoints,0
 pgc_group_133,exceptions,2
-pgc_group_133,hold_slack_ns,0.068996
+pgc_group_133,hold_slack_ns,0.075833
 pgc_group_133,period_ns,7.5
-pgc_group_133,power_mw,7.52432
-pgc_group_133,setup_slack_ns,0.256952
+pgc_group_133,power_mw,7.55262
+pgc_group_133,setup_slack_ns,0.022938
 pgc_group_133,synth_cells,15763
 pgc_group_133,timed_endpoints,19342
-pgc_group_133,wire_length_um,1.30605e+06
+pgc_group_133,wire_length_um,1.3043e+06
 pgc_top,bench_drive_latency_cycles,5
 pgc_top,bench_drive_latency_spread_cycles,0
 pgc_top,bench_vector_gap_cycles,4
@@ -49,20 +49,20 @@ pgc_top,wire_length_um,1.21165e+06
 pgc_top_133,bench_drive_latency_cycles,5
 pgc_top_133,bench_drive_latency_spread_cycles,0
 pgc_top_133,bench_vector_gap_cycles,4
-pgc_top_133,cell_area_um2,324128
+pgc_top_133,cell_area_um2,318195
 pgc_top_133,core_area_um2,6.42314e+06
 pgc_top_133,die_area_um2,6.4635e+06
 pgc_top_133,die_aspect,1.28362
 pgc_top_133,excepted_endpoints,400
 pgc_top_133,exceptions,21
-pgc_top_133,hold_slack_ns,-0.022279
+pgc_top_133,hold_slack_ns,0.067711
 pgc_top_133,max_delays_ns,7.5
 pgc_top_133,period_ns,7.5
-pgc_top_133,power_mw,43.0829
-pgc_top_133,setup_slack_ns,0.011696
+pgc_top_133,power_mw,42.5522
+pgc_top_133,setup_slack_ns,0.451919
 pgc_top_133,synth_cells,10521
 pgc_top_133,timed_endpoints,19020
-pgc_top_133,wire_length_um,1.21422e+06
+pgc_top_133,wire_length_um,1.21364e+06
 pgc_top_thermal_peak,bench_drive_latency_cycles,5
 pgc_top_thermal_peak,bench_drive_latency_spread_cycles,0
 pgc_top_thermal_peak,bench_vector_gap_cycles,4
