@@ -154,3 +154,56 @@ Both hang on one repair buffer's net (``u_vector_memory/net7660``) that runs 520
 and 230 um on TopMetal1 over the bank pair, with no diode, because the router's antenna repair
 counts the driver's diffusion that the stricter deck only credits through a higher metal. The
 top's flow adds diodes at the groups' pins only (``flow/pgc_top/pre_grt.tcl``).
+
+A trial outside the release run took that top from its tree again with a diode beside each
+SRAM input pin whose net reaches two or more SRAMs (273 diodes, placed ahead of global routing
+and legalized), routed it with 0 router markers and ran the stricter deck on its GDS: no gate
+was marked. The trial's script is not part of the flow.
+
+Release run
+-----------
+
+``make signoff`` on a clean checkout of 405c0f2 (00:27 to @END@, beside release 1.3.1's own run
+and CI) built both levels and ended ``SIGNOFF OPEN`` on both, with every item outside the bench
+fault passing:
+
+::
+
+    SIGNOFF OPEN pgc_group_133 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN pgc_top_133 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first clean run (5b431ea)
+     - release run (405c0f2)
+   * - group setup / hold (ns, sign-off)
+     - +0.304 / +0.004
+     - +0.023 / +0.076
+   * - group port skew at slow (ns, at most 0.5)
+     - 0.546, fails
+     - passes
+   * - group registers' spread at slow (ns, clock report)
+     - -
+     - 1.228 to 1.843, 0.615
+   * - group latency (ns, sign-off)
+     - 1.492
+     - 1.526
+   * - top setup / hold (ns, sign-off)
+     - +0.452 / +0.054
+     - +0.452 / +0.068
+   * - flat timing, func slow setup / fast hold (ns)
+     - +0.402 / +0.050
+     - +0.350 / @FLATHOLD@
+   * - power, group / subsystem (mW, typical, workload)
+     - 7.555 / 42.88
+     - 7.553 / 42.55
+   * - gates over 200 on the stricter antenna deck, top / group
+     - 2 (236.1, 235.9) / 0
+     - 2 (200.9, 200.4) / 0
+
+The balance of the group's tree cost its setup margin: the free registers now arrive with the
+gated ones, and the worst group path keeps +0.023 ns. The two new marks of the top lie on
+repair-buffer nets in ``u_broadcast`` beside the spine's west edge, 0.9 and 0.4 over the limit;
+they stand open in ``signoff/pending`` (``grade_top_antenna``).
