@@ -21,7 +21,7 @@ sensor at the north edge, and the TopMetal2 supply stripes running east to west.
 
 ## State
 
-Release **1.4** is @REL14@: the 133 MHz grade, the same block with `pat_clk` at 7.5 ns, drop-in
+Release **1.4** is 405c0f2: the 133 MHz grade, the same block with `pat_clk` at 7.5 ns, drop-in
 at release 1.3's outline and ports. Both levels are built again from release 1.3's RTL (the
 group from `rtl/`, the top with the thermal peak ECO's patches), with their own constraints,
 configurations and sign-off (`designs/*_133.json`, `constraints/*_133_*.sdc`,
@@ -31,14 +31,17 @@ budgets and SRAM clock offset are in `doc/plan.rst` ("133 MHz grade"), its revie
 `doc/design_review.rst` (rows G1 to G14), its runs in `runs/grade_133.rst`, and what it
 changes for the chip in `doc/integration.rst`.
 
-One `make signoff` on a clean checkout of @RUNCOMMIT@ (@RUNTIME@) built both levels of the
-grade to GDS and ended `SIGNOFF OPEN` on `signoff/pgc_group_133.toml` and
+One `make signoff` on a clean checkout of 405c0f2 (1 hour 56 minutes, beside release 1.3.1's
+own run and CI) built both levels of the grade to GDS and ended `SIGNOFF OPEN` on `signoff/pgc_group_133.toml` and
 `signoff/pgc_top_133.toml`, not `SIGNOFF PASS`. Every check of both levels passes except those
 that need the bench's `thermal_peak` run, which fails at 7.5 ns on a fault of the bench (below);
 they stand in `signoff/pending`. Timing, clocks, electrical rules, DRC, LVS, equivalence,
-crossings, the frozen ports and outline, power, IR drop and the goals pass on both levels, and
-the project's checks, flat timing across both levels and the netlist simulations pass on the
-grade. The grade is therefore not signed off.
+crossings, the frozen ports and outline, power, IR drop and the goals pass on both levels. Flat
+timing across both levels meets at both corners in both modes, and the netlist simulations and
+every project check pass on the grade but one: the stricter antenna deck marks two gates of the
+top at 200.9 and 200.4 against its limit of 200 (`grade_top_antenna` in `signoff/pending`), so
+the run's `project-checks` step fails. The grade is therefore not signed off. Later commits add
+only documents, the run's records and that pending row.
 
 The bench fault: the `thermal_peak` run's last steps time a sensor result and a `THERM_PEAK`
 read against one exact `pat_clk` edge, in slots of 17 `fab_clk` and 40 `pat_clk` cycles that
@@ -50,13 +53,29 @@ levels and the top's `levels` stay open on it (`doc/verification.rst`, "The 133 
 Release **1.3.1** (fb17b53) stays the signed-off release, at 8.5 ns. `make
 signoff-release-1.3.1` builds and signs off its levels from this head: it ended `SIGNOFF PASS`
 on `pgc_group` and `pgc_top_thermal_peak`, with every project check and simulation passing,
-on a clean checkout of @R131COMMIT@ (@R131TIME@), and the files that it reads are the same at
-the head. `make handoff-release-1.3.1` writes its views. Release 1.3 (942bca7) and release
+on a clean checkout of 5b431ea (2 hours 20 minutes, beside the grade's runs), and the files that
+it reads are the same at the head. `make handoff-release-1.3.1` writes its views. Release 1.3 (942bca7) and release
 1.2 (b66edaa) stay buildable as before (below).
 
 | 133 MHz grade | specification | release 1.4 (7.5 ns) | release 1.3 (8.5 ns) |
 |---|---|---|---|
-@TABLE@
+| pattern clock, group | 7.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.023 ns, hold +0.076 ns, in func and shift | setup +0.797 ns, hold +0.070 ns at 8.5 ns |
+| pattern clock, top | as above | setup +0.452 ns, hold +0.068 ns, in func and shift | setup +1.155 ns, hold +0.068 ns |
+| flat timing, both levels | met at both corners in every mode, run inputs' hold 0.05 ns or more | setup +0.350 ns (func, slow), hold +0.052 ns (func, fast), run inputs at least +0.199 ns of hold, every loaded net annotated | +0.981 ns, +0.050 ns, run inputs +0.243 ns |
+| SRAM clock ahead of the registers, slow | built by the tree, 0.68 to 3.77 ns in the group, 0.76 to 3.67 ns at the top (plan) | group 1.01 ns (SRAMs 0.535 ns, registers' mean 1.546 ns), top 1.54 ns (1.359 ns, 2.900 ns) | about 0.5 ns and 1.9 ns, not planned |
+| vector gap, drive latency, spread | at most 4, at most 6, 0 cycles | 4, 5, 0 at 7.5 ns | 4, 5, 0 |
+| power at the workload, typical | subsystem 52 mW or less, a group 7.9 mW or less | subsystem 42.55 mW, group 7.55 mW (clock tree 2.94 mW), top's own cells 12.34 mW (clock trees 6.60 mW) | 38.25 mW, 6.72 mW (2.64 mW), 11.35 mW (6.25 mW) |
+| group clock tree at slow | release 1.2's open targets: 600 buffers, skew 0.30 ns, latency 2.3 ns | 676 buffers, registers' skew 0.61 ns (open), latency 1.53 ns | 663 (open), 0.57 ns (open), 1.60 ns |
+| top's clock tree at slow | - | latency 2.88 ns, own registers' skew 0.55 ns | 2.92 ns, 0.83 ns |
+| hold delay cells, group | - | 260 | 278 |
+| cells | - | group 19,951 placed (15,172 logic), top 15,866 (9,705 logic), 95,670 in all | 19,724, 15,769, 94,665 |
+| utilization | 56% within 3 points | group 58.0% routed | 57.7% |
+| outline and ports | release 1.3's die, group outline and ports | die 2,880.4 x 2,243.96 um, group 1,026.24 x 1,099.98 um; ports, pins, pin order and outline equal to release 1.2's (`signoff` frozen) | - |
+| static IR drop | group 1%, top 2%, sensor 1% | group 0.058%, top 0.123% | 0.030%, 0.102% |
+| DRC, LVS, equivalence, crossings | clean | clean on both levels | clean |
+| spare cells | about 1% in each base | group 24 clusters of 9 (216 cells), top 20 (180 cells) on the spine | none |
+| antennas, stricter deck | no gate over 200 on either level | group 0; top 2 gates at 200.9 and 200.4 (open) | 0 (limit 220) |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged at 7.5 ns (bench fault, open) | 100% and 100% (group), 100% and 99.5% (top); every draw passes |
 
 ### Release 1.3.1 and earlier
 
@@ -161,8 +180,8 @@ Closed in release 1.4 (the 133 MHz grade):
   (`flow/pgc_group_133/pre_cts.tcl`, `post_cts.tcl`); spare cells in both bases; a diode at
   every group input.
 - Every check of `signoff` on both levels except those of the bench fault below; flat timing
-  at both corners in both modes; the project's checks, the stricter antenna deck (no gate over
-  200) and the netlist simulations on the grade; `make handoff` of the grade's views.
+  at both corners in both modes; every project check but the top's stricter antenna deck, and
+  the netlist simulations, on the grade; the group's GDS without a mark on the stricter deck.
 
 Closed before:
 
@@ -226,11 +245,15 @@ Open:
 - The top's own register skew is 0.83 ns (release 1.1: 0.34 ns), for the same reason;
   timing is met with it, and the top's registers come within 0.14 ns of the groups' mean
   in flat timing.
-- The group's own Metal3 from three input pins to their first gates reaches 178.0 to 193.3
-  of the stricter antenna deck's limit of 200 (`cfg_wdata[17]`, `cfg_wdata[20]`,
-  `vec_data[25]`). The top guards the pins in release 1.3, and a diode at each of these
-  inputs inside the group is left for the group's next build (`signoff/pending`,
-  `runs/pgc_top_thermal_peak_eco.rst`).
+- The stricter antenna deck marks two gates of the grade's top at 200.9 and 200.4
+  (`u_broadcast/g_copy[1].vec_data_q[52]` and `[51]`, on two repair-buffer nets along the
+  spine) against the grade's limit of 200. A diode beside each, by an ECO on the routed top,
+  would clear them; a trial that routed the first build's top again with diodes at the SRAM
+  inputs of nets shared between banks gave no mark (`runs/grade_133.rst`).
+- In release 1.3.1's group, the group's own Metal3 from three input pins to their first gates
+  reaches 178.0 to 193.3 of the stricter antenna deck's limit of 200 (`cfg_wdata[17]`,
+  `cfg_wdata[20]`, `vec_data[25]`). Its top guards the pins, and the grade's group has a diode
+  at every input (`signoff/pending`, `runs/pgc_top_thermal_peak_eco.rst`).
 - The ECO's RTL, model and bench changes live as patches against release 1.2, and the
   hand-off is of the changed top; the RTL of `rtl/` is still release 1.2's.
 - The 29 mutants answered by argument stay in the draws as survivors. The crossing FIFOs'
@@ -239,8 +262,10 @@ Open:
   `vec_start` pulses, shows only at the group's own ports, and the group is tested only
   through the top's bench (`doc/verification.rst`, "Mutants").
 
-`signoff/pending` holds one project row, `group_antenna_inputs` (above), and no check of
-`signoff`.
+`signoff/pending` holds the grade's rows for the bench fault (`bench`, `gatesim`, `coverage`,
+`mutants` of both levels and the top's `levels`), two project rows, `grade_top_antenna` and
+release 1.3.1's `group_antenna_inputs` (above), and no row of a check of release 1.3.1's
+configurations.
 
 ## Test
 
@@ -261,7 +286,7 @@ takes the top through placement with its floorplan and scan chain checks and `si
 `make signoff` builds both levels of the 133 MHz grade from a clean checkout to GDS, with both
 levels' post-route repairs, runs `signoff` on the group (beside the top's build) and on the
 top, and then the project's layout checks, flat timing and the netlist simulations on the
-grade (`flow/signoff.mk`, summary in `build/signoff_run`). @RUNTIME_TEXT@ `make
+grade (`flow/signoff.mk`, summary in `build/signoff_run`). The release 1.4 run took 1 hour 56 minutes on this machine beside other runs. `make
 signoff-release-1.3.1` does the same for release 1.3.1 (release 1.2's levels, the ECO on its
 top and their checks, summary in `build/signoff_run_1_3_1`), in 1 hour 42 minutes on a clean
 clone of 7dacb83. `make handoff` then writes the grade's hand-off views into
