@@ -336,3 +336,13 @@ figures.
      - 0 router markers, 0 DRC, LVS clean
      - -
      - ``grade_133.rst``
+   * - release 1.4 run, the 133 MHz grade
+     - both levels, 405c0f2, 7.5 ns
+     - ``make signoff`` (``pgc_group_133 eco``, ``pgc_top_133 eco``), flat timing, checks
+     - +0.023 (group), +0.452 (top), +0.350 (flat)
+     - 0
+     - +0.076 (group), +0.068 (top), +0.052 (flat)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean; 2 gates over 200 on the stricter antenna deck (top)
+     - 344,054 (group), 318,195 (top)
+     - ``grade_133.rst``

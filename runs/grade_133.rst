@@ -163,7 +163,7 @@ was marked. The trial's script is not part of the flow.
 Release run
 -----------
 
-``make signoff`` on a clean checkout of 405c0f2 (00:27 to @END@, beside release 1.3.1's own run
+``make signoff`` on a clean checkout of 405c0f2 (00:27 to 02:23, beside release 1.3.1's own run
 and CI) built both levels and ended ``SIGNOFF OPEN`` on both, with every item outside the bench
 fault passing:
 
@@ -195,7 +195,7 @@ fault passing:
      - +0.452 / +0.068
    * - flat timing, func slow setup / fast hold (ns)
      - +0.402 / +0.050
-     - +0.350 / @FLATHOLD@
+     - +0.350 / +0.052
    * - power, group / subsystem (mW, typical, workload)
      - 7.555 / 42.88
      - 7.553 / 42.55
