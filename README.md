@@ -40,8 +40,12 @@ crossings, the frozen ports and outline, power, IR drop and the goals pass on bo
 timing across both levels meets at both corners in both modes, and the netlist simulations and
 every project check pass on the grade but one: the stricter antenna deck marks two gates of the
 top at 200.9 and 200.4 against its limit of 200 (`grade_top_antenna` in `signoff/pending`), so
-the run's `project-checks` step fails. The grade is therefore not signed off. Later commits add
-only documents, the run's records and that pending row.
+the run's `project-checks` step fails. The grade is therefore not signed off. `make handoff` in
+the same checkout built and checked the grade's views (8 of 8 steps pass: GDS, LEF, Liberty at
+three corners with early views, flat netlist with the scan shift through all 20 chains, SPEF,
+SDC by mode). The grade's top LEF has release 1.3.1's size and the same shapes for all 663
+signal pins, as one comparison of the two hand-off LEFs showed. Later commits add only
+documents, the run's records and that pending row.
 
 The bench fault: the `thermal_peak` run's last steps time a sensor result and a `THERM_PEAK`
 read against one exact `pat_clk` edge, in slots of 17 `fab_clk` and 40 `pat_clk` cycles that
