@@ -285,7 +285,7 @@ both levels of release 1.3.1 and on the ECO's configuration after applying its p
 floorplan and scan chain checks and `signoff run --early`, writes the group's views, and
 takes the top through placement with its floorplan and scan chain checks and `signoff run
 --early` on its synthesized netlist. A clean clone of 4b08dd3 passed `env HOME= bash
-.ci/run` in 1,009 s (17 minutes) on this machine (15 cores) beside two `make signoff` runs.
+.ci/run` in 1,009 s (17 minutes) on this machine (15 cores) beside two `make signoff` runs, and one of 807e63a in 853 s beside the release run.
 
 `make signoff` builds both levels of the 133 MHz grade from a clean checkout to GDS, with both
 levels' post-route repairs, runs `signoff` on the group (beside the top's build) and on the
