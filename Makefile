@@ -114,6 +114,7 @@ include flow/ci.mk
 # Project checks on the final layouts and netlists
 include flow/checks.mk
 include flow/antenna.mk
+include flow/pgc_top_133/antenna_eco.mk
 include flow/sims.mk
 include flow/handoff.mk
 

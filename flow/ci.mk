@@ -14,7 +14,7 @@ CI_GRADE_CHECKS ?= lock,design,bench
 # Quick checks first, then sign-off benches and the flows side by side
 ci:
 	mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory ci-model ci-views
+	$(MAKE) --no-print-directory ci-model ci-views top-antenna-eco-selftest
 	$(MAKE) --no-print-directory -k -j 6 ci-signoff-group ci-signoff-top ci-signoff-peak ci-signoff-group-133 \
 	  ci-signoff-top-133 ci-flow
 	@echo "ci: every step passed"

@@ -19,8 +19,10 @@ override TOP_WORK = $(PROJECT_ROOT)/build/pgc_top_133
 override TOP_OUTPUT = $(PROJECT_ROOT)/build/topflow_133
 override TOP_SIGNOFF_CONFIG = signoff/pgc_top_133.toml
 override TOP_SIGNOFF_OUT = build/signoff/pgc_top_133
-override SHIP_TOP_VARIANT = eco
-override TOP_FINAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pgc_top/eco
+# The grade ships variant antenna: the post-route repair's layout (variant eco) with a diode
+# beside each gate that the stricter antenna deck marks on it (flow/pgc_top_133/antenna_eco.mk).
+override SHIP_TOP_VARIANT = antenna
+override TOP_FINAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pgc_top/antenna
 override SHIP_TOP_RESULTS = $(TOP_FINAL_RESULTS)
 override SHIP_TOP_SIGNOFF = $(PROJECT_ROOT)/$(TOP_SIGNOFF_OUT)
 

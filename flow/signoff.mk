@@ -86,12 +86,13 @@ signoff-group-signoff:
 signoff-group-final-views:
 	$(MAKE) -j1 --no-print-directory group-final-views
 
-# Top: from the routed group's views to GDS, the post-route repair, and the chains on the
-# repaired layout
+# Top: from the routed group's views to GDS, the post-route repair, on the grade the antenna
+# ECO, and the chains on the shipped layout
 signoff-top-build:
 	$(MAKE) -j1 --no-print-directory top-place
 	$(MAKE) -j1 --no-print-directory top-final
 	$(MAKE) -j1 --no-print-directory top-eco
+	$(if $(filter 133,$(GRADE)),$(MAKE) -j1 --no-print-directory top-antenna-eco)
 	CHAIN_ODB=$(TOP_FINAL_RESULTS)/6_final.odb CHAIN_LIST="$(TOP_CHAINS)" CHAIN_BLOCKS="$(TOP_CHAIN_BLOCKS)" \
 	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
 	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
