@@ -1038,3 +1038,30 @@ an ``sg13g2_antennanp`` beside every input pin but ``pat_clk`` (175 diodes), pla
 global routing by ``flow/pgc_group_133/pre_grt.tcl``, so each gate is protected whatever the top
 adds. The diodes sit within about 25 um of their pins, on the free sites nearest each. The
 stricter deck (``make checks-antenna GRADE=133``) must mark no gate over 200 on either level.
+
+Antenna ECO on the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna repair credits a driver's diffusion that the stricter deck counts only
+through the lowest metal that joins it, so a long top net can pass the flow and fail the
+deck. Both clean builds of release 1.4's top left two such gates on repair-buffer nets: two
+SRAM address pins at 236 on the first (5b431ea), two registers of the spine at 200.9 and 200.4
+on the release run (405c0f2). The grade's top therefore ends with a scripted ECO on
+the routed and repaired layout (``make top-antenna-eco GRADE=133``,
+``flow/pgc_top_133/antenna_eco.mk`` and ``antenna_eco.tcl``):
+
+1. the stricter deck reads variant ``eco``'s GDS, and ``scripts/antenna_marks.py`` traces each
+   marked gate to its pin and net;
+2. every input on each marked net, of a cell, an SRAM or a group copy, gets an
+   ``sg13g2_antennanp`` on its pin's shape, which the legalizer moves to the nearest free site
+   while every other cell stays locked;
+3. only the guarded nets lose their wires and are routed again, with one round of the
+   router's own antenna repair after it, and the fill is put back;
+4. the flow writes variant ``antenna``'s final report and GDS, which the grade ships and signs
+   off. With no gate marked, variant ``antenna`` is a copy of variant ``eco``.
+
+Every input of the net gets a diode, and not only the marked one, because the new route
+can move the charge to another gate of the same net: on release 1.4's first release run a
+diode at each of the two marked gates cleared them, and the rerouted net then marked the
+same bit's register in the other broadcast copy at 212.3. The project's checks run the deck
+again on the shipped GDS.

@@ -207,3 +207,37 @@ The balance of the group's tree cost its setup margin: the free registers now ar
 gated ones, and the worst group path keeps +0.023 ns. The two new marks of the top lie on
 repair-buffer nets in ``u_broadcast`` beside the spine's west edge, 0.9 and 0.4 over the limit;
 they stand open in ``signoff/pending`` (``grade_top_antenna``).
+
+Antenna ECO on the routed top
+-----------------------------
+
+The release run's two marks lie on nets that the top's post-route repair made, so the fix
+belongs after that repair: a scripted stage on the routed and repaired top, variant ``eco``
+(``make top-antenna-eco GRADE=133``, ``flow/pgc_top_133/antenna_eco.mk`` and
+``antenna_eco.tcl``, :doc:`../doc/plan`). Both trials below ran on a copy of the release
+run's build folders of 405c0f2, outside a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - diodes
+     - the router's check after the route
+     - stricter deck on the top's GDS
+   * - a diode at each marked gate
+     - 2, on ``u_broadcast/net7360`` and ``net7361``
+     - 1 net: ``net7361`` at ``g_copy[0].vec_data_q[51]`` ``D``, cumulative 209.2 on Metal3
+     - 1 gate: ``u_broadcast/g_copy[0].vec_data_q[51]`` ``D`` at 212.3
+   * - a diode at every input of each marked net (the stage as committed, c7968f1)
+     - 4, on the same 2 nets
+     - 0
+     - 0 gates (block report 0)
+
+The first trial cleared both marked gates, but on the new route of ``net7361`` the same bit's
+register in the other broadcast copy collected the charge, and the deck then marked it. The
+stage therefore guards every input of a marked net. The diodes were legalized within 13 um
+of the marked gates' pins with every other cell locked, the two nets were routed again
+with 0 markers and no round of the router's own antenna repair was needed. The stage took
+14 minutes, 10 of them in the deck on the source GDS and 3 in the ECO itself; the final report
+and GDS took the rest. Timing was not judged on the trial: the release run below signs off the
+stage's layout.
