@@ -57,14 +57,15 @@ Neither changes anything at the ports.
 
 At the workload, at the typical corner, the grade takes 42.55 mW: each group 7.55 mW, of which
 its clock tree takes 2.94 mW, and the top's own cells 12.34 mW, of which its clock trees take
-6.60 mW (sign-off's power of the release 1.4 run on 405c0f2). Static IR drop is 0.058% in the
+6.60 mW (sign-off's power of the release 1.4 run on c7968f1). Static IR drop is 0.058% in the
 group and 0.123% at the top, against shares of 1% and 2%.
 
 The grade is not signed off. Both levels end ``SIGNOFF OPEN`` on the bench's ``thermal_peak``
-run, whose last steps cannot run at 7.5 ns (:doc:`verification`, "The 133 MHz grade"), and the
-stricter antenna deck marks two gates of the top at 200.9 and 200.4 against the grade's limit
-of 200, on nets inside the top that none of your wires reach. Every other check, flat timing at
-both corners in both modes among them, passes.
+run, whose last steps cannot run at 7.5 ns (:doc:`verification`, "The 133 MHz grade"). Every
+other check, flat timing at both corners in both modes and the stricter antenna deck among
+them, passes. The grade's top carries 4 antenna diodes more than its post-route repair left,
+on two nets inside the top that none of your wires reach (:doc:`plan`, "Antenna ECO on the
+top").
 
 Views
 -----

@@ -346,3 +346,23 @@ figures.
      - 0 router markers, 0 DRC, LVS clean; 2 gates over 200 on the stricter antenna deck (top)
      - 344,054 (group), 318,195 (top)
      - ``grade_133.rst``
+   * - antenna ECO trials on the release run's top
+     - pgc_top, 405c0f2's layout, 7.5 ns
+     - ``make top-antenna-eco GRADE=133`` and the stricter deck
+     - -
+     - -
+     - -
+     - -
+     - 0 router markers; 1 gate at 212.3 with a diode at each marked gate, 0 with a diode at every input of the marked nets
+     - -
+     - ``grade_133.rst``
+   * - release 1.4 run with the antenna ECO
+     - both levels, c7968f1, 7.5 ns
+     - ``make signoff`` (``pgc_group_133 eco``, ``pgc_top_133 antenna``), flat timing, checks
+     - +0.023 (group), +0.451 (top), +0.350 (flat)
+     - 0
+     - +0.076 (group), +0.068 (top), +0.052 (flat)
+     - 0
+     - 0 router markers, 0 DRC, LVS clean; no gate over 200 on the stricter antenna deck
+     - 344,054 (group), 318,217 (top)
+     - ``grade_133.rst``

@@ -241,3 +241,60 @@ with 0 markers and no round of the router's own antenna repair was needed. The s
 14 minutes, 10 of them in the deck on the source GDS and 3 in the ECO itself; the final report
 and GDS took the rest. Timing was not judged on the trial: the release run below signs off the
 stage's layout.
+
+Release run with the antenna ECO
+--------------------------------
+
+``make signoff`` on a clean checkout of c7968f1 (03:31 to 06:03, beside CI) built both levels
+again, with the antenna ECO after the top's post-route repair. The group's final netlist and
+views have the same checksums as in the run of 405c0f2, and the stage met the same two marks
+on the repaired top, guarded the 4 inputs of their 2 nets and routed them again with 0
+markers:
+
+::
+
+    top-antenna-eco: 2 gates marked on the source
+    antenna ECO: 2 nets, 4 pins to guard
+    SIGNOFF OPEN pgc_group_133 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN pgc_top_133 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels
+
+Every step of the run passed, ``project-checks`` among them: the stricter deck marks no gate on
+the shipped top (variant ``antenna``) or on the group. Only the bench fault keeps both levels
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run (405c0f2)
+     - release run with the antenna ECO (c7968f1)
+   * - group setup / hold (ns, sign-off)
+     - +0.023 / +0.076
+     - +0.023 / +0.076
+   * - top setup / hold (ns, sign-off)
+     - +0.452 / +0.068
+     - +0.451 / +0.068
+   * - top cell area (um2) / wire (um)
+     - 318,195 / 1,213,640
+     - 318,217 / 1,213,760
+   * - flat timing, func slow setup / fast hold (ns)
+     - +0.350 / +0.052
+     - +0.350 / +0.052
+   * - run inputs' hold, flat, fast (ns)
+     - at least +0.199
+     - at least +0.197
+   * - power, group / subsystem (mW, typical, workload)
+     - 7.553 / 42.55
+     - 7.553 / 42.55
+   * - gates over 200 on the stricter antenna deck, top / group
+     - 2 (200.9, 200.4) / 0
+     - 0 / 0
+   * - project checks / netlist simulations
+     - fail (antenna, top) / pass
+     - pass / pass
+
+``make handoff`` in the same checkout then built and checked the grade's views from variant
+``antenna``: all 8 steps passed (06:05 to 06:13), the flat netlist shifted all 20 chains
+(longest 977), and the top LEF has release 1.3.1's size (2,880.4 x 2,243.96 um) and the same
+layers and shapes for all 663 signal pins, by a comparison of the two hand-off LEFs. The layout picture ``doc/images/pgc_top_133_routed.png`` is
+``make top-image-routed GRADE=133`` on this run's GDS.

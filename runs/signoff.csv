@@ -49,20 +49,20 @@ pgc_top,wire_length_um,1.21165e+06
 pgc_top_133,bench_drive_latency_cycles,5
 pgc_top_133,bench_drive_latency_spread_cycles,0
 pgc_top_133,bench_vector_gap_cycles,4
-pgc_top_133,cell_area_um2,318195
+pgc_top_133,cell_area_um2,318217
 pgc_top_133,core_area_um2,6.42314e+06
 pgc_top_133,die_area_um2,6.4635e+06
 pgc_top_133,die_aspect,1.28362
 pgc_top_133,excepted_endpoints,400
 pgc_top_133,exceptions,21
-pgc_top_133,hold_slack_ns,0.067711
+pgc_top_133,hold_slack_ns,0.068126
 pgc_top_133,max_delays_ns,7.5
 pgc_top_133,period_ns,7.5
-pgc_top_133,power_mw,42.5522
-pgc_top_133,setup_slack_ns,0.451919
+pgc_top_133,power_mw,42.5527
+pgc_top_133,setup_slack_ns,0.451467
 pgc_top_133,synth_cells,10521
 pgc_top_133,timed_endpoints,19020
-pgc_top_133,wire_length_um,1.21364e+06
+pgc_top_133,wire_length_um,1.21376e+06
 pgc_top_thermal_peak,bench_drive_latency_cycles,5
 pgc_top_thermal_peak,bench_drive_latency_spread_cycles,0
 pgc_top_thermal_peak,bench_vector_gap_cycles,4

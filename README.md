@@ -12,7 +12,7 @@ sensor, in two levels: the group is hardened once and placed four times.
 ![routed top of the 133 MHz grade](doc/images/pgc_top_133_routed.png)
 
 The picture is the routed top of the 133 MHz grade (`make top-image-routed GRADE=133`, from
-the GDS of the release 1.4 run): the four groups at the corners, the spine between them with
+the GDS of the release 1.4 run on c7968f1): the four groups at the corners, the spine between them with
 the SRAM stacks (banks 0 and 1 in the north, the fail log and banks 2 and 3 in the south), the
 sensor at the north edge, and the TopMetal2 supply stripes running east to west. Release
 1.3's routed top is in `doc/images/pgc_top_routed.png`, its group in
@@ -21,7 +21,7 @@ sensor at the north edge, and the TopMetal2 supply stripes running east to west.
 
 ## State
 
-Release **1.4** is 405c0f2: the 133 MHz grade, the same block with `pat_clk` at 7.5 ns, drop-in
+Release **1.4** is c7968f1: the 133 MHz grade, the same block with `pat_clk` at 7.5 ns, drop-in
 at release 1.3's outline and ports. Both levels are built again from release 1.3's RTL (the
 group from `rtl/`, the top with the thermal peak ECO's patches), with their own constraints,
 configurations and sign-off (`designs/*_133.json`, `constraints/*_133_*.sdc`,
@@ -29,23 +29,27 @@ configurations and sign-off (`designs/*_133.json`, `constraints/*_133_*.sdc`,
 runs any level target, check or hand-off on them (`flow/grade_133.mk`). The grade's plan,
 budgets and SRAM clock offset are in `doc/plan.rst` ("133 MHz grade"), its review in
 `doc/design_review.rst` (rows G1 to G14), its runs in `runs/grade_133.rst`, and what it
-changes for the chip in `doc/integration.rst`.
+changes for the chip in `doc/integration.rst`. The grade's top ends with a scripted antenna
+ECO on its routed and repaired layout: each net on which the stricter antenna deck marks a
+gate gets a diode at every input and is routed again (`make top-antenna-eco GRADE=133`,
+`flow/pgc_top_133/antenna_eco.mk`; `doc/plan.rst`, "Antenna ECO on the top").
 
-One `make signoff` on a clean checkout of 405c0f2 (1 hour 56 minutes, beside release 1.3.1's
-own run and CI) built both levels of the grade to GDS and ended `SIGNOFF OPEN` on `signoff/pgc_group_133.toml` and
+One `make signoff` on a clean checkout of c7968f1 (2 hours 32 minutes, beside CI) built both
+levels of the grade to GDS and ended `SIGNOFF OPEN` on `signoff/pgc_group_133.toml` and
 `signoff/pgc_top_133.toml`, not `SIGNOFF PASS`. Every check of both levels passes except those
 that need the bench's `thermal_peak` run, which fails at 7.5 ns on a fault of the bench (below);
 they stand in `signoff/pending`. Timing, clocks, electrical rules, DRC, LVS, equivalence,
-crossings, the frozen ports and outline, power, IR drop and the goals pass on both levels. Flat
-timing across both levels meets at both corners in both modes, and the netlist simulations and
-every project check pass on the grade but one: the stricter antenna deck marks two gates of the
-top at 200.9 and 200.4 against its limit of 200 (`grade_top_antenna` in `signoff/pending`), so
-the run's `project-checks` step fails. The grade is therefore not signed off. `make handoff` in
-the same checkout built and checked the grade's views (8 of 8 steps pass: GDS, LEF, Liberty at
-three corners with early views, flat netlist with the scan shift through all 20 chains, SPEF,
-SDC by mode). The grade's top LEF has release 1.3.1's size and the same shapes for all 663
-signal pins, as one comparison of the two hand-off LEFs showed. Later commits add only
-documents, the run's records and that pending row.
+crossings, the frozen ports and outline, power, IR drop and the goals pass on both levels.
+Every other step of the run passed: flat timing across both levels meets at both corners in
+both modes, every project check passes on the grade, the stricter antenna deck among them with
+no gate marked on either level, and so do the netlist simulations. The antenna ECO put 4
+diodes on the 2 nets whose gates the deck marked at 200.9 and 200.4 on the repaired top. The
+grade is not signed off, on the bench fault alone. `make handoff` in the same checkout built
+and checked the grade's views (8 of 8 steps pass: GDS, LEF, Liberty at three corners with
+early views, flat netlist with the scan shift through all 20 chains, SPEF, SDC by mode). The
+grade's top LEF has release 1.3.1's size and the same shapes for all 663 signal pins, as a
+comparison of this run's hand-off LEF with release 1.3.1's showed. Later commits add only documents and the run's records. The first release run, on 405c0f2,
+gave the same figures but for the two antenna marks (`runs/grade_133.rst`).
 
 The bench fault: the `thermal_peak` run's last steps time a sensor result and a `THERM_PEAK`
 read against one exact `pat_clk` edge, in slots of 17 `fab_clk` and 40 `pat_clk` cycles that
@@ -64,8 +68,8 @@ it reads are the same at the head. `make handoff-release-1.3.1` writes its views
 | 133 MHz grade | specification | release 1.4 (7.5 ns) | release 1.3 (8.5 ns) |
 |---|---|---|---|
 | pattern clock, group | 7.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.023 ns, hold +0.076 ns, in func and shift | setup +0.797 ns, hold +0.070 ns at 8.5 ns |
-| pattern clock, top | as above | setup +0.452 ns, hold +0.068 ns, in func and shift | setup +1.155 ns, hold +0.068 ns |
-| flat timing, both levels | met at both corners in every mode, run inputs' hold 0.05 ns or more | setup +0.350 ns (func, slow), hold +0.052 ns (func, fast), run inputs at least +0.199 ns of hold, every loaded net annotated | +0.981 ns, +0.050 ns, run inputs +0.243 ns |
+| pattern clock, top | as above | setup +0.451 ns, hold +0.068 ns, in func and shift | setup +1.155 ns, hold +0.068 ns |
+| flat timing, both levels | met at both corners in every mode, run inputs' hold 0.05 ns or more | setup +0.350 ns (func, slow), hold +0.052 ns (func, fast), run inputs at least +0.197 ns of hold, every loaded net annotated | +0.981 ns, +0.050 ns, run inputs +0.243 ns |
 | SRAM clock ahead of the registers, slow | built by the tree, 0.68 to 3.77 ns in the group, 0.76 to 3.67 ns at the top (plan) | group 1.01 ns (SRAMs 0.535 ns, registers' mean 1.546 ns), top 1.54 ns (1.359 ns, 2.900 ns) | about 0.5 ns and 1.9 ns, not planned |
 | vector gap, drive latency, spread | at most 4, at most 6, 0 cycles | 4, 5, 0 at 7.5 ns | 4, 5, 0 |
 | power at the workload, typical | subsystem 52 mW or less, a group 7.9 mW or less | subsystem 42.55 mW, group 7.55 mW (clock tree 2.94 mW), top's own cells 12.34 mW (clock trees 6.60 mW) | 38.25 mW, 6.72 mW (2.64 mW), 11.35 mW (6.25 mW) |
@@ -78,7 +82,7 @@ it reads are the same at the head. `make handoff-release-1.3.1` writes its views
 | static IR drop | group 1%, top 2%, sensor 1% | group 0.058%, top 0.123% | 0.030%, 0.102% |
 | DRC, LVS, equivalence, crossings | clean | clean on both levels | clean |
 | spare cells | about 1% in each base | group 24 clusters of 9 (216 cells), top 20 (180 cells) on the spine | none |
-| antennas, stricter deck | no gate over 200 on either level | group 0; top 2 gates at 200.9 and 200.4 (open) | 0 (limit 220) |
+| antennas, stricter deck | no gate over 200 on either level | no gate marked on either level; the top's antenna ECO guarded 2 nets (4 diodes) whose gates were marked at 200.9 and 200.4 | 0 (limit 220) |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged at 7.5 ns (bench fault, open) | 100% and 100% (group), 100% and 99.5% (top); every draw passes |
 
 ### Release 1.3.1 and earlier
@@ -184,8 +188,11 @@ Closed in release 1.4 (the 133 MHz grade):
   (`flow/pgc_group_133/pre_cts.tcl`, `post_cts.tcl`); spare cells in both bases; a diode at
   every group input.
 - Every check of `signoff` on both levels except those of the bench fault below; flat timing
-  at both corners in both modes; every project check but the top's stricter antenna deck, and
-  the netlist simulations, on the grade; the group's GDS without a mark on the stricter deck.
+  at both corners in both modes; every project check and the netlist simulations on the
+  grade.
+- The stricter antenna deck marks no gate on either level of the grade: the top's scripted
+  antenna ECO (`make top-antenna-eco GRADE=133`) guards every input of each net that the
+  deck marks on the repaired top, and its self-test runs in CI.
 
 Closed before:
 
@@ -249,11 +256,6 @@ Open:
 - The top's own register skew is 0.83 ns (release 1.1: 0.34 ns), for the same reason;
   timing is met with it, and the top's registers come within 0.14 ns of the groups' mean
   in flat timing.
-- The stricter antenna deck marks two gates of the grade's top at 200.9 and 200.4
-  (`u_broadcast/g_copy[1].vec_data_q[52]` and `[51]`, on two repair-buffer nets along the
-  spine) against the grade's limit of 200. A diode beside each, by an ECO on the routed top,
-  would clear them; a trial that routed the first build's top again with diodes at the SRAM
-  inputs of nets shared between banks gave no mark (`runs/grade_133.rst`).
 - In release 1.3.1's group, the group's own Metal3 from three input pins to their first gates
   reaches 178.0 to 193.3 of the stricter antenna deck's limit of 200 (`cfg_wdata[17]`,
   `cfg_wdata[20]`, `vec_data[25]`). Its top guards the pins, and the grade's group has a diode
@@ -267,8 +269,8 @@ Open:
   through the top's bench (`doc/verification.rst`, "Mutants").
 
 `signoff/pending` holds the grade's rows for the bench fault (`bench`, `gatesim`, `coverage`,
-`mutants` of both levels and the top's `levels`), two project rows, `grade_top_antenna` and
-release 1.3.1's `group_antenna_inputs` (above), and no row of a check of release 1.3.1's
+`mutants` of both levels and the top's `levels`), one project row, release 1.3.1's
+`group_antenna_inputs` (above), and no row of a check of release 1.3.1's
 configurations.
 
 ## Test
@@ -284,13 +286,15 @@ both levels of release 1.3.1 and on the ECO's configuration after applying its p
 `SIGNOFF PARTIAL` with the bench fault open), takes the group through placement with its
 floorplan and scan chain checks and `signoff run --early`, writes the group's views, and
 takes the top through placement with its floorplan and scan chain checks and `signoff run
---early` on its synthesized netlist. A clean clone of 4b08dd3 passed `env HOME= bash
-.ci/run` in 1,009 s (17 minutes) on this machine (15 cores) beside two `make signoff` runs, and one of 807e63a in 853 s beside the release run.
+--early` on its synthesized netlist, and runs the antenna ECO's self-test. A clean clone of
+c7968f1 passed `env HOME= bash .ci/run` in 1,015 s (17 minutes) on this machine (15 cores)
+beside the release run, and one of 807e63a in 853 s beside the first release run.
 
 `make signoff` builds both levels of the 133 MHz grade from a clean checkout to GDS, with both
 levels' post-route repairs, runs `signoff` on the group (beside the top's build) and on the
 top, and then the project's layout checks, flat timing and the netlist simulations on the
-grade (`flow/signoff.mk`, summary in `build/signoff_run`). The release 1.4 run took 1 hour 56 minutes on this machine beside other runs. `make
+grade (`flow/signoff.mk`, summary in `build/signoff_run`). The release 1.4 run took 2 hours 32
+minutes on this machine beside CI. `make
 signoff-release-1.3.1` does the same for release 1.3.1 (release 1.2's levels, the ECO on its
 top and their checks, summary in `build/signoff_run_1_3_1`), in 1 hour 42 minutes on a clean
 clone of 7dacb83. `make handoff` then writes the grade's hand-off views into
@@ -311,6 +315,7 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
 | `group-final`, `group-eco` | the group to GDS, and its post-route repair in two passes (variants `eco_first` and `eco`) |
 | `group-views`, `group-final-views` | the group's abstract and per-corner Liberty, from placement (estimates) or from the repaired layout |
 | `top-synth`, `top-floorplan`, `top-place`, `top-final`, `top-eco` | the top through placement, with its checks and picture, to GDS, and its post-route repair in two passes |
+| `top-antenna-eco`, `top-antenna-eco-selftest` | with `GRADE=133`: the stricter antenna deck on the repaired top and a diode at every input of each marked net (variant `antenna`), and the stage on bad tables of marks |
 | `checks`, `checks-flat` | the project's layout checks, clock reports and flat timing on the final layouts, the shipped top by default (`doc/checks.rst`) |
 | `scan-shift-group`, `scan-shift-top`, `xcheck-group`, `xcheck-top` | the netlist simulations |
 | `eco-peak-sources`, `eco-peak-synth`, `eco-peak`, `eco-peak-image` | the ECO's patched sources, their synthesis, the edit of release 1.2's routed top to GDS, and the picture of its cells |
