@@ -206,7 +206,8 @@ fault passing:
 The balance of the group's tree cost its setup margin: the free registers now arrive with the
 gated ones, and the worst group path keeps +0.023 ns. The two new marks of the top lie on
 repair-buffer nets in ``u_broadcast`` beside the spine's west edge, 0.9 and 0.4 over the limit;
-they stand open in ``signoff/pending`` (``grade_top_antenna``).
+they stood open in ``signoff/pending`` (``grade_top_antenna``) until the antenna ECO below
+cleared them.
 
 Antenna ECO on the routed top
 -----------------------------
