@@ -248,7 +248,7 @@ Open:
   66.7 MHz; the pad ring's rate is the chip's to confirm. The sensor's data sheet gives no
   maximum clock rate (`doc/integration.rst`).
 - The group's clock skew at the slow corner is 0.57 ns against the 0.30 ns target, and its
-  tree holds 663 buffers against 600. Free registers hang on the tree builder's leaves and
+  tree holds 663 buffers against 600 (the grade's group: 0.61 ns and 676 buffers). Free registers hang on the tree builder's leaves and
   gated ones one or two buffers below a gate, and the builder reaches the 128 gates over
   0.44 ns. Two attempts to narrow the skew gained 0.05 ns at best; leaving the gates to
   drive up to three leaves alone took the buffers to 591 after the tree but the skew to
