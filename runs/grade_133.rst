@@ -299,3 +299,16 @@ open.
 (longest 977), and the top LEF has release 1.3.1's size (2,880.4 x 2,243.96 um) and the same
 layers and shapes for all 663 signal pins, by a comparison of the two hand-off LEFs. The layout picture ``doc/images/pgc_top_133_routed.png`` is
 ``make top-image-routed GRADE=133`` on this run's GDS.
+
+Release 1.3.1 from the same head
+--------------------------------
+
+``make signoff-release-1.3.1`` on a clean checkout of 2ea3a03 (06:13 to 08:29, beside CI) ended
+with every step passing:
+
+::
+
+    SIGNOFF PASS pgc_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pgc_top_thermal_peak: 31 passed; not applicable: rebuilt, faults, record
+
+Its project checks and netlist simulations passed as well.

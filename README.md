@@ -60,9 +60,10 @@ levels and the top's `levels` stay open on it (`doc/verification.rst`, "The 133 
 
 Release **1.3.1** (fb17b53) stays the signed-off release, at 8.5 ns. `make
 signoff-release-1.3.1` builds and signs off its levels from this head: it ended `SIGNOFF PASS`
-on `pgc_group` and `pgc_top_thermal_peak`, with every project check and simulation passing,
-on a clean checkout of 5b431ea (2 hours 20 minutes, beside the grade's runs), and the files that
-it reads are the same at the head. `make handoff-release-1.3.1` writes its views. Release 1.3 (942bca7) and release
+on `pgc_group` (29 passed) and `pgc_top_thermal_peak` (31 passed), with every project check
+and simulation passing, on a clean checkout of 2ea3a03 (06:13 to 08:29, 2 hours 16 minutes,
+beside CI), whose release 1.3.1 files are those of the head; earlier on 5b431ea and 7dacb83 as
+well. `make handoff-release-1.3.1` writes its views. Release 1.3 (942bca7) and release
 1.2 (b66edaa) stay buildable as before (below).
 
 | 133 MHz grade | specification | release 1.4 (7.5 ns) | release 1.3 (8.5 ns) |
