@@ -40,7 +40,7 @@
       "rtl/pgc_broadcast.sv",
       "rtl/pgc_fail_log.sv",
       "build/eco/thermal_peak/rtl/pgc_thermal_ctrl.sv",
-      "rtl/pgc_run_ctrl.sv",
+      "build/eco/thermal_peak/rtl/pgc_run_ctrl.sv",
       "rtl/thermal_sensor.sv",
       "rtl/pgc_top.sv",
       "build/eco/thermal_peak/tb/pgc_tb.sv"

@@ -8,7 +8,10 @@ PEAK_PATCHES = $(PROJECT_ROOT)/eco/$(PEAK_NAME)
 PEAK_SOURCES = $(PROJECT_ROOT)/build/eco/$(PEAK_NAME)
 PEAK_STAMP = $(PEAK_SOURCES)/.patched
 PEAK_DESIGN_JSON = $(PROJECT_ROOT)/designs/pgc_top_$(PEAK_NAME).json
-PEAK_PATCH_FILES = $(wildcard $(PEAK_PATCHES)/*.patch)
+# The top's repairs (eco/top_repairs) apply after the ECO's own patches: the thermal
+# controller's pause request and the busy pin at a resume.
+REPAIR_PATCHES = $(PROJECT_ROOT)/eco/top_repairs
+PEAK_PATCH_FILES = $(sort $(wildcard $(PEAK_PATCHES)/*.patch)) $(sort $(wildcard $(REPAIR_PATCHES)/*.patch))
 PEAK_COPIED = rtl tb model
 
 .PHONY: eco-peak-sources eco-peak-synth
@@ -18,8 +21,8 @@ $(PEAK_STAMP): $(PEAK_PATCH_FILES) $(shell git -C $(PROJECT_ROOT) ls-files $(PEA
 	rm -rf $(PEAK_SOURCES).new
 	mkdir -p $(PEAK_SOURCES).new
 	cd $(PROJECT_ROOT) && cp -r --parents $$(git ls-files $(PEAK_COPIED)) $(PEAK_SOURCES).new/
-	for patch in $(sort $(PEAK_PATCH_FILES)); do \
-	  echo "eco: applying $$(basename $$patch)"; \
+	for patch in $(PEAK_PATCH_FILES); do \
+	  echo "eco: applying $$(basename $$(dirname $$patch))/$$(basename $$patch)"; \
 	  patch -s -d $(PEAK_SOURCES).new -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	rm -rf $(PEAK_SOURCES)
