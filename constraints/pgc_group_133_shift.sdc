@@ -11,10 +11,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift on
-# Scan enable is high for the whole shift, so only the chains are timed.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port groups
 set socket_inputs [get_ports {skt_compare[*]}]
 set socket_outputs [get_ports {skt_drive[*] skt_drive_en[*]}]
@@ -25,7 +21,7 @@ set request_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set response_outputs [get_ports {cfg_ack cfg_error cfg_rdata[*]}]
 set event_outputs [get_ports {evt_strobe evt_fail[*] evt_ready evt_error}]
 set spine_outputs [concat $response_outputs $event_outputs]
-set test_inputs [get_ports {test_mode scan_in[*]}]
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 
 # Slew limit
@@ -69,7 +65,9 @@ set_output_delay {*}$pat_outside -min -0.25 $event_outputs
 
 # Test interface
 # The scan ports carry the tester's 16 ns at the top's scan pins and the route to the south
-# edge, from flat timing in shift with the same margins.
+# edge, from flat timing in shift with the same margins. scan_en is left free, so its paths to
+# every scan multiplexer and clock gate are timed against the same figure, and the functional
+# paths that it would deselect are timed at the shift period as well.
 set_input_delay {*}$pat_outside -max 17.80 $test_inputs
 set_input_delay {*}$pat_outside -min 0.05 $test_inputs
 set_output_delay {*}$pat_outside -max 17.80 $test_outputs
