@@ -70,7 +70,7 @@ proc unit_of {name} {
 set unit_sums [dict create]
 foreach inst [$block getInsts] {
   set unit [unit_of [$inst getName]]
-  if {$unit ni {u_thermal_ctrl u_reg_hub}} {
+  if {$unit ni {u_thermal_ctrl u_reg_hub u_run_ctrl}} {
     continue
   }
   lassign [$inst getLocation] x y
