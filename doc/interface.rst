@@ -486,27 +486,33 @@ sit in the center and south bands, so the pins have a full cycle to reach them.
      - end the run, to idle
      - to run, or to paused if the thermal alarm is active
 
-A new run clears the done, fail and error status, ``VECTOR_COUNT``, ``STROBE_COUNT``,
-``FAIL_TOTAL`` and ``ERROR_INFO``, pulses ``ctl_clear``, raises ``ctl_run``, and starts
-fetching at ``START_ADDR``. The first vector is issued within 80 cycles of the command.
+A new run clears the done, fail and error status, ``STATUS.log_overflow``,
+``VECTOR_COUNT``, ``STROBE_COUNT``, ``FAIL_TOTAL`` and ``ERROR_INFO``, pulses
+``ctl_clear``, raises ``ctl_run``, and starts fetching at ``START_ADDR``. The first
+vector is issued within 80 cycles of the command unless a pause request holds it back.
 ``ctl_run`` is 1 in the states check, run, paused, stopping and stopped. This is the run
 being active.
 
 Vector boundaries. A vector boundary is an edge at which the next vector is due,
-``P`` cycles after the previous issue. A command taken at an edge acts on the
-boundaries after that edge. At a boundary in run, the run issues the next vector unless
-the thermal pause request is 1, in which case it enters paused and issues nothing. In
-stopping, no vector is issued. A stop and a pause at the same boundary give stopping.
-When a thermal pause ends or a run is resumed, the next vector is issued within 4
-cycles, and the period counts again from that issue. A loop end has no effect on these
-rules.
+``P`` cycles after the previous issue. The edge at which a run's first vector is due is
+a boundary too. A command taken at an edge acts on the boundaries after that edge. At a
+boundary in run, the run issues the next vector unless the thermal pause request is 1,
+in which case it enters paused and issues nothing. In stopping, no vector is issued. A
+stop and a pause at the same boundary give stopping. When a thermal pause ends or a run
+is resumed, the next vector is issued within 4 cycles, and the period counts again from
+that issue. A loop end has no effect on these rules.
 
 End of a run. After the last issued vector's period ends (``P`` cycles after its
 issue), the run waits 16 more cycles for the group pipelines and the fail log, then
 enters done (end of pattern), stopped (from stopping) or error (pattern error), and
-``ctl_run`` falls except in stopped. Every signature, counter and fail record is final
-when the run enters done, stopped or error. A timing-set error ends the run from the
-check state directly.
+``ctl_run`` falls except in stopped. A stop taken in paused, or in run before the first
+vector is issued, enters stopped 16 cycles after the edge at which the state changes to
+stopping. Where the run enters run with no vector left to issue (a program whose first
+word is the end of the pattern or faulty, or a resume after the last vector), or a stop
+is taken one edge before the run would enter done or error, the run enters done, error
+or stopped 17 cycles after the edge at which the state changes to run or to stopping.
+Every signature, counter and fail record is final when the run enters done, stopped or
+error. A timing-set error ends the run from the check state directly.
 
 Status pins. Each is a register loaded at the edge at which its condition starts or
 ends, that is, at the edge at which the state changes. After a command that ends
@@ -518,8 +524,8 @@ stopped, ``sts_paused`` therefore falls one edge after the command is taken.
    * - pin
      - 1 when
    * - ``sts_busy``
-     - from the edge that issues the run's first vector (and again at each resume) until
-       the run leaves run, paused and stopping
+     - from the edge that issues the run's first vector (and again from the edge at which
+       a resume changes the state) until the run leaves run, paused and stopping
    * - ``sts_done``
      - in done
    * - ``sts_fail``
@@ -545,11 +551,12 @@ it samples ``EN`` and ``START`` at 1, and gives ``VALID`` = 1 for one cycle with
 result in ``CODE`` when it ends.
 
 While ``THERM_CTRL.enable`` is 1, the controller holds ``EN`` at 1 and pulses ``START``
-every ``THERM_INTERVAL`` cycles. Each result is stored in ``THERM_CODE``. A result at or
-above ``THERM_ALARM`` sets the alarm; a result at or below ``THERM_RELEASE`` clears it.
-With ``THERM_CTRL.pause_enable`` = 1 the alarm is the pause request of "Run control".
-When the controller is disabled, ``EN`` falls first, and the clock gate closes only
-after the sensor has sampled ``EN`` at 0. The alarm is cleared when the controller is
+every ``THERM_INTERVAL`` cycles. A ``THERM_INTERVAL`` write takes effect after the next
+``START`` pulse. Each result is stored in ``THERM_CODE``. A result at or above
+``THERM_ALARM`` sets the alarm; a result at or below ``THERM_RELEASE`` clears it. With
+``THERM_CTRL.pause_enable`` = 1 the alarm is the pause request of "Run control". When
+the controller is disabled, ``EN`` falls first, and the clock gate closes only after
+the sensor has sampled ``EN`` at 0. The alarm is cleared when the controller is
 disabled.
 
 Peak temperature (release 1.3). ``THERM_PEAK`` holds the highest result since the
@@ -874,9 +881,11 @@ Requests that meet
      - not written, counted in ``FAIL_TOTAL``, ``log_overflow`` 1
    * - ``FAIL_TOTAL`` or ``FAIL_COUNT`` at 65,535
      - stays at 65,535; ``FIRST_FAIL`` and the log are unaffected
-   * - a start while a ``PERIOD`` write or a vector-memory access is in progress
-     - the start is held until the period is copied into every group or the memory
-       access has ended (at most 12 cycles), then acts; a stop taken meanwhile drops it
+   * - a start while a ``PERIOD`` write, taken or refused, or a vector-memory access is
+       in progress
+     - the start is held until the period is copied into every group, the refused write
+       is answered, or the memory access has ended (at most 12 cycles), then acts; a stop
+       taken meanwhile drops it
    * - accesses while either domain is in reset
      - see "Resets"
 
