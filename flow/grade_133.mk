@@ -40,7 +40,7 @@ endif
 
 # Release 1.2's die, rows, macros and ports, the grade top's frozen start
 # The DEF is committed. This rewrites it from release 1.2's routed top, which make
-# signoff-release-1.3.1 builds.
+# signoff-release-1.3.2 builds.
 GRADE_TOP_PINS_DEF = $(PROJECT_ROOT)/flow/pgc_top_133/pgc_top_pins.def
 GRADE_TOP_PINS_SOURCE = $(PROJECT_ROOT)/build/pgc_top/results/$(PLATFORM)/pgc_top/eco/6_final.odb
 

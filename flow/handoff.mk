@@ -113,13 +113,13 @@ HANDOFF_SDC_RUNS = $(foreach level,pgc_group pgc_top,$(addprefix $(level)-,$(HAN
 .NOTPARALLEL: handoff-top-views handoff-lib handoff-sdc
 
 # Every step runs, and the summary lists each step's verdict.
-# make handoff writes the 133 MHz grade's views, and make handoff-release-1.3.1 release 1.3.1's
+# make handoff writes the 133 MHz grade's views, and make handoff-release-1.3.2 release 1.3.2's
 ifeq ($(GRADE),)
 handoff:
 	$(MAKE) --no-print-directory handoff-run GRADE=133
 
-.PHONY: handoff-release-1.3.1
-handoff-release-1.3.1:
+.PHONY: handoff-release-1.3.2
+handoff-release-1.3.2:
 	$(MAKE) --no-print-directory handoff-run
 else
 handoff: handoff-run

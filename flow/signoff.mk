@@ -1,10 +1,11 @@
 # Full sign-off run, included by the root Makefile
 #
-# make signoff builds both levels of release 1.2 from a clean checkout to GDS, then the
-# thermal peak ECO on release 1.2's top, runs signoff on the group and on the changed top,
-# and then the project's own checks on the changed top. Every step runs even when an earlier check fails, except
-# where a step needs the files that a failed build step did not make. The step logs and a
-# summary are kept in build/signoff_run.
+# make signoff builds both levels of the 133 MHz grade from a clean checkout to GDS, runs
+# signoff on each, and then the project's own checks and simulations. make
+# signoff-release-1.3.2 does the same for release 1.2's levels and the ECO on release 1.2's
+# top. Every step runs even when an earlier check fails, except where a step needs the files
+# that a failed build step did not make. The step logs and a summary are kept in
+# build/signoff_run and build/signoff_run_1_3_2.
 
 SIGNOFF_RUN = $(PROJECT_ROOT)/build/signoff_run
 SIGNOFF_CORES ?= 8
@@ -12,11 +13,11 @@ SIGNOFF_CORES ?= 8
 # Steps in order. The group's sign-off runs beside the top's build, which needs only the
 # group's views and layout; a step that starts with "and-" runs in the background beside
 # the step before it and is waited for before the next one.
-SIGNOFF_STEPS_1_3_1 = group-build group-final-views top-build and-group-signoff peak-build peak-signoff \
+SIGNOFF_STEPS_1_3_2 = group-build group-final-views top-build and-group-signoff peak-build peak-signoff \
   project-checks project-sims
 SIGNOFF_STEPS_133 = sources group-build group-final-views top-build and-group-signoff top-signoff \
   project-checks project-sims
-SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS_1_3_1) $(SIGNOFF_STEPS_133))
+SIGNOFF_STEP_NAMES = $(patsubst and-%,%,$(SIGNOFF_STEPS_1_3_2) $(SIGNOFF_STEPS_133))
 
 .PHONY: signoff signoff-top-signoff $(addprefix signoff-,$(SIGNOFF_STEP_NAMES))
 
@@ -66,11 +67,11 @@ signoff:
 signoff-grade-run:
 	$(call signoff_run,$(SIGNOFF_RUN),$(SIGNOFF_STEPS_133))
 
-# Release 1.3.1: both levels of the 8.5 ns grade, the thermal peak ECO and their checks
-SIGNOFF_RUN_1_3_1 = $(PROJECT_ROOT)/build/signoff_run_1_3_1
-.PHONY: signoff-release-1.3.1
-signoff-release-1.3.1:
-	$(call signoff_run,$(SIGNOFF_RUN_1_3_1),$(SIGNOFF_STEPS_1_3_1))
+# Release 1.3.2: both levels of the 8.5 ns grade, the thermal peak ECO with the top's repairs, and their checks
+SIGNOFF_RUN_1_3_2 = $(PROJECT_ROOT)/build/signoff_run_1_3_2
+.PHONY: signoff-release-1.3.2
+signoff-release-1.3.2:
+	$(call signoff_run,$(SIGNOFF_RUN_1_3_2),$(SIGNOFF_STEPS_1_3_2))
 
 # Group: placement with its floorplan and chain checks, to GDS, the post-route repair, and
 # the chains again on the repaired layout
@@ -97,7 +98,7 @@ signoff-top-build:
 	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
 	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
 
-# The grade's top, or release 1.2's top, which release 1.3.1's run builds but no longer signs off
+# The grade's top, or release 1.2's top, which release 1.3.2's run builds but no longer signs off
 signoff-top-signoff:
 	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(TOP_SIGNOFF_OUT)
 
