@@ -224,7 +224,9 @@ Scan shift
 In ``shift`` the tester drives ``scan_en`` and ``test_mode`` at 1, holds ``pat_rst_n``
 and ``fab_rst_n`` at 1, and runs both clocks at 25 MHz from one scan clock. The scan
 enable opens every clock gate, and ``test_mode`` makes the reset synchronizers pass the
-reset pins straight through. In functional use, ``scan_en`` and ``test_mode`` must be held
+reset pins straight through. The tester switches ``scan_en`` between shift and capture
+within its 16 ns input budget, and the shift SDC times it from the pin to every scan
+flip-flop and clock gate. In functional use, ``scan_en`` and ``test_mode`` must be held
 at 0.
 
 There are 20 chains, each between ``scan_in[n]`` and ``scan_out[n]``:
@@ -391,10 +393,20 @@ outside the block, counted from the block's mean register clock arrival. Every m
      - 3.4 (outputs)
      - 3.4 (outputs)
      - 20 fF
-   * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``scan_en``, ``test_mode``
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
      - ``pat_clk``
      - 3.4, 3.4
      - 16.0, 16.0 (scan ports)
+     - 20 fF
+   * - ``scan_en``
+     - ``pat_clk``
+     - held at 0
+     - 16.0 (input), to every scan flip-flop and clock gate of both clocks
+     - 20 fF
+   * - ``test_mode``
+     - none
+     - held at 0
+     - held at 1
      - 20 fF
    * - ``scan_in[19]``, ``scan_out[19]``
      - ``fab_clk``
@@ -444,9 +456,13 @@ means that the top holds the data past the group's mean clock edge.
      - out
      - 0.95
      - -0.25
-   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - in, out
      - 5.20 (17.80 in ``shift``)
+     - 0.10
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0 in ``func``, 17.80 in ``shift``
      - 0.10
    * - ``skt_compare``, ``skt_drive``, ``skt_drive_en``
      - in, out
