@@ -63,7 +63,8 @@
       "+test=reset_pat",
       "+test=reset_fab",
       "+test=reset_min",
-      "+test=thermal_peak"
+      "+test=thermal_peak",
+      "+test=pause_resume"
     ],
     "instance": "dut.u_group0"
   },

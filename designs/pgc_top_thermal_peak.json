@@ -75,7 +75,8 @@
       "+test=reset_pat",
       "+test=reset_fab",
       "+test=reset_min",
-      "+test=thermal_peak"
+      "+test=thermal_peak",
+      "+test=pause_resume"
     ]
   },
   "spec": "doc/interface.rst",
