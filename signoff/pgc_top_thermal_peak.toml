@@ -1,4 +1,4 @@
-# Top level pgc_top, release 1.3: ECO thermal_peak on release 1.2's routed top
+# Top level pgc_top, release 1.3.2: ECO thermal_peak with the top's repairs on release 1.2's routed top
 include = "signoff/pgc_top_thermal_peak.limits.toml"
 design = "designs/pgc_top_thermal_peak.json"
 
@@ -22,25 +22,27 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The new registers are added clock sinks, and the rest are release 1.2 gates of the changed
 # cones that drive nothing after the edit, as eco/thermal_peak/eco.tcl lists them.
 except = [
-  "u_thermal_ctrl.peak_q*", "u_thermal_ctrl.peak_arrived_q*",
-  "u_reg_hub._480_", "u_reg_hub._481_", "u_reg_hub._482_", "u_reg_hub._483_",
-  "u_reg_hub._484_", "u_reg_hub._485_", "u_reg_hub._486_", "u_reg_hub._487_",
-  "u_reg_hub._488_", "u_reg_hub._489_", "u_reg_hub._490_", "u_reg_hub._491_",
-  "u_reg_hub._492_", "u_reg_hub._500_", "u_reg_hub._501_", "u_reg_hub._503_",
-  "u_reg_hub._505_", "u_reg_hub._506_", "u_reg_hub._507_", "u_reg_hub.drive_buffer8497",
+  "u_thermal_ctrl.peak_q*", "u_thermal_ctrl.peak_arrived_q*", "u_reg_hub._480_",
+  "u_reg_hub._481_", "u_reg_hub._482_", "u_reg_hub._483_", "u_reg_hub._484_",
+  "u_reg_hub._485_", "u_reg_hub._486_", "u_reg_hub._487_", "u_reg_hub._488_",
+  "u_reg_hub._489_", "u_reg_hub._490_", "u_reg_hub._491_", "u_reg_hub._492_",
+  "u_reg_hub._500_", "u_reg_hub._501_", "u_reg_hub._503_", "u_reg_hub._505_",
+  "u_reg_hub._506_", "u_reg_hub._507_", "u_reg_hub.drive_buffer8497",
   "u_reg_hub.place6000", "u_reg_hub.place6008", "u_reg_hub.u_down_gate.place6007",
-  "u_thermal_ctrl._507_", "u_thermal_ctrl._515_", "u_thermal_ctrl._516_",
-  "u_thermal_ctrl._517_", "u_thermal_ctrl._518_", "u_thermal_ctrl._524_",
-  "u_thermal_ctrl._525_", "u_thermal_ctrl._573_", "u_thermal_ctrl._576_",
-  "u_thermal_ctrl._577_", "u_thermal_ctrl._604_", "u_thermal_ctrl._605_",
-  "u_thermal_ctrl._606_", "u_thermal_ctrl._607_", "u_thermal_ctrl._609_",
-  "u_thermal_ctrl._611_", "u_thermal_ctrl._612_", "u_thermal_ctrl._614_",
-  "u_thermal_ctrl._616_", "u_thermal_ctrl._617_", "u_thermal_ctrl._618_",
-  "u_thermal_ctrl._619_", "u_thermal_ctrl._621_", "u_thermal_ctrl._622_",
-  "u_thermal_ctrl._623_", "u_thermal_ctrl._624_", "u_thermal_ctrl._626_",
-  "u_thermal_ctrl._627_", "u_thermal_ctrl._628_", "u_thermal_ctrl._629_",
-  "u_thermal_ctrl._631_", "u_thermal_ctrl._632_", "u_thermal_ctrl._633_",
-  "u_thermal_ctrl._635_", "u_thermal_ctrl._636_", "u_thermal_ctrl._637_",
+  "u_run_ctrl._1032_", "u_run_ctrl._1033_", "u_thermal_ctrl._507_", "u_thermal_ctrl._515_",
+  "u_thermal_ctrl._516_", "u_thermal_ctrl._517_", "u_thermal_ctrl._518_",
+  "u_thermal_ctrl._524_", "u_thermal_ctrl._525_", "u_thermal_ctrl._528_",
+  "u_thermal_ctrl._529_", "u_thermal_ctrl._573_", "u_thermal_ctrl._576_",
+  "u_thermal_ctrl._577_", "u_thermal_ctrl._598_", "u_thermal_ctrl._604_",
+  "u_thermal_ctrl._605_", "u_thermal_ctrl._606_", "u_thermal_ctrl._607_",
+  "u_thermal_ctrl._609_", "u_thermal_ctrl._611_", "u_thermal_ctrl._612_",
+  "u_thermal_ctrl._613_", "u_thermal_ctrl._614_", "u_thermal_ctrl._616_",
+  "u_thermal_ctrl._617_", "u_thermal_ctrl._618_", "u_thermal_ctrl._619_",
+  "u_thermal_ctrl._621_", "u_thermal_ctrl._622_", "u_thermal_ctrl._623_",
+  "u_thermal_ctrl._624_", "u_thermal_ctrl._626_", "u_thermal_ctrl._627_",
+  "u_thermal_ctrl._628_", "u_thermal_ctrl._629_", "u_thermal_ctrl._631_",
+  "u_thermal_ctrl._632_", "u_thermal_ctrl._633_", "u_thermal_ctrl._635_",
+  "u_thermal_ctrl._636_", "u_thermal_ctrl._637_", "u_thermal_ctrl._638_",
   "u_thermal_ctrl._639_", "u_thermal_ctrl._641_", "u_thermal_ctrl._642_",
   "u_thermal_ctrl._643_", "u_thermal_ctrl._645_", "u_thermal_ctrl._646_",
   "u_thermal_ctrl._647_", "u_thermal_ctrl._649_", "u_thermal_ctrl._650_",
@@ -50,9 +52,9 @@ except = [
   "u_thermal_ctrl._662_", "u_thermal_ctrl._663_", "u_thermal_ctrl._665_",
   "u_thermal_ctrl._666_", "u_thermal_ctrl._667_", "u_thermal_ctrl._668_",
   "u_thermal_ctrl._682_", "u_thermal_ctrl._683_", "u_thermal_ctrl.place6218",
-  "u_thermal_ctrl.place6242", "u_thermal_ctrl.place7118"
+  "u_thermal_ctrl.place6242", "u_thermal_ctrl.place6321", "u_thermal_ctrl.place7118"
 ]
-reason = "the thermal peak ECO adds THERM_PEAK's registers and logic, and removes the gates of release 1.2 that its new cones replace"
+reason = "the ECO adds THERM_PEAK's registers and logic and the repaired pause request and busy pin, and removes the gates of release 1.2 that its new cones replace"
 
 [[mode]]
 name = "func"
@@ -185,18 +187,19 @@ text = ["if (!crossing_up || orphan_q || !response_full) begin"]
 reason = "the hub answers one command at a time and the slave pops every answer before it pushes another command, so the two-entry response FIFO is never full when an answer is ready. After a reset of either domain, held for its 80 ns minimum, the cleared pointers have crossed before the crossing is aligned again"
 
 # The ECO's own cell counts, as eco/thermal_peak/eco.tcl gives them on release 1.2's top:
-# 190 copied gates, 11 registers, one SRAM pin buffer and 27 buffers from the repair, and
-# 88 release 1.2 gates of the replaced cones. The count leaves out the 19 antenna diodes (7
-# of edit 2 and 12 from the antenna repair).
+# 234 copied gates, 11 registers, one SRAM pin buffer, 28 buffers from the repair after
+# placement and 5 from the repair after the route, and 96 release 1.2 gates of the replaced
+# cones. The count leaves out the 23 antenna diodes (7 of edit 2 and 16 from the antenna
+# repair).
 [[goal]]
 figure = "cells_added"
-min = 229
-max = 229
+min = 279
+max = 279
 
 [[goal]]
 figure = "cells_removed"
-min = 88
-max = 88
+min = 96
+max = 96
 
 [[goal]]
 figure = "cells_moved"

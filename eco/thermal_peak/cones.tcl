@@ -10,7 +10,8 @@ set changed_units {u_thermal_ctrl u_reg_hub u_run_ctrl}
 # Name the pins that the change reaches
 # The register names are those of the synthesis, without the suffix that gives the flop's
 # kind. The peak registers are new, and every other one is in the release 1.2 layout. The
-# last two are the top's repairs (eco/top_repairs): the pause request and the busy pin.
+# last two are the top's repairs (eco/top_repairs): the pause request (pause_q, named after
+# the output it drives) and the busy pin (sts_busy_q).
 set root_names {
   u_thermal_ctrl/therm_rdata[0] u_thermal_ctrl/therm_rdata[1] u_thermal_ctrl/therm_rdata[2]
   u_thermal_ctrl/therm_rdata[3] u_thermal_ctrl/therm_rdata[4] u_thermal_ctrl/therm_rdata[5]
@@ -22,7 +23,7 @@ set root_names {
   u_reg_hub/state_q[0] u_reg_hub/state_q[1] u_reg_hub/state_q[2] u_reg_hub/state_q[3]
   u_reg_hub/state_q[4] u_reg_hub/state_q[5] u_reg_hub/state_q[6] u_reg_hub/therm_req
   u_reg_hub/node_down_valid
-  u_thermal_ctrl/pause_q u_run_ctrl/sts_busy_q
+  u_thermal_ctrl/therm_pause u_run_ctrl/sts_busy
 }
 set gate_names {u_thermal_ctrl/u_config_clock_gate/u_cell u_reg_hub/u_down_gate/u_cell}
 

@@ -516,8 +516,34 @@ foreach inst $new_cells {
   }
 }
 set placed_by_centre [lsearch -all -inline -not -regexp [lmap inst $new_cells {$inst getName}] {peak_eco_(diode|pin_buffer)}]
+
+# Anchor each gate that feeds a release 1.2 register's data input at that register
+# Its other pins can lie far off on wide nets, which would leave the wire to the register
+# long: the busy pin's and the pause request's registers sit beside the units they drive.
+set anchored [dict create]
+foreach name $placed_by_centre {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set load [$other getInst]
+      if {[[$other getMTerm] getName] eq "D" && [[$load getMaster] isSequential]
+          && [dict exists $old_instances [$load getName]]} {
+        $inst setLocation {*}[$load getLocation]
+        dict set anchored $name 1
+      }
+    }
+  }
+}
+puts "ECO: [dict size $anchored] gates start at the register that they feed"
+
 for {set round 0} {$round < 4} {incr round} {
   foreach name $placed_by_centre {
+    if {[dict exists $anchored $name]} {
+      continue
+    }
     set inst [$block findInst $name]
     set sum_x 0
     set sum_y 0
@@ -801,6 +827,73 @@ while {$antenna_rounds < $::env(PEAK_ANTENNA_ITERATIONS) && [check_antennas]} {
 puts "ECO: $antenna_rounds antenna repair rounds"
 check_antennas
 
+# Repair what the route left over its limits
+# A new gate that the legalizer puts on the far side of an SRAM from its loads gets a
+# detour that the placement estimate did not see. Up to two rounds buffer and size the
+# changed nets on parasitics extracted from their routes, legalize the new cells and
+# route the nets that changed again.
+proc route_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
+
+define_process_corner -ext_model_index 0 X
+for {set round 0} {$round < 2} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/6_0_peak_round.spef
+  read_spef $::env(OBJECTS_DIR)/6_0_peak_round.spef
+  set violations [route_violations]
+  puts "ECO: route round $round, $violations pins over their slew, load or fanout limit"
+  if {!$violations} {
+    break
+  }
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+  global_route -start_incremental
+  set held_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_design_helper
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_instances [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {SIGNAL CLOCK} || ([dict exists $signatures $name]
+        && [dict get $signatures $name] eq [net_signature $net])} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "ECO: route round $round, $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
 # Name the cells that repair added
 # Buffers and diodes from the repairs get the ECO's prefix, so that every added cell of
 # the stage is found by one pattern.
@@ -827,7 +920,6 @@ puts "ECO: stage took [expr {[clock seconds] - $stage_start}] s"
 
 # Report on parasitics extracted from the new routes
 if {[env_var_exists_and_non_empty RCX_RULES]} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/6_0_peak.spef
   read_spef $::env(OBJECTS_DIR)/6_0_peak.spef
@@ -841,9 +933,7 @@ if {[env_var_exists_and_non_empty RCX_RULES]} {
 # Stop on a slew, load or fanout over its limit
 # The database is written already, so the layout can be read, but the flow's report and
 # GDS do not follow.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set violations [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+set violations [route_violations]
 if {$violations} {
   utl::error FLW 979 "ECO: $violations pins over their slew, load or fanout limit after the route."
 }
