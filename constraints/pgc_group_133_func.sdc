@@ -18,10 +18,8 @@ set_timing_derate -late 1.05 -net_delay
 if {![info exists ::env(LEAVE_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-  # Both pins are static in every mode (case analysis here and in shift), so no path starts at
-  # them. At 7.5 ns the scan inputs' functional budget leaves scan_en 1.85 ns to reach every
-  # scan flip-flop, which only a shift-mode path needs, so the flow does not time it.
-  set_false_path -from [get_ports {scan_en test_mode}]
+  # test_mode is static in every mode and reaches no flip-flop here, so no path starts at it.
+  set_false_path -from [get_ports test_mode]
 }
 
 # Port groups
@@ -93,3 +91,11 @@ set_input_delay {*}$pat_outside -max 5.40 $test_inputs
 set_input_delay {*}$pat_outside -min 0.05 $test_inputs
 set_output_delay {*}$pat_outside -max 4.35 $test_outputs
 set_output_delay {*}$pat_outside -min 0.05 $test_outputs
+
+# Scan enable in the flow
+# Only shift times scan_en, but fanout repair alone buffers it as a chain far longer than the
+# shift period leaves behind its budget. The flow therefore times it against 3.05 ns, the
+# share that the 8.5 ns group's flow gives it, so that timing repair builds a tree.
+if {[info exists ::env(LEAVE_SCAN_FREE)]} {
+  set_input_delay {*}$pat_outside -max 4.20 [get_ports scan_en]
+}

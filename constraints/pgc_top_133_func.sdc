@@ -19,8 +19,9 @@ set_timing_derate -late 1.05 -net_delay
 if {![info exists ::env(LEAVE_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
-  # Both pins are static in every mode (case analysis here and in shift), so no path starts
-  # at them. Left free, they still let the flow time both the D and the SCD paths.
+  # test_mode is static in every mode, and scan_en is timed only in shift, whose 40 ns the
+  # flow does not see, so no path starts at them here. Left free, they still let the flow
+  # time both the D and the SCD paths.
   set_false_path -from [get_ports {scan_en test_mode}]
 }
 

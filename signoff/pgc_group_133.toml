@@ -150,10 +150,18 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_out*", "test_mode"]
 modes = ["shift"]
 input_ns = [0.05, 17.8]
 output_ns = [0.05, 17.8]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan_en, at the top's arrival in flat timing
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.05, 26.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
