@@ -121,5 +121,8 @@ include flow/handoff.mk
 # Release 1.3 ECO
 include flow/thermal_peak.mk
 
+# Scan enable hold repair on the shipped top
+include flow/scan_hold.mk
+
 # Full sign-off run
 include flow/signoff.mk

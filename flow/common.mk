@@ -36,11 +36,12 @@ $(PLATFORM_STAMP): $(PLATFORM_OVERLAY)/make_tracks.tcl $(PLATFORM_OVERLAY)/fastr
 TOP_FINAL_RESULTS = $(PROJECT_ROOT)/build/pgc_top/results/$(PLATFORM)/pgc_top/eco
 
 # Shipped top
-# Release 1.3 ships the thermal peak ECO's top (variant thermal_peak), whose sign-off runs
-# in its own folder. SHIP_TOP_VARIANT=eco checks and hands off release 1.2's top.
-SHIP_TOP_VARIANT ?= thermal_peak
+# The 8.5 ns release ships the thermal peak ECO's top after the scan enable hold repair
+# (variant scan_hold), whose sign-off runs in the ECO's folder. SHIP_TOP_VARIANT=eco checks
+# and hands off release 1.2's top.
+SHIP_TOP_VARIANT ?= scan_hold
 SHIP_TOP_RESULTS = $(PROJECT_ROOT)/build/pgc_top/results/$(PLATFORM)/pgc_top/$(SHIP_TOP_VARIANT)
-SHIP_TOP_SIGNOFF = $(PROJECT_ROOT)/build/signoff/pgc_top$(if $(filter eco,$(SHIP_TOP_VARIANT)),,_$(SHIP_TOP_VARIANT))
+SHIP_TOP_SIGNOFF = $(PROJECT_ROOT)/build/signoff/pgc_top$(if $(filter eco,$(SHIP_TOP_VARIANT)),,_thermal_peak)
 
 # Routing grid
 # Metal1 to Metal5 tracks sit on the cell grid (0.48 um sites, 3.78 um rows).

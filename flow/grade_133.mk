@@ -19,10 +19,12 @@ override TOP_WORK = $(PROJECT_ROOT)/build/pgc_top_133
 override TOP_OUTPUT = $(PROJECT_ROOT)/build/topflow_133
 override TOP_SIGNOFF_CONFIG = signoff/pgc_top_133.toml
 override TOP_SIGNOFF_OUT = build/signoff/pgc_top_133
-# The grade ships variant antenna: the post-route repair's layout (variant eco) with a diode
-# beside each gate that the stricter antenna deck marks on it (flow/pgc_top_133/antenna_eco.mk).
-override SHIP_TOP_VARIANT = antenna
-override TOP_FINAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pgc_top/antenna
+# The grade ships variant scan_hold: the post-route repair's layout (variant eco) with a diode
+# beside each gate that the stricter antenna deck marks on it (variant antenna,
+# flow/pgc_top_133/antenna_eco.mk) and a delay cell on each scan enable branch short of hold
+# (flow/scan_hold.mk).
+override SHIP_TOP_VARIANT = scan_hold
+override TOP_FINAL_RESULTS = $(TOP_WORK)/results/$(PLATFORM)/pgc_top/scan_hold
 override SHIP_TOP_RESULTS = $(TOP_FINAL_RESULTS)
 override SHIP_TOP_SIGNOFF = $(PROJECT_ROOT)/$(TOP_SIGNOFF_OUT)
 

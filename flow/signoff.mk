@@ -88,12 +88,13 @@ signoff-group-final-views:
 	$(MAKE) -j1 --no-print-directory group-final-views
 
 # Top: from the routed group's views to GDS, the post-route repair, on the grade the antenna
-# ECO, and the chains on the shipped layout
+# ECO and the scan enable hold repair, and the chains on the shipped layout
 signoff-top-build:
 	$(MAKE) -j1 --no-print-directory top-place
 	$(MAKE) -j1 --no-print-directory top-final
 	$(MAKE) -j1 --no-print-directory top-eco
 	$(if $(filter 133,$(GRADE)),$(MAKE) -j1 --no-print-directory top-antenna-eco)
+	$(if $(filter 133,$(GRADE)),$(MAKE) -j1 --no-print-directory top-scan-hold)
 	CHAIN_ODB=$(TOP_FINAL_RESULTS)/6_final.odb CHAIN_LIST="$(TOP_CHAINS)" CHAIN_BLOCKS="$(TOP_CHAIN_BLOCKS)" \
 	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
 	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
@@ -107,10 +108,11 @@ signoff-sources:
 	$(MAKE) -j1 --no-print-directory eco-peak-sources
 
 # Thermal peak ECO: the patched sources and their synthesis, the edit of release 1.2's
-# routed top, and the chains on the changed layout
+# routed top, the scan enable hold repair, and the chains on the shipped layout
 signoff-peak-build:
 	$(MAKE) -j1 --no-print-directory eco-peak
-	CHAIN_ODB=$(PEAK_RESULTS)/6_final.odb CHAIN_LIST="$(TOP_CHAINS)" CHAIN_BLOCKS="$(TOP_CHAIN_BLOCKS)" \
+	$(MAKE) -j1 --no-print-directory top-scan-hold
+	CHAIN_ODB=$(SCAN_HOLD_RESULTS)/6_final.odb CHAIN_LIST="$(TOP_CHAINS)" CHAIN_BLOCKS="$(TOP_CHAIN_BLOCKS)" \
 	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
 	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
 

@@ -2,11 +2,12 @@
 include = "signoff/pgc_top_133.limits.toml"
 design = "designs/pgc_top_133.json"
 
-# The layout is the antenna ECO's (variant antenna: the post-route repair's with a diode
-# beside each gate that the stricter antenna deck marks), synthesized in the base run; the
-# group's views; -D NAME=VALUE reads others
+# The layout is the scan enable hold repair's (variant scan_hold) on the antenna ECO's
+# (variant antenna: the post-route repair's with a diode beside each gate that the stricter
+# antenna deck marks), synthesized in the base run; the group's views; -D NAME=VALUE reads
+# others
 [vars]
-variant = "antenna"
+variant = "scan_hold"
 group_lef = "build/pgc_group_133/results/ihp-sg13g2/pgc_group/base/pgc_group.lef"
 group_gds = "build/pgc_group_133/results/ihp-sg13g2/pgc_group/eco/6_final.gds"
 group_views = "build/pgc_group_133/views"

@@ -2,16 +2,16 @@
 include = "signoff/pgc_top_thermal_peak.limits.toml"
 design = "designs/pgc_top_thermal_peak.json"
 
-# The layout is the ECO's (variant thermal_peak), and the netlist that equiv proves it
-# against is the patched RTL's synthesis in the same variant
+# The layout is the ECO's after the scan enable hold repair (variant scan_hold), and the
+# netlist that equiv proves it against is the patched RTL's synthesis (variant thermal_peak)
 [vars]
-variant = "thermal_peak"
+variant = "scan_hold"
 group_lef = "build/pgc_group/results/ihp-sg13g2/pgc_group/base/pgc_group.lef"
 group_gds = "build/pgc_group/results/ihp-sg13g2/pgc_group/eco/6_final.gds"
 group_views = "build/pgc_group/views"
 
 [files]
-synth = "build/pgc_top/results/ihp-sg13g2/pgc_top/$variant/1_2_yosys.v"
+synth = "build/pgc_top/results/ihp-sg13g2/pgc_top/thermal_peak/1_2_yosys.v"
 odb = "build/pgc_top/results/ihp-sg13g2/pgc_top/$variant/6_final.odb"
 gds = "build/pgc_top/results/ihp-sg13g2/pgc_top/$variant/6_final.gds"
 
@@ -186,15 +186,15 @@ module = "pgc_reg_hub"
 text = ["if (!crossing_up || orphan_q || !response_full) begin"]
 reason = "the hub answers one command at a time and the slave pops every answer before it pushes another command, so the two-entry response FIFO is never full when an answer is ready. After a reset of either domain, held for its 80 ns minimum, the cleared pointers have crossed before the crossing is aligned again"
 
-# The ECO's own cell counts, as eco/thermal_peak/eco.tcl gives them on release 1.2's top:
-# 234 copied gates, 11 registers, one SRAM pin buffer, 28 buffers from the repair after
-# placement and 5 from the repair after the route, and 96 release 1.2 gates of the replaced
-# cones. The count leaves out the 23 antenna diodes (7 of edit 2 and 16 from the antenna
-# repair).
+# The ECO's own cell counts, as eco/thermal_peak/eco.tcl and flow/scan_hold.tcl give them on
+# release 1.2's top: 234 copied gates, 11 registers, one SRAM pin buffer, 28 buffers from the
+# repair after placement and 5 from the repair after the route, one scan enable delay cell,
+# and 96 release 1.2 gates of the replaced cones. The count leaves out the 23 antenna diodes
+# (7 of edit 2 and 16 from the antenna repair).
 [[goal]]
 figure = "cells_added"
-min = 279
-max = 279
+min = 280
+max = 280
 
 [[goal]]
 figure = "cells_removed"

@@ -830,19 +830,31 @@ check_antennas
 # Repair what the route left over its limits
 # A new gate that the legalizer puts on the far side of an SRAM from its loads gets a
 # detour that the placement estimate did not see. Up to two rounds buffer and size the
-# changed nets on parasitics extracted from their routes, legalize the new cells and
-# route the nets that changed again.
+# changed nets on parasitics extracted from their routes, legalize the new cells and route
+# the nets that changed again. The extraction runs in a process of its own on a copy of the
+# database, since it rewrites every wire of the database that it reads in a form that a
+# later detailed route cannot read (DRT-1010) and the routing check marks as short of area.
 proc route_violations {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
 }
 
-define_process_corner -ext_model_index 0 X
+proc extract_copy {round} {
+  set base $::env(OBJECTS_DIR)/6_0_peak_round_$round
+  write_db $base.odb
+  set handle [open $base.tcl w]
+  puts $handle "read_db $base.odb"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $base.spef"
+  close $handle
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads 4 $base.tcl > $base.log 2>@1
+  read_spef $base.spef
+}
+
 for {set round 0} {$round < 2} {incr round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/6_0_peak_round.spef
-  read_spef $::env(OBJECTS_DIR)/6_0_peak_round.spef
+  extract_copy $round
   set violations [route_violations]
   puts "ECO: route round $round, $violations pins over their slew, load or fanout limit"
   if {!$violations} {
@@ -920,6 +932,7 @@ puts "ECO: stage took [expr {[clock seconds] - $stage_start}] s"
 
 # Report on parasitics extracted from the new routes
 if {[env_var_exists_and_non_empty RCX_RULES]} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/6_0_peak.spef
   read_spef $::env(OBJECTS_DIR)/6_0_peak.spef
