@@ -1,10 +1,12 @@
-Release 1.3 ECO
-===============
+ECO on release 1.2's top
+========================
 
-Release 1.3 adds the read-only top register ``THERM_PEAK`` (0x44), which holds the highest
-sensor result since the thermal controller was enabled (see "Thermal sensor and pause" in
-:doc:`interface`). The change is made as an ECO named ``thermal_peak`` on release 1.2's
-routed and repaired top. The groups, the ports and every other register are unchanged.
+The 8.5 ns release is built as an ECO named ``thermal_peak`` on release 1.2's routed and
+repaired top. It adds the read-only top register ``THERM_PEAK`` (0x44), which holds the
+highest sensor result since the thermal controller was enabled (see "Thermal sensor and
+pause" in :doc:`interface`), and two repairs of the top's RTL: the thermal controller's
+pause request comes only from an enabled controller, and ``sts_busy`` rises at a resume
+taken in stopped. The groups, the ports and every other register are unchanged.
 
 Sources
 -------
@@ -28,9 +30,18 @@ changes are patches that ``make eco-peak-sources`` applies to a copy under
      - the reference model's ``THERM_PEAK``
    * - ``eco/thermal_peak/tb.patch``
      - the testbench's ``thermal_peak`` test
+   * - ``eco/top_repairs/rtl.patch``
+     - ``pgc_thermal_ctrl`` loads the pause request from ``alarm_q && pause_enable_q &&
+       ctrl_enable_q``, so a ``THERM_CTRL`` write that disables the controller drops the
+       request at the next edge with any ``pause_enable``. ``pgc_run_ctrl`` raises
+       ``sts_busy`` at a resume taken in stopped, which enters run or paused whether or not
+       it issues a vector.
+   * - ``eco/top_repairs/tb.patch``
+     - the testbench's ``pause_resume`` test
 
-The design description ``designs/pgc_top_thermal_peak.json`` lists the three patched RTL
-files from the copy and the others from ``rtl/``.
+The repairs' patches apply after the peak's. The design description
+``designs/pgc_top_thermal_peak.json`` lists the four patched RTL files from the copy and the
+others from ``rtl/``. The 133 MHz grade's levels read the same copy.
 
 Register logic
 --------------
@@ -75,6 +86,12 @@ named in the script:
    * - register hub
      - ``state_q[6:0]``, ``therm_req``, ``node_down_valid``, the down clock gate's enable
      - 0x44 goes to the thermal controller and no longer to the configuration node
+   * - thermal controller
+     - ``pause_q`` (``therm_pause`` in the synthesis)
+     - the pause request needs the controller enabled
+   * - run control
+     - ``sts_busy_q`` (``sts_busy``)
+     - busy rises at a resume taken in stopped
 
 ``eco/thermal_peak/eco.tcl`` then edits the routed top in the flow's environment, with the
 flow's global-routing layers and adjustments:
@@ -94,8 +111,9 @@ flow's global-routing layers and adjustments:
    marks in the top's own routing. A guarded net that reaches SRAM pins also gets a
    ``sg13g2_buf_4`` at their centre, which drives the pins and their diodes, since an
    SRAM input allows only 0.595 ns of slew.
-3. New cells start at the centre of the cells that share their nets and are legalized
-   with every release 1.2 cell locked, so none of those moves.
+3. A new gate that feeds a release 1.2 register's data input starts at that register.
+   The other new cells start at the centre of the cells that share their nets. All are
+   legalized with every release 1.2 cell locked, so none of those moves.
 4. Each new register is put on the nearest leaf of the register tree that is not behind a
    clock gate, feeds registers only and has a sink to spare under the fanout limit of 8.
    Its reset is the nearest copy of the pattern-domain reset.
@@ -104,17 +122,25 @@ flow's global-routing layers and adjustments:
 6. Only nets whose pins changed are routed again (incremental global route, their wires
    destroyed, then detailed route). Slew, load and hold are repaired with every unchanged
    net held, so the repair can only buffer the new and changed nets and size their cells.
-   Antennas, fill and the GDS follow, and the stage stops with an error if any pin is
+   Antennas follow. A new gate that the legalizer puts on the far side of an SRAM from
+   its loads gets a detour that the placement estimate does not see, so up to two rounds
+   then repair the changed nets on parasitics estimated from their global routes and route
+   them again. Fill and the GDS follow, and the stage stops with an error if any pin is
    then over its slew, load or fanout limit on the flow's extraction.
+
+``make top-scan-hold`` then gives the scan enable branches that are short of hold in
+``shift`` a delay cell each (``flow/scan_hold.tcl``, variant ``scan_hold``), which is the
+shipped layout (:doc:`plan`, "Scan enable").
 
 Sign-off
 --------
 
 ``signoff/pgc_top_thermal_peak.toml`` includes the specification's limits for the changed
-top (``signoff/pgc_top_thermal_peak.limits.toml``, which includes the top's), and holds
-the release 1.2 layout as ``[frozen]``. It keeps ports, pins, pin order, outline,
-placement and clock tree. The removed cells and the new registers, which are new clock
-sinks, are listed under ``except``. Added cells count against no kept item, and their
-names all carry ``peak_eco`` or the new registers' names. The goals hold ``cells_added``,
+top (``signoff/pgc_top_thermal_peak.limits.toml``, which includes the top's), reads the
+layout of variant ``scan_hold``, and holds the release 1.2 layout as ``[frozen]``. It keeps
+ports, pins, pin order, outline, placement and clock tree. The removed cells and the new
+registers, which are new clock sinks, are listed under ``except``. Added cells count against
+no kept item, and their names all carry ``peak_eco``, ``scan_hold`` or the new registers'
+names. The goals hold ``cells_added``,
 ``cells_removed`` and ``cells_moved`` at the counts that the script gives. ``equiv`` proves the changed layout
 against the patched RTL's synthesis, and ``rtl`` against the patched RTL.

@@ -1008,13 +1008,64 @@ sign-off with the ECO's sensor model, with the switches at slot edges 11 or 12 (
 or 9 (disable) and 8 or 9 (reads). Not run: ``gatesim``, which also builds the bench with
 the macro's model, and the run at any other ``pat_clk`` period.
 
+Pause and resume run
+--------------------
+
+The top's repairs (``eco/top_repairs``) come with the run ``pause_resume``, which
+``eco/top_repairs/tb.patch`` adds to the patched bench in ``build/eco/thermal_peak``. Its
+steps check only the ports and registers read over AHB, so they run unchanged on both
+netlists, and they take their edges from ``pat_clk`` edges that the bench counts and from
+what the design shows at its pins, so they serve 8.5 ns and 7.5 ns alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - what is checked
+   * - disable writes with ``pause_enable`` across the vector grid
+     - At period 4, with the alarm set and ``THERM_CTRL`` = 1, writes of ``THERM_CTRL`` = 2
+       at two ``pat_clk`` phases, in groups of six between which a stop and a resume move
+       the vector grid, until every offset of the grid has met a write at each phase. Every
+       vector start is 4 cycles after the one before, ``sts_paused`` never rises, and a
+       sweep that misses an offset fails.
+   * - pause end by a disable and by a ``pause_enable`` clear
+     - In a pause with ``THERM_CTRL`` = 3, a write of 2 and, in another pause, a write of 1 at
+       the same phase end the pause and issue the next vector at the same edge after the
+       write, and the issue comes 0 to 4 cycles after the pause ends.
+   * - resume into paused
+     - With ``THERM_CTRL`` = 3 and the run stopped, ``THERM_ALARM`` is lowered to the
+       sensor's code and ``run_resume`` pulsed at edge R. ``sts_busy`` is 1 from R+1 until
+       the edge at which ``sts_done`` rises, ``sts_paused`` is 1 at R+1, ``STATUS`` reads
+       state 3 with busy and paused set, and after the release the next vector comes within
+       4 cycles and the run ends in done with ``VECTOR_COUNT`` = 12.
+   * - resume after the last vector
+     - A program of one literal, a repeat of 2 and END at period 8, stopped 5 cycles after
+       the last period. ``sts_busy`` falls and ``sts_paused`` rises 16 cycles after the last
+       period, and after ``run_resume`` at R, ``sts_busy`` is 1 from R+1 until done,
+       ``sts_paused`` falls at R+1, ``STATUS`` reads state 2 with busy set, and no vector
+       follows.
+
+On the RTL without ``eco/top_repairs/rtl.patch`` the run fails all four steps at 8.5 ns and
+at 7.5 ns, with 16 misses, among them::
+
+    BENCH FAIL disable writes with pause_enable across the vector grid: write 1 of the sweep: sts_paused rises at its address edge + 11 (11160.5 ns, pattern edge 1488)
+    BENCH FAIL pause end by a disable and by a pause_enable clear: a disable (THERM_CTRL 3 -> 2) ends the pause at its address edge + 12 and issues at + 12, a pause_enable clear (THERM_CTRL 3 -> 1) at + 11 and + 11 (43470.3 ns, pattern edge 5796)
+    BENCH FAIL resume into paused: resume with the alarm set: sts_busy is 0 at edge R+1, resume taken at R (sts_paused 1) (63128.0 ns, pattern edge 8417)
+    BENCH FAIL resume after the last vector: resume with no vector left: sts_busy is 0 at edge R+1, resume taken at R (sts_paused 0) (76470.5 ns, pattern edge 10196)
+
+With the patch it passes at both periods in under half a second (84 µs simulated at 8.5 ns),
+and with seeds 1 to 12 every faulty run still failed all four steps and every repaired run
+passed. The run does not check that ``THERM_CODE`` bit 17 and ``STATUS`` bit 6 clear one and
+two edges after the disable edge, which no read can reach in time.
+
 The 133 MHz grade
 -----------------
 
 The grade is tested with the same bench, release 1.3's ``tb/`` with the thermal peak ECO's
 patch, with ``+period_ns=7.5`` on every run (sign-off adds it from the design description's
 period). The group is tested where it stands in the top's bench, so both levels run the same
-eleven runs. Ten of them pass at 7.5 ns, on the RTL and on both levels' synthesized and final
+twelve runs. Eleven of them pass at 7.5 ns, on the RTL and on both levels' synthesized and final
 netlists, with the same figures as at 8.5 ns: ``vector_gap_cycles`` 4, ``drive_latency_cycles``
 5 and ``drive_latency_spread_cycles`` 0.
 
