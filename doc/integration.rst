@@ -460,7 +460,11 @@ means that the top holds the data past the group's mean clock edge.
      - in, out
      - 5.20 (17.80 in ``shift``)
      - 0.10
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - in
+     - held at 0 in ``func``, 26.0 in ``shift``
+     - 0.10
+   * - ``test_mode``
      - in
      - held at 0 in ``func``, 17.80 in ``shift``
      - 0.10

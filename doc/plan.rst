@@ -579,6 +579,30 @@ registers on the free clock 53. They load at most once a conversion, but a gate 
 own would need its enable logic and a leaf buffer for 11 clock pins, and the ECO hangs
 them on existing register leaves that have a sink to spare (:doc:`eco`).
 
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` drives the scan select of every scan flip-flop and the test enable of every
+clock gate, about 15,300 pins in all. It is held at 0 by case analysis in ``func`` and is
+timed from its pin in ``shift``, where the tester switches it within 16.0 ns of the 40 ns
+period. The top's flow leaves it false, so its net is buffered for fanout and slew alone,
+as a chain of ``sg13g2_buf_1`` branches that reaches the group pins 9.0 to 9.4 ns after the
+die pin on release 1.2's top. The groups therefore take it at 26.0 ns in ``shift``, apart
+from the scan inputs' 17.8 ns, and their own trees have the rest of the period. The 8.5 ns
+group's flow times it with the test inputs' 5.2 ns, which gives a tree of 2.1 ns. The grade
+group's flow times it against the same 3.05 ns, since without a figure it is buffered as a
+chain of 48 buffers, 18.5 ns deep.
+
+Near the die pin the chain's first branches reach a few scan flip-flops of the vector memory
+with less hold than the rest: 0.027 ns at the fast corner on release 1.2's top alone, and
+-0.029 ns in flat timing of the grade's first build. ``make top-scan-hold``
+(``flow/scan_hold.tcl``) reads the shipped top with the shift SDC and sign-off's parasitics,
+and moves every endpoint of ``scan_en`` with under 0.15 ns of hold at the top alone onto a
+branch behind an ``sg13g2_dlygate4sd1_1``, one for each net that reaches such endpoints. The
+margin covers the 0.07 ns by which flat timing reads these paths shorter than the top alone,
+and 0.05 ns more. Only the delay cells are placed and only the changed nets are routed
+again, and its variant ``scan_hold`` is the shipped top of both releases.
+
 Clock tree
 ----------
 
@@ -715,8 +739,8 @@ the same figures as in ``func`` at every spine-side pin, and the shift SDC keeps
 functional budgets there. ``pat_rst_n`` is held by case analysis at the top in ``shift`` and
 keeps its functional budget. The scan ports carry the top's own port budget (3.4 ns in
 ``func``, 16 ns of the 40 ns shift period) and the route from the south edge, so they take
-the most of the period. ``scan_en`` and ``test_mode`` are static in both modes and share the
-scan inputs' budget.
+the most of the period. ``test_mode`` is static in both modes and shares the scan inputs'
+budget, and ``scan_en`` takes 26.0 ns in ``shift`` ("Scan enable").
 
 A negative ``-min`` means that the top's registers need the data held past the group's mean
 clock edge: the top captures the events later than the group launches them, so the group
@@ -893,11 +917,10 @@ fast one. Each ``-max`` is the worst late figure over the four copies and both c
      - 2.90
 
 The group's share is 7.5 ns less the budget and the 0.25 ns setup uncertainty. ``scan_en`` and
-``test_mode`` share the scan inputs' budget, which would leave ``scan_en`` 1.85 ns to reach
-all 3,050 scan flip-flops. Both are held at 0 by case analysis in ``func``, so only the flow
-sees those paths, where they are false paths, and ``shift`` times them against 17.8 ns. The
-shift SDC keeps the functional budgets at the spine-side pins and 17.8 ns at the scan ports,
-as in release 1.3. Flat timing of the grade's own layouts (``make checks-flat GRADE=133``)
+``test_mode`` are held at 0 by case analysis in ``func``. The flow makes ``test_mode``'s paths
+false and times ``scan_en`` against 3.05 ns, so that its repair builds a tree ("Scan enable").
+The shift SDC keeps the functional budgets at the spine-side pins, 17.8 ns at the scan ports
+and ``test_mode``, as in release 1.3, and 26.0 ns at ``scan_en``. Flat timing of the grade's own layouts (``make checks-flat GRADE=133``)
 confirms the set, and the budgets are measured again whenever either level is routed again.
 
 SRAM clock offset
