@@ -205,7 +205,8 @@ wire.
 and the sensor's, both netlists, and links ``pgc_top``, whose netlist holds four
 instances of the module ``pgc_group``. It reads the top's SPEF and the group's SPEF for
 each copy with ``read_spef -path u_groupN``, and the mode's SDC as sign-off reads it, with
-``scan_en`` and ``test_mode`` held low in ``func``. The clocks are propagated.
+``scan_en`` and ``test_mode`` held low in ``func``, and in ``shift`` ``test_mode`` and the resets
+held high and ``scan_en`` timed from its pin through both levels. The clocks are propagated.
 
 Note that the SPEF files are read once, after the SDC. A second reading with ``-path``
 adds to the first and doubles every group net's load, and a second reading of the top's
