@@ -72,9 +72,9 @@ set_output_delay {*}$pat_outside -max 17.80 $test_outputs
 set_output_delay {*}$pat_outside -min 0.05 $test_outputs
 
 # Scan enable
-# The top's scan_en reaches the group pins through its own buffers, up to 25.9 ns after each
-# copy's mean clock arrival in flat timing, so the group takes 26.0 ns. The pin is left free,
+# The top's scan_en reaches the group pins through its own buffers, up to 27.0 ns after each
+# copy's mean clock arrival in flat timing, so the group takes 27.5 ns. The pin is left free,
 # so its paths to every scan multiplexer and clock gate are timed, and the functional paths
 # that it would deselect are timed at the shift period as well.
-set_input_delay {*}$pat_outside -max 26.0 [get_ports scan_en]
+set_input_delay {*}$pat_outside -max 27.5 [get_ports scan_en]
 set_input_delay {*}$pat_outside -min 0.05 [get_ports scan_en]

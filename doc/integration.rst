@@ -462,7 +462,7 @@ means that the top holds the data past the group's mean clock edge.
      - 0.10
    * - ``scan_en``
      - in
-     - held at 0 in ``func``, 26.0 in ``shift``
+     - held at 0 in ``func``, 27.5 in ``shift``
      - 0.10
    * - ``test_mode``
      - in

@@ -587,8 +587,10 @@ clock gate, about 15,300 pins in all. It is held at 0 by case analysis in ``func
 timed from its pin in ``shift``, where the tester switches it within 16.0 ns of the 40 ns
 period. The top's flow leaves it false, so its net is buffered for fanout and slew alone,
 as a chain of ``sg13g2_buf_1`` branches that reaches the group pins 9.0 to 9.4 ns after the
-die pin on release 1.2's top. The groups therefore take it at 26.0 ns in ``shift``, apart
-from the scan inputs' 17.8 ns, and their own trees have the rest of the period. The 8.5 ns
+die pin on release 1.2's top. In flat timing it reaches them up to 25.9 ns after each copy's
+mean clock arrival on release 1.3.2 and up to 27.0 ns on release 1.4.1, so the groups take
+it at 27.5 ns in ``shift``, apart from the scan inputs' 17.8 ns, and their own trees have the
+rest of the period. The 8.5 ns
 group's flow times it with the test inputs' 5.2 ns, which gives a tree of 2.1 ns. The grade
 group's flow times it against the same 3.05 ns, since without a figure it is buffered as a
 chain of 48 buffers, 18.5 ns deep.
@@ -740,7 +742,7 @@ functional budgets there. ``pat_rst_n`` is held by case analysis at the top in `
 keeps its functional budget. The scan ports carry the top's own port budget (3.4 ns in
 ``func``, 16 ns of the 40 ns shift period) and the route from the south edge, so they take
 the most of the period. ``test_mode`` is static in both modes and shares the scan inputs'
-budget, and ``scan_en`` takes 26.0 ns in ``shift`` ("Scan enable").
+budget, and ``scan_en`` takes 27.5 ns in ``shift`` ("Scan enable").
 
 A negative ``-min`` means that the top's registers need the data held past the group's mean
 clock edge: the top captures the events later than the group launches them, so the group
@@ -920,8 +922,9 @@ The group's share is 7.5 ns less the budget and the 0.25 ns setup uncertainty. `
 ``test_mode`` are held at 0 by case analysis in ``func``. The flow makes ``test_mode``'s paths
 false and times ``scan_en`` against 3.05 ns, so that its repair builds a tree ("Scan enable").
 The shift SDC keeps the functional budgets at the spine-side pins, 17.8 ns at the scan ports
-and ``test_mode``, as in release 1.3, and 26.0 ns at ``scan_en``. Flat timing of the grade's own layouts (``make checks-flat GRADE=133``)
-confirms the set, and the budgets are measured again whenever either level is routed again.
+and ``test_mode``, as in release 1.3, and 27.5 ns at ``scan_en``. Flat timing of the grade's
+own layouts (``make checks-flat GRADE=133``) confirms the set, and the budgets are measured
+again whenever either level is routed again.
 
 SRAM clock offset
 ~~~~~~~~~~~~~~~~~

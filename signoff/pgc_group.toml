@@ -161,7 +161,7 @@ load_ff = 20
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.1, 26.0]
+input_ns = [0.1, 27.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
