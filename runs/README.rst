@@ -366,3 +366,43 @@ figures.
      - 0 router markers, 0 DRC, LVS clean; no gate over 200 on the stricter antenna deck
      - 344,054 (group), 318,217 (top)
      - ``grade_133.rst``
+   * - grade build with the top's repairs and ``scan_en`` timed
+     - both levels, 77046ea, 7.5 ns
+     - ``make signoff``, flat timing, checks
+     - +0.023 (group), +0.481 (top), -7.841 (flat, shift)
+     - -7183 (flat, shift)
+     - +0.076 (group), +0.047 (top), -0.029 (flat, shift)
+     - 0
+     - ``signoff`` routing, DRC and LVS clean; 2 nets guarded by the antenna ECO
+     - 344,054 (group)
+     - ``top_repairs.rst``
+   * - ECO trials with the repaired roots
+     - pgc_top, release 1.2's layout, 8.5 ns
+     - ``make eco-peak`` (5 trials)
+     - -
+     - -
+     - -
+     - -
+     - 22, 14, 14 then 0, stopped, 14 then 0 pins over their limits
+     - -
+     - ``top_repairs.rst``
+   * - release 1.3.2 run
+     - both levels, bfda96f, 8.5 ns
+     - ``make signoff-release-1.3.2`` (``pgc_group eco``, ``pgc_top scan_hold``), flat timing, checks
+     - +0.797 (group), +1.166 (top), +0.980 (flat)
+     - 0
+     - +0.070 (group), +0.068 (top), +0.047 (flat, shift)
+     - 0
+     - ``signoff`` routing, DRC and LVS clean; no gate marked on the stricter antenna deck
+     - 341,016 (group), 317,540 (top)
+     - ``top_repairs.rst``
+   * - release 1.4.1 run
+     - both levels, bfda96f, 7.5 ns
+     - ``make signoff`` (``pgc_group_133 eco``, ``pgc_top_133 scan_hold``), flat timing, checks
+     - +0.101 (group), +0.477 (top), +0.261 (flat)
+     - 0
+     - +0.043 (group), +0.072 (top), +0.052 (flat)
+     - 0
+     - ``signoff`` routing, DRC and LVS clean; no gate marked on the stricter antenna deck; group port skew 0.534 ns
+     - 345,347 (group), 319,964 (top)
+     - ``top_repairs.rst``
