@@ -6,29 +6,29 @@ pgc_group,cell_area_um2,341016
 pgc_group,core_area_um2,1.1106e+06
 pgc_group,die_area_um2,1.12884e+06
 pgc_group,excepted_endpoints,0
-pgc_group,exceptions,2
+pgc_group,exceptions,1
 pgc_group,hold_slack_ns,0.069528
 pgc_group,period_ns,8.5
 pgc_group,power_mw,6.72466
 pgc_group,setup_slack_ns,0.796987
 pgc_group,synth_cells,15763
-pgc_group,timed_endpoints,19342
+pgc_group,timed_endpoints,22520
 pgc_group,wire_length_um,1.31131e+06
 pgc_group_133,bench_drive_latency_cycles,5
 pgc_group_133,bench_drive_latency_spread_cycles,0
 pgc_group_133,bench_vector_gap_cycles,4
-pgc_group_133,cell_area_um2,344054
+pgc_group_133,cell_area_um2,345347
 pgc_group_133,core_area_um2,1.1106e+06
 pgc_group_133,die_area_um2,1.12884e+06
 pgc_group_133,excepted_endpoints,0
-pgc_group_133,exceptions,2
-pgc_group_133,hold_slack_ns,0.075833
+pgc_group_133,exceptions,1
+pgc_group_133,hold_slack_ns,0.04308
 pgc_group_133,period_ns,7.5
-pgc_group_133,power_mw,7.55262
-pgc_group_133,setup_slack_ns,0.022938
+pgc_group_133,power_mw,7.55799
+pgc_group_133,setup_slack_ns,0.10052
 pgc_group_133,synth_cells,15763
-pgc_group_133,timed_endpoints,19342
-pgc_group_133,wire_length_um,1.3043e+06
+pgc_group_133,timed_endpoints,22520
+pgc_group_133,wire_length_um,1.32164e+06
 pgc_top,bench_drive_latency_cycles,5
 pgc_top,bench_drive_latency_spread_cycles,0
 pgc_top,bench_vector_gap_cycles,4
@@ -49,34 +49,34 @@ pgc_top,wire_length_um,1.21165e+06
 pgc_top_133,bench_drive_latency_cycles,5
 pgc_top_133,bench_drive_latency_spread_cycles,0
 pgc_top_133,bench_vector_gap_cycles,4
-pgc_top_133,cell_area_um2,318217
+pgc_top_133,cell_area_um2,319964
 pgc_top_133,core_area_um2,6.42314e+06
 pgc_top_133,die_area_um2,6.4635e+06
 pgc_top_133,die_aspect,1.28362
 pgc_top_133,excepted_endpoints,400
 pgc_top_133,exceptions,21
-pgc_top_133,hold_slack_ns,0.068126
+pgc_top_133,hold_slack_ns,0.072157
 pgc_top_133,max_delays_ns,7.5
 pgc_top_133,period_ns,7.5
-pgc_top_133,power_mw,42.5527
-pgc_top_133,setup_slack_ns,0.451467
-pgc_top_133,synth_cells,10521
-pgc_top_133,timed_endpoints,19020
-pgc_top_133,wire_length_um,1.21376e+06
+pgc_top_133,power_mw,42.7709
+pgc_top_133,setup_slack_ns,0.476631
+pgc_top_133,synth_cells,10508
+pgc_top_133,timed_endpoints,22211
+pgc_top_133,wire_length_um,1.20835e+06
 pgc_top_thermal_peak,bench_drive_latency_cycles,5
 pgc_top_thermal_peak,bench_drive_latency_spread_cycles,0
 pgc_top_thermal_peak,bench_vector_gap_cycles,4
-pgc_top_thermal_peak,cell_area_um2,317061
+pgc_top_thermal_peak,cell_area_um2,317540
 pgc_top_thermal_peak,core_area_um2,6.42314e+06
 pgc_top_thermal_peak,die_area_um2,6.4635e+06
 pgc_top_thermal_peak,die_aspect,1.28362
 pgc_top_thermal_peak,excepted_endpoints,400
 pgc_top_thermal_peak,exceptions,21
-pgc_top_thermal_peak,hold_slack_ns,0.068048
+pgc_top_thermal_peak,hold_slack_ns,0.068053
 pgc_top_thermal_peak,max_delays_ns,8.5
 pgc_top_thermal_peak,period_ns,8.5
-pgc_top_thermal_peak,power_mw,38.2502
-pgc_top_thermal_peak,setup_slack_ns,1.15514
-pgc_top_thermal_peak,synth_cells,10521
-pgc_top_thermal_peak,timed_endpoints,19020
-pgc_top_thermal_peak,wire_length_um,1.22584e+06
+pgc_top_thermal_peak,power_mw,38.2519
+pgc_top_thermal_peak,setup_slack_ns,1.16559
+pgc_top_thermal_peak,synth_cells,10508
+pgc_top_thermal_peak,timed_endpoints,22211
+pgc_top_thermal_peak,wire_length_um,1.22886e+06

@@ -155,5 +155,9 @@ there, but ``signoff``'s clocks check allows 0.5 ns at port registers, and the r
 every register. It is listed in ``signoff/pending``. A delay on that gate's branch, or a build
 that balances it with the other gates, would close it, and neither was tried.
 
-Not run: ``make handoff`` on the grade, and coverage and mutants at 7.5 ns (bench fault).
+After both groups' sign-off was run again on 174f2f4 with the 27.5 ns budget (release 1.3.2's
+group ``SIGNOFF PASS``, 29 passed, shift setup +9.47 ns; the grade's ``SIGNOFF OPEN``, 24
+passed, +9.28 ns), ``make handoff`` and ``make handoff-release-1.3.2`` passed all 8 steps in
+the same checkouts, and the hand-off SDCs carry ``scan_en`` at 16.0 ns on the top and 27.5 ns
+on the group. Coverage and mutants were not judged at 7.5 ns (bench fault).
 

@@ -1,8 +1,8 @@
 # dachstein-pgc
 
 dachstein-pgc is the pattern expander and response compactor of a burn-in board driver
-chip, in IHP SG13G2, in two speed grades: 117.6 MHz (8.5 ns, release 1.3.1) and 133.3 MHz
-(7.5 ns, the 133 MHz grade of release 1.4). The host loads compressed stimulus over
+chip, in IHP SG13G2, in two speed grades: 117.6 MHz (8.5 ns, release 1.3.2) and 133.3 MHz
+(7.5 ns, the 133 MHz grade, release 1.4.1). The host loads compressed stimulus over
 AHB-Lite; the top level `pgc_top` expands it into one 54-bit vector per period of 4 to 64
 cycles and broadcasts it to four socket-group partitions `pgc_group`, each of which drives
 32 channels with cycle-resolution edges and compacts 64 compare inputs into eight MISRs.
@@ -12,7 +12,7 @@ sensor, in two levels: the group is hardened once and placed four times.
 ![routed top of the 133 MHz grade](doc/images/pgc_top_133_routed.png)
 
 The picture is the routed top of the 133 MHz grade (`make top-image-routed GRADE=133`, from
-the GDS of the release 1.4 run on c7968f1): the four groups at the corners, the spine between them with
+the GDS of the release 1.4.1 run on bfda96f): the four groups at the corners, the spine between them with
 the SRAM stacks (banks 0 and 1 in the north, the fail log and banks 2 and 3 in the south), the
 sensor at the north edge, and the TopMetal2 supply stripes running east to west. Release
 1.3's routed top is in `doc/images/pgc_top_routed.png`, its group in
@@ -21,70 +21,101 @@ sensor at the north edge, and the TopMetal2 supply stripes running east to west.
 
 ## State
 
-Release **1.4** is c7968f1: the 133 MHz grade, the same block with `pat_clk` at 7.5 ns, drop-in
-at release 1.3's outline and ports. Both levels are built again from release 1.3's RTL (the
-group from `rtl/`, the top with the thermal peak ECO's patches), with their own constraints,
-configurations and sign-off (`designs/*_133.json`, `constraints/*_133_*.sdc`,
-`flow/pgc_group_133/`, `flow/pgc_top_133/`, `signoff/*_133.toml`), and `make ... GRADE=133`
-runs any level target, check or hand-off on them (`flow/grade_133.mk`). The grade's plan,
-budgets and SRAM clock offset are in `doc/plan.rst` ("133 MHz grade"), its review in
-`doc/design_review.rst` (rows G1 to G14), its runs in `runs/grade_133.rst`, and what it
-changes for the chip in `doc/integration.rst`. The grade's top ends with a scripted antenna
-ECO on its routed and repaired layout: each net on which the stricter antenna deck marks a
-gate gets a diode at every input and is routed again (`make top-antenna-eco GRADE=133`,
-`flow/pgc_top_133/antenna_eco.mk`; `doc/plan.rst`, "Antenna ECO on the top").
+Two releases are handed off, and both build from this head: release **1.4.1**, the 133 MHz
+grade, and release **1.3.2** at 8.5 ns. They carry two repairs of the top's RTL and time the
+scan enable in `shift`:
 
-One `make signoff` on a clean checkout of c7968f1 (2 hours 32 minutes, beside CI) built both
-levels of the grade to GDS and ended `SIGNOFF OPEN` on `signoff/pgc_group_133.toml` and
-`signoff/pgc_top_133.toml`, not `SIGNOFF PASS`. Every check of both levels passes except those
-that need the bench's `thermal_peak` run, which fails at 7.5 ns on a fault of the bench (below);
-they stand in `signoff/pending`. Timing, clocks, electrical rules, DRC, LVS, equivalence,
-crossings, the frozen ports and outline, power, IR drop and the goals pass on both levels.
-Every other step of the run passed: flat timing across both levels meets at both corners in
-both modes, every project check passes on the grade, the stricter antenna deck among them with
-no gate marked on either level, and so do the netlist simulations. The antenna ECO put 4
-diodes on the 2 nets whose gates the deck marked at 200.9 and 200.4 on the repaired top. The
-grade is not signed off, on the bench fault alone. `make handoff` in the same checkout built
-and checked the grade's views (8 of 8 steps pass: GDS, LEF, Liberty at three corners with
-early views, flat netlist with the scan shift through all 20 chains, SPEF, SDC by mode). The
-grade's top LEF has release 1.3.1's size and the same shapes for all 663 signal pins, as a
-comparison of this run's hand-off LEF with release 1.3.1's showed. Later commits add only documents and the run's records. The first release run, on 405c0f2,
-gave the same figures but for the two antenna marks (`runs/grade_133.rst`).
+- A `THERM_CTRL` write that disables the thermal controller and sets `pause_enable` no longer
+  pauses the run for one cycle. The pause request is the alarm of an enabled controller, so
+  a disable drops it at the next edge with any `pause_enable`.
+- A resume taken in stopped raises `sts_busy` at the next edge, also when it enters paused or
+  has no vector left to issue.
+- `scan_en` is timed from its pin in `shift` at both levels, in flat timing and in the
+  hand-off SDC: 16.0 ns at the die pin and 27.5 ns at the group pins. The grade group's flow
+  builds its tree, and a scripted stage on both tops (`make top-scan-hold`) gives the branch
+  that reaches scan flip-flops too early a delay cell.
 
-The bench fault: the `thermal_peak` run's last steps time a sensor result and a `THERM_PEAK`
-read against one exact `pat_clk` edge, in slots of 17 `fab_clk` and 40 `pat_clk` cycles that
-are equal only at 8.5 ns (`eco/thermal_peak/tb.patch`), and the bench stops with a miss at
-7.5 ns. Its earlier steps and the ten other runs pass at 7.5 ns, on the RTL and both netlists.
-The grade leaves the bench as it is, so `bench`, `gatesim`, `coverage` and `mutants` of both
-levels and the top's `levels` stay open on it (`doc/verification.rst`, "The 133 MHz grade").
+The RTL and bench changes are patches in `eco/top_repairs/`, which `make eco-peak-sources`
+applies after the thermal peak ECO's (`doc/eco.rst`), so release 1.2's RTL and bench stay as
+they are. The bench's new run `pause_resume` fails 16 checks without the RTL patch and passes
+with it, at 8.5 ns and at 7.5 ns (`doc/verification.rst`, "Pause and resume run"). The scan
+enable's budgets and the hold stage are in `doc/plan.rst` ("Scan enable"), and the runs that
+decided them in `runs/top_repairs.rst`.
 
-Release **1.3.1** (fb17b53) stays the signed-off release, at 8.5 ns. `make
-signoff-release-1.3.1` builds and signs off its levels from this head: it ended `SIGNOFF PASS`
-on `pgc_group` (29 passed) and `pgc_top_thermal_peak` (31 passed), with every project check
-and simulation passing, on a clean checkout of 2ea3a03 (06:13 to 08:29, 2 hours 16 minutes,
-beside CI), whose release 1.3.1 files are those of the head; earlier on 5b431ea and 7dacb83 as
-well. `make handoff-release-1.3.1` writes its views. Release 1.3 (942bca7) and release
-1.2 (b66edaa) stay buildable as before (below).
+Release **1.4.1** is 174f2f4. Its top is built again from the patched sources, on release
+1.3's outline and release 1.2's ports, and its group is built again with its flow timing
+`scan_en`. One `make signoff` on a clean checkout of bfda96f (18:48 to 20:52, beside release
+1.3.2's run) built both levels to GDS. It ended `SIGNOFF OPEN` on `signoff/pgc_top_133.toml`
+(26 passed) and `SIGNOFF FAIL` on `signoff/pgc_group_133.toml` on one item: the rebuilt
+group meets setup, hold and recovery everywhere, but 3 of its 3,050 port registers reach
+their clock 0.534 ns from the mean at the slow corner, over the 0.5 ns that `signoff` allows.
+Every other check of both levels passes but those of the bench fault (below). Flat timing
+across both levels meets at both corners in both modes with `scan_en` timed, every project
+check passes on the grade, the stricter antenna deck among them with no gate marked on
+either level, and so do the netlist simulations. The port skew is now listed in
+`signoff/pending`, and the group's sign-off run again on 174f2f4 in the same checkout, with
+the 27.5 ns `scan_en` budget, ended `SIGNOFF OPEN` (24 passed, shift setup +9.28 ns). `make
+handoff` then passed all 8 steps, and its SDC carries `scan_en`'s shift budgets.
 
-| 133 MHz grade | specification | release 1.4 (7.5 ns) | release 1.3 (8.5 ns) |
+Release **1.3.2** is 174f2f4. It is release 1.2's layouts with the ECO `thermal_peak` on
+release 1.2's routed top, which now copies the repaired cones as well, and the scan enable
+hold stage after it: 280 cells added, 96 removed, none moved. One `make
+signoff-release-1.3.2` on a clean checkout of bfda96f (18:48 to 20:44, beside release
+1.4.1's run) ended `SIGNOFF PASS` on `pgc_group` (29 passed) and
+`signoff/pgc_top_thermal_peak.toml` (31 passed), with every project check and netlist
+simulation passing: flat timing at both corners in both modes, no gate marked by the
+stricter antenna deck on either level, and the scan shift through all 20 chains. The
+group's sign-off, run again on 174f2f4 in the same checkout with the 27.5 ns `scan_en`
+budget, ended `SIGNOFF PASS` again (29 passed, shift setup +9.47 ns). `make
+handoff-release-1.3.2` then passed all 8 steps, and its SDC carries `scan_en`'s shift
+budgets. Commits after 174f2f4 change only documents.
+
+The bench fault of the grade stays: the `thermal_peak` run's last steps time a sensor result
+and a `THERM_PEAK` read against one exact `pat_clk` edge, in slots of 17 `fab_clk` and 40
+`pat_clk` cycles that are equal only at 8.5 ns (`eco/thermal_peak/tb.patch`), and the bench
+stops with a miss at 7.5 ns. Its earlier steps and the eleven other runs pass at 7.5 ns. So
+`bench`, `gatesim`, `coverage` and `mutants` of both grade levels and the top's `levels` stay in
+`signoff/pending` (`doc/verification.rst`, "The 133 MHz grade").
+
+Earlier releases stay buildable at their commits: release 1.4 at c7968f1 (`make signoff`),
+release 1.3.1 at fb17b53 (`make signoff-release-1.3.1` at 2b57650), release 1.3 at 942bca7,
+release 1.2 at b66edaa and release 1.1 at 64a16e5. Every later commit still builds release
+1.2's databases on the way to the ECO. `make signoff-top-signoff` signs off release 1.2's top
+(`signoff/pgc_top.toml`), and `make checks SHIP_TOP_VARIANT=eco` checks it.
+
+| 133 MHz grade | specification | release 1.4.1 (7.5 ns) | release 1.4 |
 |---|---|---|---|
-| pattern clock, group | 7.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.023 ns, hold +0.076 ns, in func and shift | setup +0.797 ns, hold +0.070 ns at 8.5 ns |
-| pattern clock, top | as above | setup +0.451 ns, hold +0.068 ns, in func and shift | setup +1.155 ns, hold +0.068 ns |
-| flat timing, both levels | met at both corners in every mode, run inputs' hold 0.05 ns or more | setup +0.350 ns (func, slow), hold +0.052 ns (func, fast), run inputs at least +0.197 ns of hold, every loaded net annotated | +0.981 ns, +0.050 ns, run inputs +0.243 ns |
-| SRAM clock ahead of the registers, slow | built by the tree, 0.68 to 3.77 ns in the group, 0.76 to 3.67 ns at the top (plan) | group 1.01 ns (SRAMs 0.535 ns, registers' mean 1.546 ns), top 1.54 ns (1.359 ns, 2.900 ns) | about 0.5 ns and 1.9 ns, not planned |
-| vector gap, drive latency, spread | at most 4, at most 6, 0 cycles | 4, 5, 0 at 7.5 ns | 4, 5, 0 |
-| power at the workload, typical | subsystem 52 mW or less, a group 7.9 mW or less | subsystem 42.55 mW, group 7.55 mW (clock tree 2.94 mW), top's own cells 12.34 mW (clock trees 6.60 mW) | 38.25 mW, 6.72 mW (2.64 mW), 11.35 mW (6.25 mW) |
-| group clock tree at slow | release 1.2's open targets: 600 buffers, skew 0.30 ns, latency 2.3 ns | 676 buffers, registers' skew 0.61 ns (open), latency 1.53 ns | 663 (open), 0.57 ns (open), 1.60 ns |
-| top's clock tree at slow | - | latency 2.88 ns, own registers' skew 0.55 ns | 2.92 ns, 0.83 ns |
-| hold delay cells, group | - | 260 | 278 |
-| cells | - | group 19,951 placed (15,172 logic), top 15,866 (9,705 logic), 95,670 in all | 19,724, 15,769, 94,665 |
-| utilization | 56% within 3 points | group 58.0% routed | 57.7% |
-| outline and ports | release 1.3's die, group outline and ports | die 2,880.4 x 2,243.96 um, group 1,026.24 x 1,099.98 um; ports, pins, pin order and outline equal to release 1.2's (`signoff` frozen) | - |
-| static IR drop | group 1%, top 2%, sensor 1% | group 0.058%, top 0.123% | 0.030%, 0.102% |
+| pattern clock, group | 7.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.101 ns, hold +0.043 ns, in func and shift; shift with `scan_en` timed +9.28 ns | +0.023 ns, +0.076 ns |
+| pattern clock, top | as above | setup +0.477 ns, hold +0.072 ns, in func and shift; shift with `scan_en` timed +1.737 ns | +0.451 ns, +0.068 ns |
+| flat timing, both levels | met at both corners in every mode, run inputs' hold 0.05 ns or more | func: setup +0.261 ns (slow), hold +0.052 ns (fast); shift: setup +1.115 ns, hold +0.052 ns; run inputs at least +0.112 ns of hold; every loaded net annotated | func +0.350 ns, +0.052 ns; `scan_en` not timed |
+| `scan_en` in shift | 16.0 ns at the die pin | reaches the group pins 25.0 to 27.0 ns after each copy's mean clock arrival (budget 27.5 ns); the group's own tree 1.9 ns; the hold stage put 3 delay cells on 3 branches (10 endpoints, worst 0.014 ns before) | not timed |
+| group clock tree at slow | release 1.2's open targets: 600 buffers, skew 0.30 ns, latency 2.3 ns | registers' skew 0.82 ns, port registers up to 0.534 ns from the mean (over `signoff`'s 0.5 ns, open), latency 1.57 ns | 0.61 ns, 0.31 ns, 1.53 ns |
+| power at the workload, typical | subsystem 52 mW or less, a group 7.9 mW or less | subsystem 42.77 mW, group 7.56 mW | 42.55 mW, 7.55 mW |
+| cells | - | group 20,062 placed (15,172 logic), top 15,961 (9,696 logic) | 19,951, 15,866 |
+| outline and ports | release 1.3's die, group outline and ports | equal to release 1.2's (`signoff` frozen) | equal |
+| static IR drop | group 1%, top 2% | group 0.042%, top 0.112% | 0.058%, 0.123% |
 | DRC, LVS, equivalence, crossings | clean | clean on both levels | clean |
-| spare cells | about 1% in each base | group 24 clusters of 9 (216 cells), top 20 (180 cells) on the spine | none |
-| antennas, stricter deck | no gate over 200 on either level | no gate marked on either level; the top's antenna ECO guarded 2 nets (4 diodes) whose gates were marked at 200.9 and 200.4 | 0 (limit 220) |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged at 7.5 ns (bench fault, open) | 100% and 100% (group), 100% and 99.5% (top); every draw passes |
+| antennas, stricter deck | no gate over 200 on either level | no gate marked on either level; the antenna ECO guarded 1 net (4 diodes) | none marked, 2 nets guarded |
+| vector gap, drive latency, spread | at most 4, at most 6, 0 cycles | 4, 5, 0 | 4, 5, 0 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged at 7.5 ns (bench fault, open) | not judged |
+
+| 8.5 ns | specification | release 1.3.2 | release 1.3.1 |
+|---|---|---|---|
+| pattern clock, group | 8.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.797 ns, hold +0.070 ns, in func and shift; shift with `scan_en` timed +9.47 ns | +0.797 ns, +0.070 ns |
+| pattern clock, top | as above | setup +1.166 ns, hold +0.068 ns, in func and shift; shift with `scan_en` timed +3.386 ns | +1.155 ns, +0.068 ns |
+| flat timing, both levels | met at both corners in every mode, run inputs' hold 0.05 ns or more | func: setup +0.980 ns (slow), hold +0.050 ns (fast); shift: setup +2.744 ns, hold +0.047 ns; run inputs at least +0.240 ns of hold; every loaded net annotated | func +0.981 ns, +0.050 ns; `scan_en` not timed |
+| `scan_en` in shift | 16.0 ns at the die pin | reaches the group pins 24.9 to 25.9 ns after each copy's mean clock arrival (budget 27.5 ns); the group's own tree 2.1 ns; the hold stage put 1 delay cell on 1 branch (5 endpoints, worst 0.049 ns before) | not timed |
+| power at the workload, typical | subsystem 46 mW or less, a group 7.0 mW or less | subsystem 38.25 mW, group 6.72 mW | 38.25 mW, 6.72 mW |
+| ECO cells | - | 280 added (234 copied gates, 11 registers, an SRAM pin buffer, 33 repair buffers and a scan enable delay cell) and 23 antenna diodes, 96 removed, 0 moved, 1 resized | 229 added and 19 diodes, 88 removed |
+| top's own cells | - | 15,816 placed (9,696 logic), 317,540 um2 | 15,769 |
+| static IR drop | group 1%, top 2% | group 0.030%, top 0.102% | the same |
+| DRC, LVS, equivalence, crossings, frozen | clean, release 1.2's layout kept | clean; no release 1.2 cell moved | the same |
+| antennas, stricter deck | ratio 200, up to 220 may stand | no gate marked on the top's GDS or the group's | none marked |
+| line and branch coverage | 90% | group 100% and 100%, top 100% and 99.5% | the same |
+| mutants | 26 of 30, and 14 of 20 in control logic | group 28 and 19, top 29 and 20 (default draw) | the same |
+| scan | chains of about 1,000 at most | 20 chains, longest 984, shifted on the final netlists | the same |
+
+Only `SIGNOFF PASS` from the `signoff` command is signed off.
 
 ### Release 1.3.1 and earlier
 
@@ -123,14 +154,10 @@ thermal controller (973 to 984), routes only the changed nets, and guards the 7 
 the stricter antenna deck marked on release 1.2's top with diodes at their pins. No release
 1.2 cell moved. The groups are those of release 1.2, and nothing changes at the ports.
 
-Release 1.2 stays at b66edaa, and every later commit still builds its databases: `make
-signoff-release-1.3.1` (before release 1.4, `make signoff`) builds them on the way to the ECO,
-and `make signoff-top-signoff` signs off release 1.2's top (`signoff/pgc_top.toml`). `make
-checks SHIP_TOP_VARIANT=eco` and `make handoff-release-1.3.1 SHIP_TOP_VARIANT=eco` check and
-hand off that top instead of the changed one. Release 1.1 stays at 64a16e5.
+Release 1.2 stays at b66edaa, and every later commit still builds its databases on the way
+to the ECO. Release 1.1 stays at 64a16e5.
 
-Only `SIGNOFF PASS` from the `signoff` command is signed off. The figures below come from
-the release 1.3 run (recorded with `--record` in `runs/signoff.csv`) and its project
+The figures below come from the release 1.3 run (recorded with `--record` in `runs/signoff.csv`) and its project
 checks, which the release 1.3.1 run repeated with the same values, and the views from
 `make handoff` in the same checkout. The group's figures are
 those of release 1.2, whose layout it keeps.
@@ -176,6 +203,21 @@ those of release 1.2, whose layout it keeps.
 
 ## Closed and open
 
+Closed in releases 1.4.1 and 1.3.2:
+
+- The top's two RTL repairs, as patches on the shipped top's sources, with the bench's
+  `pause_resume` run, which fails without them at both periods (`doc/eco.rst`,
+  `doc/verification.rst`).
+- Both handed-off tops laid out with them: the grade's top built again from the patched
+  sources, and release 1.2's top edited by the ECO, whose edit now starts a gate that feeds a
+  register's data input at that register and repairs the changed nets again after the route
+  (`runs/top_repairs.rst`).
+- `scan_en` timed in `shift` at both levels of both releases, in flat timing and in the
+  hand-off SDC; the groups take it at 27.5 ns, the grade group's flow builds its tree, and
+  `make top-scan-hold` repairs its hold on both tops (`doc/plan.rst`, "Scan enable").
+- The specification's rules for the end of a run after a stop or a resume, the first
+  vector's boundary, and four rules left open (`doc/interface.rst`).
+
 Closed in release 1.4 (the 133 MHz grade):
 
 - The grade's plan (`doc/plan.rst`, "133 MHz grade"): budgets at 7.5 ns from flat timing of
@@ -184,13 +226,8 @@ Closed in release 1.4 (the 133 MHz grade):
   review (rows G1 to G14 of `doc/design_review.rst`).
 - Both levels built at 7.5 ns on release 1.3's outline, with the top's ports, pin shapes,
   pin order and outline frozen against release 1.2's (`flow/pgc_top_133/pgc_top_pins.def`);
-  the SRAM clocks early by a built offset (a branch of their own in the group, a driver each
-  on the top's root); the group's clock gates and free registers balanced
-  (`flow/pgc_group_133/pre_cts.tcl`, `post_cts.tcl`); spare cells in both bases; a diode at
-  every group input.
-- Every check of `signoff` on both levels except those of the bench fault below; flat timing
-  at both corners in both modes; every project check and the netlist simulations on the
-  grade.
+  the SRAM clocks early by a built offset; the group's clock gates and free registers
+  balanced; spare cells in both bases; a diode at every group input.
 - The stricter antenna deck marks no gate on either level of the grade: the top's scripted
   antenna ECO (`make top-antenna-eco GRADE=133`) guards every input of each net that the
   deck marks on the repaired top, and its self-test runs in CI.
@@ -248,8 +285,13 @@ Open:
 - The toggle spacing of two cycles is 15 ns at 7.5 ns, so a drive pad toggles at up to
   66.7 MHz; the pad ring's rate is the chip's to confirm. The sensor's data sheet gives no
   maximum clock rate (`doc/integration.rst`).
+- The grade group rebuilt for release 1.4.1 holds 3 of its 3,050 port registers 0.534 ns from
+  the mean clock arrival at the slow corner, over the 0.5 ns that `signoff` allows, and its
+  registers' skew is 0.82 ns (release 1.4: 0.61 ns). `g_channel[5]`'s format clock gate hangs
+  on the second level of the tree builder's tree. Timing is met with it, and it stands in
+  `signoff/pending` (`runs/top_repairs.rst`).
 - The group's clock skew at the slow corner is 0.57 ns against the 0.30 ns target, and its
-  tree holds 663 buffers against 600 (the grade's group: 0.61 ns and 676 buffers). Free registers hang on the tree builder's leaves and
+  tree holds 663 buffers against 600. Free registers hang on the tree builder's leaves and
   gated ones one or two buffers below a gate, and the builder reaches the 128 gates over
   0.44 ns. Two attempts to narrow the skew gained 0.05 ns at best; leaving the gates to
   drive up to three leaves alone took the buffers to 591 after the tree but the skew to
@@ -257,12 +299,18 @@ Open:
 - The top's own register skew is 0.83 ns (release 1.1: 0.34 ns), for the same reason;
   timing is met with it, and the top's registers come within 0.14 ns of the groups' mean
   in flat timing.
-- In release 1.3.1's group, the group's own Metal3 from three input pins to their first gates
-  reaches 178.0 to 193.3 of the stricter antenna deck's limit of 200 (`cfg_wdata[17]`,
-  `cfg_wdata[20]`, `vec_data[25]`). Its top guards the pins, and the grade's group has a diode
-  at every input (`signoff/pending`, `runs/pgc_top_thermal_peak_eco.rst`).
-- The ECO's RTL, model and bench changes live as patches against release 1.2, and the
-  hand-off is of the changed top; the RTL of `rtl/` is still release 1.2's.
+- In release 1.2's group, which releases 1.3.1 and 1.3.2 keep, the group's own Metal3 from
+  three input pins to their first gates reaches 178.0 to 193.3 of the stricter antenna deck's
+  limit of 200 (`cfg_wdata[17]`, `cfg_wdata[20]`, `vec_data[25]`). Its top guards the pins,
+  and the grade's group has a diode at every input (`signoff/pending`,
+  `runs/pgc_top_thermal_peak_eco.rst`).
+- The ECO's and the repairs' RTL, model and bench changes live as patches against release
+  1.2, and the hand-off is of the changed tops; the RTL of `rtl/` is still release 1.2's.
+- `scan_en` reaches the top's own scan flip-flops and the group pins through the chain of
+  `sg13g2_buf_1` branches that fanout repair built on both tops, since the top's flow does
+  not time it: up to 9.4 ns to the group pins on release 1.2's top. Shift timing is met with
+  it, with 2.7 ns of setup slack in flat timing of release 1.3.2 (`doc/plan.rst`, "Scan
+  enable").
 - The 29 mutants answered by argument stay in the draws as survivors. The crossing FIFOs'
   full flags are never set in use, so a mutant in them survives any draw. A group that
   raises both `evt_ready` and `evt_error`, or whose vector register loads between
@@ -270,8 +318,8 @@ Open:
   through the top's bench (`doc/verification.rst`, "Mutants").
 
 `signoff/pending` holds the grade's rows for the bench fault (`bench`, `gatesim`, `coverage`,
-`mutants` of both levels and the top's `levels`), one project row, release 1.3.1's
-`group_antenna_inputs` (above), and no row of a check of release 1.3.1's
+`mutants` of both levels and the top's `levels`), the grade group's port skew, one project
+row, `group_antenna_inputs` (above), and no row of a check of release 1.3.2's
 configurations.
 
 ## Test
@@ -282,24 +330,24 @@ make ci
 
 This is what `.ci/run` calls. It runs the model's self-test and regenerates the cases,
 checks the sensor views, runs `signoff run --only lock,design,bench,coverage,mutants` on
-both levels of release 1.3.1 and on the ECO's configuration after applying its patches, runs
+release 1.2's group and top and on the ECO's configuration after applying the patches, runs
 `signoff run --only lock,design,bench` on both levels of the 133 MHz grade (which end
 `SIGNOFF PARTIAL` with the bench fault open), takes the group through placement with its
 floorplan and scan chain checks and `signoff run --early`, writes the group's views, and
 takes the top through placement with its floorplan and scan chain checks and `signoff run
 --early` on its synthesized netlist, and runs the antenna ECO's self-test. A clean clone of
-c7968f1 passed `env HOME= bash .ci/run` in 1,015 s (17 minutes) on this machine (15 cores)
-beside the release run, and one of 807e63a in 853 s beside the first release run.
+52b3f4c, whose code and configurations are 174f2f4's, passed `env HOME= bash .ci/run` in
+822 s (14 minutes) on this machine (15 cores), beside the hand-off runs, and one of 09f4606
+in about 24 minutes beside both release runs.
 
 `make signoff` builds both levels of the 133 MHz grade from a clean checkout to GDS, with both
-levels' post-route repairs, runs `signoff` on the group (beside the top's build) and on the
-top, and then the project's layout checks, flat timing and the netlist simulations on the
-grade (`flow/signoff.mk`, summary in `build/signoff_run`). The release 1.4 run took 2 hours 32
-minutes on this machine beside CI. `make
-signoff-release-1.3.1` does the same for release 1.3.1 (release 1.2's levels, the ECO on its
-top and their checks, summary in `build/signoff_run_1_3_1`), in 1 hour 42 minutes on a clean
-clone of 7dacb83. `make handoff` then writes the grade's hand-off views into
-`build/handoff_133` and checks each one, and `make handoff-release-1.3.1` release 1.3.1's
+levels' post-route repairs, the top's antenna ECO and scan enable hold stage, runs `signoff`
+on the group (beside the top's build) and on the top, and then the project's layout checks,
+flat timing and the netlist simulations on the grade (`flow/signoff.mk`, summary in
+`build/signoff_run`). `make signoff-release-1.3.2` does the same for release 1.3.2 (release
+1.2's levels, the ECO and the hold stage on its top and their checks, summary in
+`build/signoff_run_1_3_2`). `make handoff` then writes the grade's hand-off views into
+`build/handoff_133` and checks each one, and `make handoff-release-1.3.2` release 1.3.2's
 into `build/handoff` (`doc/integration.rst`).
 
 Required tools, as installed on the build machine: `signoff` (the project's sign-off
@@ -317,16 +365,17 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
 | `group-views`, `group-final-views` | the group's abstract and per-corner Liberty, from placement (estimates) or from the repaired layout |
 | `top-synth`, `top-floorplan`, `top-place`, `top-final`, `top-eco` | the top through placement, with its checks and picture, to GDS, and its post-route repair in two passes |
 | `top-antenna-eco`, `top-antenna-eco-selftest` | with `GRADE=133`: the stricter antenna deck on the repaired top and a diode at every input of each marked net (variant `antenna`), and the stage on bad tables of marks |
+| `top-scan-hold` | a delay cell on each scan enable branch short of hold in `shift`, on the grade's variant `antenna` or the ECO's variant `thermal_peak` (variant `scan_hold`, the shipped top) |
 | `checks`, `checks-flat` | the project's layout checks, clock reports and flat timing on the final layouts, the shipped top by default (`doc/checks.rst`) |
 | `scan-shift-group`, `scan-shift-top`, `xcheck-group`, `xcheck-top` | the netlist simulations |
-| `eco-peak-sources`, `eco-peak-synth`, `eco-peak`, `eco-peak-image` | the ECO's patched sources, their synthesis, the edit of release 1.2's routed top to GDS, and the picture of its cells |
+| `eco-peak-sources`, `eco-peak-synth`, `eco-peak`, `eco-peak-image` | the patched sources (the ECO's and the repairs'), their synthesis, the edit of release 1.2's routed top to GDS, and the picture of its cells |
 | `checks-antenna`, `checks-antenna-selftest` | the stricter antenna deck on both levels' GDS, and its parser on bad reports |
 | `GRADE=133` | with any target above: the 133 MHz grade's configurations, constraints, layouts and output folders |
 | `signoff` | the 133 MHz grade from a clean checkout, then `signoff` on both levels and the project's checks |
-| `signoff-release-1.3.1` | release 1.3.1 from a clean checkout: release 1.2's levels, the ECO, `signoff` on the group and the changed top, and the project's checks |
-| `signoff-top-signoff` | `signoff` on release 1.2's top, after `make signoff-release-1.3.1` (with `GRADE=133`: the grade's top) |
+| `signoff-release-1.3.2` | release 1.3.2 from a clean checkout: release 1.2's levels, the ECO and the hold stage, `signoff` on the group and the changed top, and the project's checks |
+| `signoff-top-signoff` | `signoff` on release 1.2's top, after `make signoff-release-1.3.2` (with `GRADE=133`: the grade's top) |
 | `top-pins-def` | the grade top's frozen start, release 1.2's die, rows, macros and ports, from release 1.2's routed top |
-| `handoff`, `handoff-release-1.3.1`, `handoff-selftest` | the grade's and release 1.3.1's hand-off views with their checks, and each check run on a bad input |
+| `handoff`, `handoff-release-1.3.2`, `handoff-selftest` | the grade's and release 1.3.2's hand-off views with their checks, and each check run on a bad input |
 | `ci` | the checks that CI runs |
 
 Build products go to `build/`, which is not part of the repository.
@@ -336,7 +385,7 @@ Build products go to `build/`, which is not part of the repository.
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog of both levels, one module per file, as in release 1.2 |
-| `eco/` | the ECO's patches and scripts |
+| `eco/` | the thermal peak ECO's patches and scripts, and the top's repairs (`eco/top_repairs`) |
 | `tb/` | the testbench, the netlist simulations and the models the project's own runs need |
 | `model/`, `tests/cases/` | the reference model and the generated cases with their generator |
 | `constraints/` | SDC by level and mode |
