@@ -478,6 +478,13 @@ The spine-side figures are the same in both modes.
 What was checked
 ----------------
 
+``make handoff`` and ``make handoff-release-1.3.2`` ran after the release 1.4.1 and 1.3.2
+runs of ``make signoff`` and ``make signoff-release-1.3.2`` (clean checkouts of bfda96f,
+groups signed off again on 174f2f4) and passed every step. Their shift SDCs carry
+``scan_en`` at 16.0 ns on the top and 27.5 ns on the group, and the flat netlists shifted all
+20 chains (15,324 scan flip-flops, longest 977 on the grade and 984 at 8.5 ns). The rest of
+this section describes the earlier runs, whose checks are the same.
+
 ``make handoff`` after the release 1.3 run of ``make signoff`` (clean checkout of 942bca7)
 wrote the views of the changed top ``pgc_top thermal_peak`` and passed every check, and
 its flat netlist shifted all 20 chains (15,324 scan flip-flops, longest 984,

@@ -600,10 +600,12 @@ with less hold than the rest: 0.027 ns at the fast corner on release 1.2's top a
 -0.029 ns in flat timing of the grade's first build. ``make top-scan-hold``
 (``flow/scan_hold.tcl``) reads the shipped top with the shift SDC and sign-off's parasitics,
 and moves every endpoint of ``scan_en`` with under 0.15 ns of hold at the top alone onto a
-branch behind an ``sg13g2_dlygate4sd1_1``, one for each net that reaches such endpoints. The
-margin covers the 0.07 ns by which flat timing reads these paths shorter than the top alone,
-and 0.05 ns more. Only the delay cells are placed and only the changed nets are routed
-again, and its variant ``scan_hold`` is the shipped top of both releases.
+branch behind an ``sg13g2_dlygate4sd1_1``, one for each net that reaches such endpoints. Flat
+timing reads these paths about 0.1 ns shorter than the top alone does, so the margin is
+0.15 ns: on release 1.3.2 the worst ``scan_en`` hold in flat timing is then +0.047 ns, at a
+flip-flop that the top alone gives over 0.15 ns. Only the delay cells are placed and only the
+changed nets are routed again, and its variant ``scan_hold`` is the shipped top of both
+releases.
 
 Clock tree
 ----------

@@ -13,8 +13,8 @@ SCAN_HOLD_CONFIG = $(if $(filter 133,$(GRADE)),$(TOP_SIGNOFF_CONFIG),signoff/pgc
 SCAN_HOLD_PARASITICS = $(PROJECT_ROOT)/build/signoff/$(basename $(notdir $(SCAN_HOLD_CONFIG)))_scan_hold_source
 SCAN_HOLD_SDC = $(PROJECT_ROOT)/constraints/pgc_top$(GRADE_SUFFIX)_shift.sdc
 
-# The hold slack of these paths is 0.07 ns smaller in flat timing than at the top alone,
-# where the stage measures it, so the margin covers that and 0.05 ns more.
+# Flat timing reads these paths about 0.1 ns shorter than the top alone, where the stage
+# measures them, so the margin is 0.15 ns.
 SCAN_HOLD_MARGIN = 0.15
 SCAN_HOLD_ANTENNA_ROUNDS = 1
 # The smallest delay cell; one gives each short branch about 0.2 ns at the fast corner
