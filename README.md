@@ -68,7 +68,7 @@ stricter antenna deck on either level, and the scan shift through all 20 chains.
 group's sign-off, run again on 174f2f4 in the same checkout with the 27.5 ns `scan_en`
 budget, ended `SIGNOFF PASS` again (29 passed, shift setup +9.47 ns). `make
 handoff-release-1.3.2` then passed all 8 steps, and its SDC carries `scan_en`'s shift
-budgets. Commits after 174f2f4 change only documents.
+budgets. Commits after 174f2f4 change only documents and comments.
 
 The bench fault of the grade stays: the `thermal_peak` run's last steps time a sensor result
 and a `THERM_PEAK` read against one exact `pat_clk` edge, in slots of 17 `fab_clk` and 40
