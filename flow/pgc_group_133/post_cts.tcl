@@ -57,6 +57,88 @@ proc split_arrivals {arrivals} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the clock gates against each other
+# The tree builder hangs each clock gate's clock pin on the level of its tree nearest to it, so
+# a gate can sit a level or two above the leaves, and a gate with one leaf has a shorter branch
+# than one with a driver and several leaves. The registers of such a gate are clocked early: a
+# channel's format gate on the tree's second level clocked its registers 0.53 ns before the
+# group's mean at the slow corner. Every gate whose registers' mean arrival lies more than half a
+# buffer's delay before the mean of all gated registers gets a buf_4 ahead of its clock pin, a
+# round at a time, until each comes within half its last buffer's delay of that mean. Gates that
+# come late are left as they are.
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+
+proc gate_mean {gate} {
+  set arrivals [lindex [split_arrivals [register_arrivals [[$gate findITerm GCLK] getNet] 1]] 1]
+  if {[llength $arrivals] == 0} {
+    return ""
+  }
+  mean $arrivals
+}
+
+set gated_arrivals {}
+foreach gate $gates {
+  lappend gated_arrivals {*}[lindex [split_arrivals [register_arrivals [[$gate findITerm GCLK] getNet] 1]] 1]
+}
+if {[llength $gated_arrivals] == 0} {
+  utl::error FLW 962 "Clock gate balance: no registers behind the [llength $gates] clock gates."
+}
+set gate_target [mean $gated_arrivals]
+set early {}
+foreach gate $gates {
+  set gate_arrival [gate_mean $gate]
+  if {$gate_arrival ne "" && $gate_target - $gate_arrival > 0.075} {
+    dict set early $gate [list $gate_arrival 0.15 $gate_arrival]
+  }
+}
+set gate_buffers 0
+set round 0
+while {[dict size $early] > 0} {
+  if {$round == 12} {
+    utl::error FLW 963 "Clock gate balance: [dict size $early] gates still early after 12 buffers: [lmap gate [dict keys $early] {$gate getName}]"
+  }
+  dict for {gate state} $early {
+    set clock_pin [$gate findITerm CLK]
+    set upstream [$clock_pin getNet]
+    set inst [odb::dbInst_create $block $chain_master clock_gate_delay_$gate_buffers]
+    set net [odb::dbNet_create $block clock_gate_delay_${gate_buffers}_net]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$inst findITerm A] connect $upstream
+    [$inst findITerm X] connect $net
+    set location [$gate getLocation]
+    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setPlacementStatus PLACED
+    incr gate_buffers
+  }
+  incr round
+  estimate_parasitics -placement
+  set still {}
+  dict for {gate state} $early {
+    lassign $state previous step start
+    set gate_arrival [gate_mean $gate]
+    set step [expr {$gate_arrival - $previous}]
+    if {$gate_target - $gate_arrival > $step / 2} {
+      dict set still $gate [list $gate_arrival $step $start]
+    } else {
+      puts [format "Clock gate balance: %s from %.3f to %.3f ns" [$gate getName] $start $gate_arrival]
+    }
+  }
+  set early $still
+}
+puts [format "Clock gate balance: %d buffers ahead of clock gates in %d rounds, gated registers' mean %.3f ns before" \
+  $gate_buffers $round $gate_target]
+
 # Find the subtree below the register tree's root that holds no clock gate
 set tree_net [[$block findInst clock_root_buffer] findITerm X]
 set tree_net [$tree_net getNet]
