@@ -484,7 +484,7 @@ sit in the center and south bands, so the pins have a full cycle to reach them.
    * - stopped
      - new run
      - end the run, to idle
-     - to run, or to paused if the thermal alarm is active
+     - to run, or to paused if the thermal pause request is 1
 
 A new run clears the done, fail and error status, ``STATUS.log_overflow``,
 ``VECTOR_COUNT``, ``STROBE_COUNT``, ``FAIL_TOTAL`` and ``ERROR_INFO``, pulses
@@ -506,11 +506,13 @@ End of a run. After the last issued vector's period ends (``P`` cycles after its
 issue), the run waits 16 more cycles for the group pipelines and the fail log, then
 enters done (end of pattern), stopped (from stopping) or error (pattern error), and
 ``ctl_run`` falls except in stopped. A stop taken in paused, or in run before the first
-vector is issued, enters stopped 16 cycles after the edge at which the state changes to
-stopping. Where the run enters run with no vector left to issue (a program whose first
-word is the end of the pattern or faulty, or a resume after the last vector), or a stop
-is taken one edge before the run would enter done or error, the run enters done, error
-or stopped 17 cycles after the edge at which the state changes to run or to stopping.
+vector of a program that has one, enters stopped 16 cycles after the edge at which the
+state changes to stopping. Where the run enters run with no vector left to issue (a
+program whose first word is the end of the pattern or faulty, or a resume after the last
+vector), it enters done or error 17 cycles after the edge at which the state changes to
+run, or stopped at that edge if the state has changed to stopping before it. A stop taken
+one edge before the run would enter done or error enters stopped 17 cycles after the edge
+at which the state changes to stopping.
 Every signature, counter and fail record is final when the run enters done, stopped or
 error. A timing-set error ends the run from the check state directly.
 
@@ -854,8 +856,8 @@ Requests that meet
    * - thermal pause at a vector boundary together with a loop end
      - the loop end has no effect; the vector is not issued and the run pauses
    * - thermal pause together with a stop
-     - stopping; the run then enters stopped, and a later resume with the alarm active
-       enters paused
+     - stopping; the run then enters stopped, and a later resume with the thermal pause
+       request still 1 enters paused
    * - thermal pause request while stopped, then resume
      - paused, until the alarm is released
    * - alarm released while stopped
