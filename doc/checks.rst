@@ -379,8 +379,8 @@ diffusion larger than 0.16 um2, and it holds every gate to the limit without a d
 
 KLayout runs the copy with one thread on ``ANTENNA_GROUP_GDS`` (cell ``pgc_group``) and on
 ``ANTENNA_TOP_GDS`` (cell ``pgc_top``), which default to the ``6_final.gds`` of the repaired
-group and of the shipped top (``SHIP_TOP_VARIANT``, the ECO ``thermal_peak`` in release
-1.3). A report is made again only when its GDS, or the path given for it, changes.
+group and of the shipped top (``SHIP_TOP_VARIANT``, ``scan_hold``: on the 8.5 ns levels the
+ECO ``thermal_peak`` after the scan enable hold stage). A report is made again only when its GDS, or the path given for it, changes.
 On the layouts of release 1.2 (b66edaa), run side by side with ``make -j2 checks-antenna``,
 the deck took 534 s on the top and 245 s on the group.
 

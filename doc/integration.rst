@@ -19,10 +19,15 @@ since the controller was enabled. Nothing changes at the ports: every port, pin 
 order, the outline and the groups are those of release 1.2, and ``signoff``'s frozen check
 holds them. A read of 0x44, which release 1.2 answered ERROR, is answered OKAY with the
 peak, and a write to it is answered ERROR as before. Every other address behaves as in
-release 1.2. The views below are those of the changed top (``SHIP_TOP_VARIANT`` =
-``thermal_peak``, the default). ``make handoff SHIP_TOP_VARIANT=eco`` writes release
-1.2's instead, once its top has its own sign-off parasitics (``make
-signoff-top-signoff``).
+release 1.2. The views below are those of release 1.3.2's top: the ECO with the top's two
+repairs (:doc:`eco`), after the scan enable hold stage (variant ``scan_hold``).
+
+Release 1.2's databases, which ``make signoff-release-1.3.2`` builds, are the ECO's starting point
+and not a release: release 1.2's top pauses a run for one cycle at a ``THERM_CTRL`` write
+that disables the controller with ``pause_enable`` set, and keeps ``sts_busy`` at 0 after a
+resume taken in stopped. No target hands off or checks that top as the shipped one. ``make
+signoff-top-signoff`` signs off that base with release 1.2's own bench, which has no
+``pause_resume`` run. Release 1.2 itself builds at its own commit, b66edaa.
 
 133 MHz grade
 -------------
@@ -36,7 +41,7 @@ to its layout, so the LEF has release 1.3's footprint and pins. Function, regist
 cycle figures are release 1.3's.
 
 ``make handoff`` writes the grade's views into ``build/handoff_133``, and ``make
-handoff-release-1.3.1`` writes release 1.3.1's into ``build/handoff``, both as described
+handoff-release-1.3.2`` writes release 1.3.2's into ``build/handoff``, both as described
 below. The grade changes these things for you:
 
 - Its timing views. Arcs and insertion delays are those of the grade's own layouts, and the
@@ -71,7 +76,7 @@ Views
 -----
 
 ``make handoff`` writes every view of the 133 MHz grade into ``build/handoff_133``, and
-``make handoff-release-1.3.1`` release 1.3.1's into ``build/handoff``, and each checks every
+``make handoff-release-1.3.2`` release 1.3.2's into ``build/handoff``, and each checks every
 view as it is made. ``make handoff-selftest`` then runs every check on a bad copy of its input and on a
 missing input, and fails unless each check fails. The inputs are make variables
 (``HANDOFF_GROUP_RESULTS``, ``HANDOFF_TOP_RESULTS``, ``HANDOFF_GROUP_VIEWS``,

@@ -37,11 +37,12 @@ TOP_FINAL_RESULTS = $(PROJECT_ROOT)/build/pgc_top/results/$(PLATFORM)/pgc_top/ec
 
 # Shipped top
 # The 8.5 ns release ships the thermal peak ECO's top after the scan enable hold repair
-# (variant scan_hold), whose sign-off runs in the ECO's folder. SHIP_TOP_VARIANT=eco checks
-# and hands off release 1.2's top.
-SHIP_TOP_VARIANT ?= scan_hold
+# (variant scan_hold), whose sign-off runs in the ECO's folder. Release 1.2's top (variant eco)
+# is the ECO's starting point and has neither of the top's RTL repairs, so no target checks or
+# hands it off as the shipped top, and the variant is not a make option.
+override SHIP_TOP_VARIANT = scan_hold
 SHIP_TOP_RESULTS = $(PROJECT_ROOT)/build/pgc_top/results/$(PLATFORM)/pgc_top/$(SHIP_TOP_VARIANT)
-SHIP_TOP_SIGNOFF = $(PROJECT_ROOT)/build/signoff/pgc_top$(if $(filter eco,$(SHIP_TOP_VARIANT)),,_thermal_peak)
+SHIP_TOP_SIGNOFF = $(PROJECT_ROOT)/build/signoff/pgc_top_thermal_peak
 
 # Routing grid
 # Metal1 to Metal5 tracks sit on the cell grid (0.48 um sites, 3.78 um rows).

@@ -99,7 +99,9 @@ signoff-top-build:
 	  CHAIN_MAX=$(SCAN_CHAIN_MAX) openroad -no_init -exit -threads 1 \
 	  $(PROJECT_ROOT)/scripts/check_scan_chains.tcl
 
-# The grade's top, or release 1.2's top, which release 1.3.2's run builds but no longer signs off
+# The grade's top, or without GRADE release 1.2's top: the ECO's starting point, which
+# release 1.3.2's run builds but does not sign off. It has neither of the top's RTL repairs, and
+# this run checks that base, not a release.
 signoff-top-signoff:
 	signoff run $(TOP_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(TOP_SIGNOFF_OUT)
 
