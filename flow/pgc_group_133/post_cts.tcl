@@ -63,9 +63,14 @@ estimate_parasitics -placement
 # than one with a driver and several leaves. The registers of such a gate are clocked early: a
 # channel's format gate on the tree's second level clocked its registers 0.53 ns before the
 # group's mean at the slow corner. Every gate whose registers' mean arrival lies more than half a
-# buffer's delay before the mean of all gated registers gets a buf_4 ahead of its clock pin, a
-# round at a time, until each comes within half its last buffer's delay of that mean. Gates that
-# come late are left as they are.
+# buffer's delay before the mean of all gated registers is moved behind a buf_1, a round at a
+# time, until each comes within half its last buffer's delay of that mean. Gates that come late
+# are left as they are. In a round, the early gates on one net within 50 um of each other share
+# their buf_1, up to 8 of them. The buffers switch every cycle: one buf_4 for each gate (64 in
+# one build) took the group's power at the workload from 7.56 to 7.92 mW, over its 7.9 mW, and a
+# buf_1 switches about a third of a buf_4's internal energy.
+set gate_delay_master [[ord::get_db] findMaster sg13g2_buf_1]
+set share_distance [ord::microns_to_dbu 50]
 set gates {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
@@ -106,18 +111,43 @@ while {[dict size $early] > 0} {
   if {$round == 12} {
     utl::error FLW 963 "Clock gate balance: [dict size $early] gates still early after 12 buffers: [lmap gate [dict keys $early] {$gate getName}]"
   }
-  dict for {gate state} $early {
-    set clock_pin [$gate findITerm CLK]
-    set upstream [$clock_pin getNet]
-    set inst [odb::dbInst_create $block $chain_master clock_gate_delay_$gate_buffers]
+  # Cluster the early gates by the net that clocks them and by distance
+  set clusters {}
+  foreach gate [dict keys $early] {
+    set upstream [[$gate findITerm CLK] getNet]
+    lassign [$gate getLocation] x y
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] net first_x first_y members
+      if {$net eq $upstream && [llength $members] < 8
+          && abs($x - $first_x) + abs($y - $first_y) <= $share_distance} {
+        lset clusters $index 3 [concat $members [list $gate]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $upstream $x $y [list $gate]]
+    }
+  }
+  foreach cluster $clusters {
+    lassign $cluster upstream first_x first_y members
+    set inst [odb::dbInst_create $block $gate_delay_master clock_gate_delay_$gate_buffers]
     set net [odb::dbNet_create $block clock_gate_delay_${gate_buffers}_net]
     $net setSigType CLOCK
-    $clock_pin disconnect
-    $clock_pin connect $net
+    set x_sum 0
+    set y_sum 0
+    foreach gate $members {
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lassign [$gate getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
     [$inst findITerm A] connect $upstream
     [$inst findITerm X] connect $net
-    set location [$gate getLocation]
-    $inst setLocation [lindex $location 0] [lindex $location 1]
+    $inst setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
     $inst setPlacementStatus PLACED
     incr gate_buffers
   }
