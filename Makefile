@@ -115,6 +115,7 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/antenna.mk
 include flow/pgc_top_133/antenna_eco.mk
+include flow/pgc_group_133/antenna_eco.mk
 include flow/sims.mk
 include flow/handoff.mk
 

@@ -12,6 +12,11 @@ override GROUP_WORK = $(PROJECT_ROOT)/build/pgc_group_133
 override GROUP_SIGNOFF_CONFIG = signoff/pgc_group_133.toml
 override GROUP_SIGNOFF_OUT = build/signoff/pgc_group_133
 override GROUP_VIEW_SDC = $(PROJECT_ROOT)/constraints/pgc_group_133_func.sdc
+# The grade ships variant antenna: the post-route repair's layout (variant eco) with a diode
+# beside each input of a net that the stricter antenna deck marks on it
+# (flow/pgc_group_133/antenna_eco.mk). Views, sign-off, checks, simulations and the hand-off
+# read it.
+override GROUP_ECO_RESULTS = $(GROUP_WORK)/results/$(PLATFORM)/pgc_group/antenna
 
 # Top
 override TOP_CONFIG = $(PROJECT_ROOT)/flow/pgc_top_133/config.mk

@@ -73,12 +73,13 @@ SIGNOFF_RUN_1_3_2 = $(PROJECT_ROOT)/build/signoff_run_1_3_2
 signoff-release-1.3.2:
 	$(call signoff_run,$(SIGNOFF_RUN_1_3_2),$(SIGNOFF_STEPS_1_3_2))
 
-# Group: placement with its floorplan and chain checks, to GDS, the post-route repair, and
-# the chains again on the repaired layout
+# Group: placement with its floorplan and chain checks, to GDS, the post-route repair, on the
+# grade the antenna ECO, and the chains again on the shipped layout
 signoff-group-build:
 	$(MAKE) -j1 --no-print-directory group-check-floorplan
 	$(MAKE) -j1 --no-print-directory group-final
 	$(MAKE) -j1 --no-print-directory group-eco
+	$(if $(filter 133,$(GRADE)),$(MAKE) -j1 --no-print-directory group-antenna-eco)
 	$(MAKE) -j1 --no-print-directory group-check-final-chains
 
 signoff-group-signoff:

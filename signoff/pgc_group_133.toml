@@ -2,10 +2,10 @@
 include = "signoff/pgc_group_133.limits.toml"
 design = "designs/pgc_group_133.json"
 
-# The layout is the post-route repair's (variant eco); -D variant=base reads the routed
-# layout before it
+# The layout is the antenna ECO's (variant antenna), on the post-route repair's; -D
+# variant=eco reads the repair's layout and -D variant=base the routed layout before it
 [vars]
-variant = "eco"
+variant = "antenna"
 
 [files]
 synth = "build/pgc_group_133/results/ihp-sg13g2/pgc_group/base/1_2_yosys.v"

@@ -9,7 +9,7 @@ design = "designs/pgc_top_133.json"
 [vars]
 variant = "scan_hold"
 group_lef = "build/pgc_group_133/results/ihp-sg13g2/pgc_group/base/pgc_group.lef"
-group_gds = "build/pgc_group_133/results/ihp-sg13g2/pgc_group/eco/6_final.gds"
+group_gds = "build/pgc_group_133/results/ihp-sg13g2/pgc_group/antenna/6_final.gds"
 group_views = "build/pgc_group_133/views"
 
 [files]

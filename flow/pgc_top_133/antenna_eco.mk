@@ -46,7 +46,7 @@ top-antenna-eco: platform $(ANTENNA_DECK)
 	    done; \
 	    echo "top-antenna-eco: variant antenna is a copy of variant eco"; \
 	  else \
-	    $(TOP_ECO_ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(PROJECT_ROOT)/flow/pgc_top_133/antenna_eco.tcl \
+	    $(TOP_ECO_ORFS) FLOW_VARIANT=antenna run RUN_SCRIPT=$(PROJECT_ROOT)/flow/antenna_eco.tcl \
 	      RUN_LOG_NAME_STEM=6_0_antenna \
 	      ANTENNA_SOURCE_ODB=$$(realpath -m --relative-to=$(TOP_ANTENNA_RESULTS) $(TOP_ANTENNA_SOURCE))/6_final.odb \
 	      ANTENNA_SOURCE_SDC=$$(realpath -m --relative-to=$(TOP_ANTENNA_RESULTS) $(TOP_ANTENNA_SOURCE))/6_final.sdc \
@@ -66,7 +66,7 @@ ANTENNA_ECO_TOP_ROW = 1\t10.00\t20.00\t200.87\tMetal4\tMetal4 198.6\tsg13g2_sdfr
 ANTENNA_ECO_GROUP_ROW = 2\t30.00\t40.00\t205.10\tMetal3\tMetal3 205.1\tsg13g2_nand2_1\tu_group1/g1/A\tn2 in pgc_group, n3 in pgc_top on u_group1/cfg_wdata[17]\tu_group1\tmarked only with pgc_top routing
 ANTENNA_ECO_RUN = ANTENNA_MARKS_TABLE=$(ANTENNA_ECO_SELFTEST)/$(1).tsv ANTENNA_SOURCE_ODB=missing.odb \
   ANTENNA_SOURCE_SDC=missing.sdc SCRIPTS_DIR=$(FLOW_HOME)/scripts \
-  openroad -no_init -exit -threads 1 $(PROJECT_ROOT)/flow/pgc_top_133/antenna_eco.tcl
+  openroad -no_init -exit -threads 1 $(PROJECT_ROOT)/flow/antenna_eco.tcl
 
 # $(1) case, $(2) table text, $(3) message that the stage must stop with
 define antenna_eco_expect_stop

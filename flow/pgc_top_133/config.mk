@@ -6,7 +6,7 @@
 TOP_DESIGN_JSON = $(PROJECT_ROOT)/designs/pgc_top_133.json
 TOP_GROUP_RESULTS = $(PROJECT_ROOT)/build/pgc_group_133/results/ihp-sg13g2/pgc_group
 TOP_GROUP_LEF = $(TOP_GROUP_RESULTS)/base/pgc_group.lef
-TOP_GROUP_GDS = $(TOP_GROUP_RESULTS)/eco/6_final.gds
+TOP_GROUP_GDS = $(TOP_GROUP_RESULTS)/antenna/6_final.gds
 TOP_GROUP_LIB_SLOW = $(PROJECT_ROOT)/build/pgc_group_133/views/pgc_group_slow.lib
 TOP_GROUP_LIB_FAST = $(PROJECT_ROOT)/build/pgc_group_133/views/pgc_group_fast.lib
 TOP_GROUP_LIB_TYP = $(PROJECT_ROOT)/build/pgc_group_133/views/pgc_group_typ.lib

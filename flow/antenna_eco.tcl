@@ -1,13 +1,15 @@
-# Antenna ECO on the grade's routed top
+# Antenna ECO on a routed level of the grade
 
-# The stage runs in the flow's environment (make run) on the routed and repaired top
+# The stage runs in the flow's environment (make run) on the routed and repaired level
 # (variant eco) and writes 6_1_fill.odb of the variant antenna, whose final report and GDS
-# the flow then makes. Its input is the table of the gates that the stricter antenna deck
-# marks on the source's GDS (scripts/antenna_marks.py --out). Each marked gate gets an
-# antenna diode beside its pin: a gate of the top's own cells beside itself, and a gate
-# inside a group copy beside that copy's input pin on the top net. Only the diodes move in
-# legalization, and only the guarded nets are routed again.
+# the flow then makes. ANTENNA_LEVEL names the level's cell, pgc_top (the default) or
+# pgc_group. Its input is the table of the gates that the stricter antenna deck marks on the
+# source's GDS (scripts/antenna_marks.py --out). Each marked gate gets an antenna diode beside
+# its pin: a gate of the level's own cells beside itself, and at the top a gate inside a group
+# copy beside that copy's input pin on the top net. Only the diodes move in legalization, and
+# only the guarded nets are routed again.
 set stage_start [clock seconds]
+set level [expr {[info exists ::env(ANTENNA_LEVEL)] ? $::env(ANTENNA_LEVEL) : "pgc_top"}]
 
 # Read the marks' table, before the layout, so that a bad table stops the stage at once
 # The header must be the one that antenna_marks.py writes, and every row must name a
@@ -27,17 +29,17 @@ foreach line [lrange $lines 1 end] {
     utl::error FLW 991 "antenna ECO: row not parsed: $line"
   }
   lassign $row number x y ratio layers collector master instance_pin net where routing
-  if {$where eq "pgc_top"} {
-    # A gate of the top: INSTANCE/PIN, with the instance's name as the database gives it
+  if {$where eq $level} {
+    # A gate of the level: INSTANCE/PIN, with the instance's name as the database gives it
     set slash [string last / $instance_pin]
     set inst_name [string range $instance_pin 0 [expr {$slash - 1}]]
     set pin [string range $instance_pin [expr {$slash + 1}] end]
     set what "gate"
-  } elseif {[regexp {, \S+ in pgc_top on ([^/]+)/(.+)$} $net -> inst_name pin]} {
+  } elseif {$level eq "pgc_top" && [regexp {, \S+ in pgc_top on ([^/]+)/(.+)$} $net -> inst_name pin]} {
     # A gate inside a group copy: its copy's input pin on the top net
     set what "group pin"
   } else {
-    utl::error FLW 992 "antenna ECO: gate $number ($instance_pin) is neither a top cell nor behind a group pin."
+    utl::error FLW 992 "antenna ECO: gate $number ($instance_pin) is neither a cell of $level nor behind a group pin."
   }
   lappend rows [list $number $x $y $ratio $layers $what $inst_name $pin]
 }
