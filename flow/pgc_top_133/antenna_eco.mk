@@ -57,22 +57,26 @@ top-antenna-eco: platform $(ANTENNA_DECK)
 	@test -f $(TOP_ANTENNA_RESULTS)/6_final.gds && test -f $(TOP_ANTENNA_RESULTS)/6_final.odb \
 	  || { echo "top-antenna-eco: variant antenna has no final layout"; exit 1; }
 
-# Self-test: the stage's reading of the marks' table
+# Self-test: the stage's reading of the marks' table, at the top and, with ANTENNA_LEVEL, at the
+# group (flow/pgc_group_133/antenna_eco.mk)
 # Each bad table must stop the stage with its own message before any layout is read. The
-# good table must be read in full: its stage then stops only at the missing layout.
+# good tables must be read in full: their stage then stops only at the missing layout. At the
+# group, a row behind a group copy's pin is a bad row.
 ANTENNA_ECO_SELFTEST = $(PROJECT_ROOT)/build/selftest/antenna_eco
 ANTENNA_ECO_HEADER = gate\tx\ty\tratio\tlayers\tcollector\tmaster\tinstance_pin\tnet\tin\trouting
 ANTENNA_ECO_TOP_ROW = 1\t10.00\t20.00\t200.87\tMetal4\tMetal4 198.6\tsg13g2_sdfrbpq_1\tu_a/q_reg/D\tu_a/n1\tpgc_top\tpgc_top routing
 ANTENNA_ECO_GROUP_ROW = 2\t30.00\t40.00\t205.10\tMetal3\tMetal3 205.1\tsg13g2_nand2_1\tu_group1/g1/A\tn2 in pgc_group, n3 in pgc_top on u_group1/cfg_wdata[17]\tu_group1\tmarked only with pgc_top routing
+ANTENNA_ECO_GROUP_LEVEL_ROW = 3\t50.00\t60.00\t250.12\tMetal3\tMetal3 159.9\tsg13g2_a21oi_2\tu_regs/g1/A2\tu_regs/n4\tpgc_group\tpgc_group routing
+# $(1) case, $(2) level (ANTENNA_LEVEL)
 ANTENNA_ECO_RUN = ANTENNA_MARKS_TABLE=$(ANTENNA_ECO_SELFTEST)/$(1).tsv ANTENNA_SOURCE_ODB=missing.odb \
-  ANTENNA_SOURCE_SDC=missing.sdc SCRIPTS_DIR=$(FLOW_HOME)/scripts \
+  ANTENNA_SOURCE_SDC=missing.sdc SCRIPTS_DIR=$(FLOW_HOME)/scripts ANTENNA_LEVEL=$(2) \
   openroad -no_init -exit -threads 1 $(PROJECT_ROOT)/flow/antenna_eco.tcl
 
-# $(1) case, $(2) table text, $(3) message that the stage must stop with
+# $(1) case, $(2) table text, $(3) message that the stage must stop with, $(4) level
 define antenna_eco_expect_stop
 	@echo "== self-test antenna_eco_$(1)"
 	@printf '$(2)' > $(ANTENNA_ECO_SELFTEST)/$(1).tsv
-	@if $(call ANTENNA_ECO_RUN,$(1)) > $(ANTENNA_ECO_SELFTEST)/$(1).log 2>&1; then echo "  passed, but must stop"; exit 1; fi; \
+	@if $(call ANTENNA_ECO_RUN,$(1),$(or $(4),pgc_top)) > $(ANTENNA_ECO_SELFTEST)/$(1).log 2>&1; then echo "  passed, but must stop"; exit 1; fi; \
 	  grep -q '$(3)' $(ANTENNA_ECO_SELFTEST)/$(1).log || { echo "  stopped without '$(3)'"; exit 1; }; \
 	  grep -m1 '$(3)' $(ANTENNA_ECO_SELFTEST)/$(1).log | sed 's/^/  /'
 endef
@@ -87,4 +91,6 @@ top-antenna-eco-selftest:
 	$(call antenna_eco_expect_stop,untraced,$(ANTENNA_ECO_HEADER)\n1\t10.00\t20.00\t201.00\tMetal4\tMetal4 201.0\t-\t-\t-\t-\t-\n,FLW-0992)
 	$(call antenna_eco_expect_stop,empty,$(ANTENNA_ECO_HEADER)\n,FLW-0994)
 	$(call antenna_eco_expect_stop,good,$(ANTENNA_ECO_HEADER)\n$(ANTENNA_ECO_TOP_ROW)\n$(ANTENNA_ECO_GROUP_ROW)\n,antenna ECO: 2 marked gates in)
-	@echo "top-antenna-eco-selftest: every bad table stopped the stage, and the good one was read in full"
+	$(call antenna_eco_expect_stop,group_level_pin,$(ANTENNA_ECO_HEADER)\n$(ANTENNA_ECO_GROUP_ROW)\n,FLW-0992,pgc_group)
+	$(call antenna_eco_expect_stop,group_level_good,$(ANTENNA_ECO_HEADER)\n$(ANTENNA_ECO_GROUP_LEVEL_ROW)\n,antenna ECO: 1 marked gates in,pgc_group)
+	@echo "top-antenna-eco-selftest: every bad table stopped the stage, and the good ones were read in full"
