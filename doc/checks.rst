@@ -486,17 +486,19 @@ the period of ``pat_clk`` from the level's functional SDC. No check holds a peri
 own, so the grade's 7.5 ns comes from its constraints alone.
 
 The stricter antenna deck holds the grade to a ratio of 200 on both levels, without the
-allowance to 220 that release 1.3 has (``ANTENNA_LIMIT``). The grade's top is the antenna
-ECO's layout (variant ``antenna``, :doc:`plan`), whose stage runs the same deck and marks'
-script on the repaired top before it; the check here reads the shipped GDS.
+allowance to 220 that release 1.3 has (``ANTENNA_LIMIT``). Each level of the grade is the
+antenna ECO's layout (variant ``antenna``, :doc:`plan`), whose stage runs the same deck and
+marks' script on the repaired level before it; the check here reads the shipped GDS.
 
 ``make top-antenna-eco-selftest``, part of ``make checks-selftest`` and of CI, runs the ECO's
-script on five small tables of marks in ``build/selftest/antenna_eco/``. A table with the
+script on seven small tables of marks in ``build/selftest/antenna_eco/``. A table with the
 wrong header, a row short of fields, a gate traced to no cell and an empty table must each
 stop the stage with its own message (``FLW-0990``, ``FLW-0991``, ``FLW-0992``,
 ``FLW-0994``), and a good table of a top gate and a gate behind a group pin must be read in
-full. None of them reads a layout, so the stop on a gate that the layout does not hold
-(``FLW-0993``) has no case of its own.
+full. At the group level (``ANTENNA_LEVEL=pgc_group``), a row behind a group pin must stop
+the stage (``FLW-0992``) and a row of a group gate must be read. None of them reads a
+layout, so the stop on a gate that the layout does not hold (``FLW-0993``) has no case of
+its own.
 
 Self-test
 ---------

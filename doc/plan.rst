@@ -1001,6 +1001,31 @@ skew and clock buffer count are reported over registers and gates against releas
 targets of 0.30 ns and 600. The SRAM's smallest clock period and pulse widths are held by
 sign-off's pulse width check at 3.75 ns high and low.
 
+Group clock tree balance
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff`` holds every register on a port path within 0.5 ns of the group's mean clock
+arrival at each corner, and the reset pin reaches every register, so the whole tree must stay
+within that band. The tree builder hangs each clock gate's clock pin on the level of its tree
+nearest to the gate, and a gate with one leaf has a shorter branch below it than a gate with a
+driver and several leaves, so some gates clock their registers early. After the tree, the
+grade group's hook (``flow/pgc_group_133/post_cts.tcl``) measures, on placement parasitics,
+the mean arrival of each gate's registers:
+
+- Every gate whose registers come more than half a buffer's delay before the mean of all gated
+  registers is moved behind an ``sg13g2_buf_1``, one a round, until it is within half its last
+  buffer's delay of that mean. In a round, early gates on one net within 50 um of each other
+  share their buffer, up to 8. Gates that come late are left as they are. The buffers switch
+  every cycle, so they are the smallest that the kit has: one ``sg13g2_buf_4`` for each gate
+  cost the group 0.36 mW at the workload, which took it over its 7.9 mW.
+- A chain of ``sg13g2_buf_4`` ahead of the root of the largest subtree that holds no gate
+  then brings the free registers' mean to the gated registers' mean.
+
+The hook balances by measured arrival, so it covers a gate on any level and any branch below
+it. Placement parasitics read the tree about 0.2 ns later than extraction does, and the
+spread of that error over the gates, 0.17 ns in the release 1.4.1 build, is what the balance
+leaves to the routed tree.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -1076,7 +1101,7 @@ deck. Both clean builds of release 1.4's top left two such gates on repair-buffe
 SRAM address pins at 236 on the first (5b431ea), two registers of the spine at 200.9 and 200.4
 on the release run (405c0f2). The grade's top therefore ends with a scripted ECO on
 the routed and repaired layout (``make top-antenna-eco GRADE=133``,
-``flow/pgc_top_133/antenna_eco.mk`` and ``antenna_eco.tcl``):
+``flow/pgc_top_133/antenna_eco.mk`` and ``flow/antenna_eco.tcl``):
 
 1. the stricter deck reads variant ``eco``'s GDS, and ``scripts/antenna_marks.py`` traces each
    marked gate to its pin and net;
@@ -1093,3 +1118,11 @@ can move the charge to another gate of the same net: on release 1.4's first rele
 diode at each of the two marked gates cleared them, and the rerouted net then marked the
 same bit's register in the other broadcast copy at 212.3. The project's checks run the deck
 again on the shipped GDS.
+
+The grade's group ends with the same stage (``make group-antenna-eco GRADE=133``,
+``flow/pgc_group_133/antenna_eco.mk``, with the script at ``flow/antenna_eco.tcl``): its
+inputs carry diodes from before global routing, but a net inside the group can still pass
+the router and fail the deck. The group rebuilt with its clock gates balanced had two: an
+SRAM's ``A_BIST_ADDR[6]`` on a tie net at 250.1, and a register bank's ``a21oi`` at 201.0. The
+grade's views, its sign-off, the top's build and the hand-off read the group's variant
+``antenna``.
