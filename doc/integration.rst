@@ -60,17 +60,18 @@ Each level has spare cells, in clusters of nine (:doc:`plan`, "Spare cells"), fo
 change in metal only, and every input pin of the group has an antenna diode beside it.
 Neither changes anything at the ports.
 
-At the workload, at the typical corner, the grade takes 42.55 mW: each group 7.55 mW, of which
-its clock tree takes 2.94 mW, and the top's own cells 12.34 mW, of which its clock trees take
-6.60 mW (sign-off's power of the release 1.4 run on c7968f1). Static IR drop is 0.058% in the
-group and 0.123% at the top, against shares of 1% and 2%.
+At the workload, at the typical corner, the grade takes 43.07 mW: each group 7.65 mW, of which
+its clock tree takes 3.03 mW, and the top's own cells 12.33 mW, of which its clock trees take
+6.74 mW (sign-off's power in the release 1.4.2 run). Static IR drop is 0.038% in the group and
+0.120% at the top, against shares of 1% and 2%.
 
 The grade is not signed off. Both levels end ``SIGNOFF OPEN`` on the bench's ``thermal_peak``
-run, whose last steps cannot run at 7.5 ns (:doc:`verification`, "The 133 MHz grade"). Every
-other check, flat timing at both corners in both modes and the stricter antenna deck among
-them, passes. The grade's top carries 4 antenna diodes more than its post-route repair left,
-on two nets inside the top that none of your wires reach (:doc:`plan`, "Antenna ECO on the
-top").
+run, whose last steps cannot run at 7.5 ns (:doc:`verification`, "The 133 MHz grade"), and
+the top's ``levels`` check stays open with the group's run. Every other check of both levels
+passes, and so do flat timing at both corners in both modes and the stricter antenna deck.
+The antenna ECO of each level adds diodes beside the gates of nets that the deck marked after
+routing: 2 on two nets inside the group and 2 on one net inside the top, none on a net that
+your wires reach (:doc:`plan`, "Antenna ECO on the top").
 
 Views
 -----
@@ -483,12 +484,13 @@ The spine-side figures are the same in both modes.
 What was checked
 ----------------
 
-``make handoff`` and ``make handoff-release-1.3.2`` ran after the release 1.4.1 and 1.3.2
-runs of ``make signoff`` and ``make signoff-release-1.3.2`` (clean checkouts of bfda96f,
-groups signed off again on 174f2f4) and passed every step. Their shift SDCs carry
-``scan_en`` at 16.0 ns on the top and 27.5 ns on the group, and the flat netlists shifted all
-20 chains (15,324 scan flip-flops, longest 977 on the grade and 984 at 8.5 ns). The rest of
-this section describes the earlier runs, whose checks are the same.
+``make handoff`` ran on 57f920d after the release 1.4.2 run of ``make signoff`` in the same
+checkout and passed every step. ``make handoff-release-1.3.2`` ran on 57f920d in the checkout of
+the release 1.3.2 run (``make signoff-release-1.3.2`` on a clean checkout of bfda96f, group
+signed off again on 174f2f4) and passed every step. Their shift SDCs carry ``scan_en`` at
+16.0 ns on the top and 27.5 ns on the group, and the flat netlists shifted all 20 chains
+(15,324 scan flip-flops, longest 977 on the grade and 984 at 8.5 ns). The rest of this
+section describes the earlier runs, whose checks are the same.
 
 ``make handoff`` after the release 1.3 run of ``make signoff`` (clean checkout of 942bca7)
 wrote the views of the changed top ``pgc_top thermal_peak`` and passed every check, and

@@ -588,7 +588,9 @@ timed from its pin in ``shift``, where the tester switches it within 16.0 ns of 
 period. The top's flow leaves it false, so its net is buffered for fanout and slew alone,
 as a chain of ``sg13g2_buf_1`` branches that reaches the group pins 9.0 to 9.4 ns after the
 die pin on release 1.2's top. In flat timing it reaches them up to 25.9 ns after each copy's
-mean clock arrival on release 1.3.2 and up to 27.0 ns on release 1.4.1, so the groups take
+mean clock arrival on release 1.3.2, and up to 26.0 ns on release 1.4.2 by the top's netlist
+with the group's slow view and sign-off's parasitics (each copy's mean taken as its clock
+pin's arrival plus the group's latency of 1.576 ns), so the groups take
 it at 27.5 ns in ``shift``, apart from the scan inputs' 17.8 ns, and their own trees have the
 rest of the period. The 8.5 ns
 group's flow times it with the test inputs' 5.2 ns, which gives a tree of 2.1 ns. The grade
@@ -1024,7 +1026,9 @@ the mean arrival of each gate's registers:
 The hook balances by measured arrival, so it covers a gate on any level and any branch below
 it. Placement parasitics read the tree about 0.2 ns later than extraction does, and the
 spread of that error over the gates, 0.17 ns in the release 1.4.1 build, is what the balance
-leaves to the routed tree.
+leaves to the routed tree. In release 1.4.2 the hook put 42 buffers ahead of 47 gates, and
+sign-off read every port register within 0.279 ns of the mean and the registers' skew at
+0.49 ns (``runs/grade_group_tree.rst``).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

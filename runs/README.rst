@@ -406,3 +406,23 @@ figures.
      - ``signoff`` routing, DRC and LVS clean; no gate marked on the stricter antenna deck; group port skew 0.534 ns
      - 345,347 (group), 319,964 (top)
      - ``top_repairs.rst``
+   * - grade group gate balance, buf_4
+     - pgc_group, b4cb88f, 7.5 ns
+     - ``make signoff`` (clean checkout), stopped after the group's ``signoff``
+     - +0.103 (group)
+     - 0
+     - +0.057 (group)
+     - 0
+     - port skew 0.280 ns, registers' skew 0.472 ns; power 7.923 mW, over the 7.9 mW goal
+     - 345,875 (group)
+     - ``grade_group_tree.rst``
+   * - release 1.4.2 run
+     - both levels, 7dac483 then 03ba6dc, 7.5 ns
+     - ``make signoff`` to the group's repair (clean checkout of 7dac483), then in the same checkout the group's antenna ECO and the steps from the group's views on (``pgc_group_133 antenna``, ``pgc_top_133 scan_hold``), flat timing, checks
+     - +0.100 (group), +0.580 (top), +0.361 (flat)
+     - 0
+     - +0.060 (group), +0.068 (top), +0.052 (flat)
+     - 0
+     - ``signoff`` routing, DRC and LVS clean; no gate marked on the stricter antenna deck; group port skew 0.279 ns, registers' skew 0.492 ns
+     - 345,462 (group), 319,329 (top)
+     - ``grade_group_tree.rst``

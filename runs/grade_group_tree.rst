@@ -96,3 +96,70 @@ repair needed, and the deck on variant ``antenna``'s GDS marked no gate.
 The run then went on in the same checkout from the group's variant ``eco``: the stage, the
 chain check, and the steps of ``make signoff`` from the group's views on, with the top built
 again from the new views.
+
+Release 1.4.2 run
+-----------------
+
+``make signoff`` on a clean checkout of 7dac483 (group 00:04 to 00:40), then in the same
+checkout at 03ba6dc the group's antenna stage, its chain check and ``make signoff``'s steps
+from the group's views on (01:38 to 03:28); ``make handoff`` on 57f920d after it. Nothing of the
+top was kept from the first part: its build folders were removed before the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4.1
+     - release 1.4.2
+   * - group ``signoff``
+     - ``SIGNOFF FAIL`` (port skew)
+     - ``SIGNOFF OPEN``, 25 passed (open: the bench fault's items)
+   * - top ``signoff``
+     - ``SIGNOFF OPEN``, 26 passed
+     - ``SIGNOFF OPEN``, 26 passed (open: the bench fault's items and ``levels``)
+   * - group setup / hold (ns)
+     - +0.101 / +0.043
+     - +0.100 / +0.060
+   * - top setup / hold (ns)
+     - +0.477 / +0.072
+     - +0.580 / +0.068
+   * - flat func setup, slow / hold, fast (ns)
+     - +0.261 / +0.052
+     - +0.361 / +0.052
+   * - flat shift setup, slow / hold, fast (ns)
+     - +1.115 / +0.052
+     - +2.678 / +0.052
+   * - flat hold at the top's run inputs (ns)
+     - +0.112
+     - +0.130
+   * - group port registers from the mean, registers' skew, latency (ns, slow)
+     - 0.534, 0.825, 1.566
+     - 0.279, 0.492, 1.576
+   * - group clock report (``make checks``), registers min / mean / max (ns, slow)
+     - 1.040 / 1.586 / 1.879
+     - 1.307 / 1.598 / 1.823
+   * - group tree cells with the gates
+     - 806
+     - 848
+   * - power, subsystem / group / group clock tree (mW)
+     - 42.77 / 7.56 / 2.95
+     - 43.07 / 7.65 / 3.03
+   * - stricter antenna deck
+     - none marked; top ECO 1 net
+     - none marked; group ECO 2 nets (2 diodes), top ECO 1 net (2 diodes: ``A_ADDR[5]`` of two
+       vector memory banks at 246.8 and 245.9)
+   * - scan enable hold stage on the top
+     - 3 cells
+     - 3 cells, 11 endpoints, worst -0.001 ns before
+   * - ``scan_en`` at the group pins after each copy's mean clock (ns)
+     - 25.0 to 27.0
+     - 24.9 to 26.0 (the top's netlist with the group's slow view)
+   * - chains
+     - 20, longest 977
+     - 20, longest 977
+
+The group's clock report counts 7 antenna diodes on clock nets; release 1.4.1's group had
+none there. The antenna ECO's 2 diodes are on signal nets and the input diodes are not on
+``pat_clk``, so they come from the flow's own antenna repair in global routing, the one other
+stage that places diodes (it inserted 53 and then 7, against 39, 4 and 2 in release 1.4.1's
+build). The clocks check passes with them.

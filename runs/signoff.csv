@@ -17,18 +17,18 @@ pgc_group,wire_length_um,1.31131e+06
 pgc_group_133,bench_drive_latency_cycles,5
 pgc_group_133,bench_drive_latency_spread_cycles,0
 pgc_group_133,bench_vector_gap_cycles,4
-pgc_group_133,cell_area_um2,345347
+pgc_group_133,cell_area_um2,345462
 pgc_group_133,core_area_um2,1.1106e+06
 pgc_group_133,die_area_um2,1.12884e+06
 pgc_group_133,excepted_endpoints,0
 pgc_group_133,exceptions,1
-pgc_group_133,hold_slack_ns,0.04308
+pgc_group_133,hold_slack_ns,0.060133
 pgc_group_133,period_ns,7.5
-pgc_group_133,power_mw,7.55799
-pgc_group_133,setup_slack_ns,0.10052
+pgc_group_133,power_mw,7.64579
+pgc_group_133,setup_slack_ns,0.100426
 pgc_group_133,synth_cells,15763
 pgc_group_133,timed_endpoints,22520
-pgc_group_133,wire_length_um,1.32164e+06
+pgc_group_133,wire_length_um,1.32217e+06
 pgc_top,bench_drive_latency_cycles,5
 pgc_top,bench_drive_latency_spread_cycles,0
 pgc_top,bench_vector_gap_cycles,4
@@ -49,20 +49,20 @@ pgc_top,wire_length_um,1.21165e+06
 pgc_top_133,bench_drive_latency_cycles,5
 pgc_top_133,bench_drive_latency_spread_cycles,0
 pgc_top_133,bench_vector_gap_cycles,4
-pgc_top_133,cell_area_um2,319964
+pgc_top_133,cell_area_um2,319329
 pgc_top_133,core_area_um2,6.42314e+06
 pgc_top_133,die_area_um2,6.4635e+06
 pgc_top_133,die_aspect,1.28362
 pgc_top_133,excepted_endpoints,400
 pgc_top_133,exceptions,21
-pgc_top_133,hold_slack_ns,0.072157
+pgc_top_133,hold_slack_ns,0.06757
 pgc_top_133,max_delays_ns,7.5
 pgc_top_133,period_ns,7.5
-pgc_top_133,power_mw,42.7709
-pgc_top_133,setup_slack_ns,0.476631
+pgc_top_133,power_mw,43.0661
+pgc_top_133,setup_slack_ns,0.580062
 pgc_top_133,synth_cells,10508
 pgc_top_133,timed_endpoints,22211
-pgc_top_133,wire_length_um,1.20835e+06
+pgc_top_133,wire_length_um,1.20675e+06
 pgc_top_thermal_peak,bench_drive_latency_cycles,5
 pgc_top_thermal_peak,bench_drive_latency_spread_cycles,0
 pgc_top_thermal_peak,bench_vector_gap_cycles,4

@@ -2,7 +2,7 @@
 
 dachstein-pgc is the pattern expander and response compactor of a burn-in board driver
 chip, in IHP SG13G2, in two speed grades: 117.6 MHz (8.5 ns, release 1.3.2) and 133.3 MHz
-(7.5 ns, the 133 MHz grade, release 1.4.1). The host loads compressed stimulus over
+(7.5 ns, the 133 MHz grade, release 1.4.2). The host loads compressed stimulus over
 AHB-Lite; the top level `pgc_top` expands it into one 54-bit vector per period of 4 to 64
 cycles and broadcasts it to four socket-group partitions `pgc_group`, each of which drives
 32 channels with cycle-resolution edges and compacts 64 compare inputs into eight MISRs.
@@ -12,7 +12,7 @@ sensor, in two levels: the group is hardened once and placed four times.
 ![routed top of the 133 MHz grade](doc/images/pgc_top_133_routed.png)
 
 The picture is the routed top of the 133 MHz grade (`make top-image-routed GRADE=133`, from
-the GDS of the release 1.4.1 run on bfda96f): the four groups at the corners, the spine between them with
+the GDS of the release 1.4.2 run): the four groups at the corners, the spine between them with
 the SRAM stacks (banks 0 and 1 in the north, the fail log and banks 2 and 3 in the south), the
 sensor at the north edge, and the TopMetal2 supply stripes running east to west. Release
 1.3's routed top is in `doc/images/pgc_top_routed.png`, its group in
@@ -21,7 +21,7 @@ sensor at the north edge, and the TopMetal2 supply stripes running east to west.
 
 ## State
 
-Two releases are handed off, and both build from this head: release **1.4.1**, the 133 MHz
+Two releases are handed off, and both build from this head: release **1.4.2**, the 133 MHz
 grade, and release **1.3.2** at 8.5 ns. They carry two repairs of the top's RTL and time the
 scan enable in `shift`:
 
@@ -42,20 +42,32 @@ with it, at 8.5 ns and at 7.5 ns (`doc/verification.rst`, "Pause and resume run"
 enable's budgets and the hold stage are in `doc/plan.rst` ("Scan enable"), and the runs that
 decided them in `runs/top_repairs.rst`.
 
-Release **1.4.1** is 174f2f4. Its top is built again from the patched sources, on release
-1.3's outline and release 1.2's ports, and its group is built again with its flow timing
-`scan_en`. One `make signoff` on a clean checkout of bfda96f (18:48 to 20:52, beside release
-1.3.2's run) built both levels to GDS. It ended `SIGNOFF OPEN` on `signoff/pgc_top_133.toml`
-(26 passed) and `SIGNOFF FAIL` on `signoff/pgc_group_133.toml` on one item: the rebuilt
-group meets setup, hold and recovery everywhere, but 3 of its 3,050 port registers reach
-their clock 0.534 ns from the mean at the slow corner, over the 0.5 ns that `signoff` allows.
-Every other check of both levels passes but those of the bench fault (below). Flat timing
-across both levels meets at both corners in both modes with `scan_en` timed, every project
-check passes on the grade, the stricter antenna deck among them with no gate marked on
-either level, and so do the netlist simulations. The port skew is now listed in
-`signoff/pending`, and the group's sign-off run again on 174f2f4 in the same checkout, with
-the 27.5 ns `scan_en` budget, ended `SIGNOFF OPEN` (24 passed, shift setup +9.28 ns). `make
-handoff` then passed all 8 steps, and its SDC carries `scan_en`'s shift budgets.
+Release **1.4.2** is 03ba6dc, whose code and configurations the head keeps (later commits
+change documents, comments and the antenna ECO's self-test). It is release 1.4.1 with two
+changes to the grade group's flow, and its top built again on the new group's views
+(`runs/grade_group_tree.rst`):
+
+- After the tree, each clock gate whose registers come early against the gated registers'
+  mean is moved behind a shared `sg13g2_buf_1` until it meets that mean (`doc/plan.rst`,
+  "Group clock tree balance"). Every port register is now within 0.279 ns of the group's mean
+  clock arrival at the slow corner, and the registers' skew is 0.49 ns.
+- The group ends with the top's antenna ECO stage (`make group-antenna-eco GRADE=133`), which
+  guarded the two gates that the stricter deck marked on the new routes.
+
+The figures come from one checkout: `make signoff` on a clean checkout of 7dac483 up to the
+group's post-route repair (00:04 to 00:40), then, at 03ba6dc, the group's antenna stage, its
+chain check and `make signoff`'s steps from the group's views on, the top's whole build among
+them (01:38 to 03:28; `runs/grade_group_tree.rst`). No clean checkout of 03ba6dc or later has
+run `make signoff` from its start. In that run:
+
+- `signoff/pgc_group_133.toml` ended `SIGNOFF OPEN` (25 passed, open only the bench fault's
+  items): setup +0.100 ns, hold +0.060 ns; 7.65 mW at the workload.
+- `signoff/pgc_top_133.toml` ended `SIGNOFF OPEN` (26 passed, open only the bench fault's
+  items and `levels`): setup +0.580 ns, hold +0.068 ns; subsystem 43.07 mW.
+- Flat timing across both levels meets at both corners in both modes, with `scan_en` timed;
+  every project check passes, the stricter antenna deck among them with no gate marked on
+  either level; the netlist simulations pass (20 chains, longest 977).
+- `make handoff` in the same checkout, on 57f920d, passed all 8 steps, and its SDCs carry `scan_en`'s shift budgets.
 
 Release **1.3.2** is 174f2f4. It is release 1.2's layouts with the ECO `thermal_peak` on
 release 1.2's routed top, which now copies the repaired cones as well, and the scan enable
@@ -68,7 +80,8 @@ stricter antenna deck on either level, and the scan shift through all 20 chains.
 group's sign-off, run again on 174f2f4 in the same checkout with the 27.5 ns `scan_en`
 budget, ended `SIGNOFF PASS` again (29 passed, shift setup +9.47 ns). `make
 handoff-release-1.3.2` then passed all 8 steps, and its SDC carries `scan_en`'s shift
-budgets. Commits after 174f2f4 change only documents and comments.
+budgets. Later commits change release 1.3.2's build only in comments and in steps that run with
+`GRADE=133`; `make handoff-release-1.3.2` passed all 8 steps again on 57f920d in the same checkout.
 
 The bench fault of the grade stays: the `thermal_peak` run's last steps time a sensor result
 and a `THERM_PEAK` read against one exact `pat_clk` edge, in slots of 17 `fab_clk` and 40
@@ -77,25 +90,29 @@ stops with a miss at 7.5 ns. Its earlier steps and the eleven other runs pass at
 `bench`, `gatesim`, `coverage` and `mutants` of both grade levels and the top's `levels` stay in
 `signoff/pending` (`doc/verification.rst`, "The 133 MHz grade").
 
-Earlier releases stay buildable at their commits: release 1.4 at c7968f1 (`make signoff`),
-release 1.3.1 at fb17b53 (`make signoff-release-1.3.1` at 2b57650), release 1.3 at 942bca7,
-release 1.2 at b66edaa and release 1.1 at 64a16e5. Every later commit still builds release
-1.2's databases on the way to the ECO. `make signoff-top-signoff` signs off release 1.2's top
-(`signoff/pgc_top.toml`), and `make checks SHIP_TOP_VARIANT=eco` checks it.
+Earlier releases stay buildable at their commits: release 1.4.1 at 174f2f4 (`make signoff`;
+its group fails `signoff`'s port skew), release 1.4 at c7968f1, release 1.3.1 at fb17b53
+(`make signoff-release-1.3.1` at 2b57650), release 1.3 at 942bca7, release 1.2 at b66edaa and
+release 1.1 at 64a16e5.
 
-| 133 MHz grade | specification | release 1.4.1 (7.5 ns) | release 1.4 |
+Release 1.2's databases, which `make signoff-release-1.3.2` builds at this head, are the ECO's
+starting point and not a release: release 1.2's top has neither of the top's RTL repairs. No
+target hands it off or checks it as the shipped top. `make signoff-top-signoff` runs `signoff`
+on it as a check of that base, with release 1.2's bench, which has no `pause_resume` run.
+
+| 133 MHz grade | specification | release 1.4.2 (7.5 ns) | release 1.4.1 |
 |---|---|---|---|
-| pattern clock, group | 7.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.101 ns, hold +0.043 ns, in func and shift; shift with `scan_en` timed +9.28 ns | +0.023 ns, +0.076 ns |
-| pattern clock, top | as above | setup +0.477 ns, hold +0.072 ns, in func and shift; shift with `scan_en` timed +1.737 ns | +0.451 ns, +0.068 ns |
-| flat timing, both levels | met at both corners in every mode, run inputs' hold 0.05 ns or more | func: setup +0.261 ns (slow), hold +0.052 ns (fast); shift: setup +1.115 ns, hold +0.052 ns; run inputs at least +0.112 ns of hold; every loaded net annotated | func +0.350 ns, +0.052 ns; `scan_en` not timed |
-| `scan_en` in shift | 16.0 ns at the die pin | reaches the group pins 25.0 to 27.0 ns after each copy's mean clock arrival (budget 27.5 ns); the group's own tree 1.9 ns; the hold stage put 3 delay cells on 3 branches (10 endpoints, worst 0.014 ns before) | not timed |
-| group clock tree at slow | release 1.2's open targets: 600 buffers, skew 0.30 ns, latency 2.3 ns | registers' skew 0.82 ns, port registers up to 0.534 ns from the mean (over `signoff`'s 0.5 ns, open), latency 1.57 ns | 0.61 ns, 0.31 ns, 1.53 ns |
-| power at the workload, typical | subsystem 52 mW or less, a group 7.9 mW or less | subsystem 42.77 mW, group 7.56 mW | 42.55 mW, 7.55 mW |
-| cells | - | group 20,062 placed (15,172 logic), top 15,961 (9,696 logic) | 19,951, 15,866 |
+| pattern clock, group | 7.5 ns at slow, hold at fast, extracted, 5% OCV | setup +0.100 ns, hold +0.060 ns, in func and shift; shift with `scan_en` timed +9.53 ns | +0.101 ns, +0.043 ns |
+| pattern clock, top | as above | setup +0.580 ns, hold +0.068 ns, in func and shift; shift with `scan_en` timed +3.309 ns | +0.477 ns, +0.072 ns |
+| flat timing, both levels | met at both corners in every mode, run inputs' hold 0.05 ns or more | func: setup +0.361 ns (slow), hold +0.052 ns (fast); shift: setup +2.678 ns, hold +0.052 ns; run inputs at least +0.130 ns of hold; every loaded net annotated | func +0.261 ns, +0.052 ns; shift +1.115 ns, +0.052 ns |
+| `scan_en` in shift | 16.0 ns at the die pin | reaches the group pins 24.9 to 26.0 ns after each copy's mean clock arrival (budget 27.5 ns); the hold stage put 3 delay cells on 3 branches (11 endpoints, worst -0.001 ns before) | 25.0 to 27.0 ns, 3 cells |
+| group clock tree at slow | release 1.2's open targets: 600 buffers, skew 0.30 ns, latency 2.3 ns | registers' skew 0.49 ns, port registers up to 0.279 ns from the mean (`signoff`'s 0.5 ns), latency 1.58 ns; 848 tree cells with the gates (42 `sg13g2_buf_1` ahead of 47 gates) | 0.82 ns, 0.534 ns (over 0.5), 1.57 ns; 806 |
+| power at the workload, typical | subsystem 52 mW or less, a group 7.9 mW or less | subsystem 43.07 mW, group 7.65 mW (clock tree 3.03 mW) | 42.77 mW, 7.56 mW (2.95 mW) |
+| cells | - | group 20,093 placed (15,172 logic), top 15,906 (9,696 logic) | 20,062, 15,961 |
 | outline and ports | release 1.3's die, group outline and ports | equal to release 1.2's (`signoff` frozen) | equal |
-| static IR drop | group 1%, top 2% | group 0.042%, top 0.112% | 0.058%, 0.123% |
+| static IR drop | group 1%, top 2% | group 0.038%, top 0.120% | 0.042%, 0.112% |
 | DRC, LVS, equivalence, crossings | clean | clean on both levels | clean |
-| antennas, stricter deck | no gate over 200 on either level | no gate marked on either level; the antenna ECO guarded 1 net (4 diodes) | none marked, 2 nets guarded |
+| antennas, stricter deck | no gate over 200 on either level | no gate marked on either level; the antenna ECO guarded 2 nets of the group (2 diodes) and 1 net of the top (2 diodes) | none marked; 1 net of the top guarded |
 | vector gap, drive latency, spread | at most 4, at most 6, 0 cycles | 4, 5, 0 | 4, 5, 0 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | not judged at 7.5 ns (bench fault, open) | not judged |
 
@@ -203,6 +220,19 @@ those of release 1.2, whose layout it keeps.
 
 ## Closed and open
 
+Closed in release 1.4.2:
+
+- The grade group's port registers within `signoff`'s 0.5 ns of their mean clock arrival
+  again (0.279 ns), with `scan_en` timed, and its registers' skew at 0.49 ns against release
+  1.4's 0.61 ns: the group's post-CTS hook balances every clock gate against the gated
+  registers' mean (`doc/plan.rst`, "Group clock tree balance").
+- The stricter antenna deck marks no gate on either grade level: the group ends with the
+  antenna ECO stage as the top does.
+- Release 1.2's top, which has neither RTL repair, is no longer handed off or checked as the
+  shipped top; its databases are the ECO's starting point (`doc/integration.rst`).
+- The specification's resume into paused on the thermal pause request and its end of a run
+  with no vector left (`doc/interface.rst`, "Run control").
+
 Closed in releases 1.4.1 and 1.3.2:
 
 - The top's two RTL repairs, as patches on the shipped top's sources, with the bench's
@@ -285,13 +315,9 @@ Open:
 - The toggle spacing of two cycles is 15 ns at 7.5 ns, so a drive pad toggles at up to
   66.7 MHz; the pad ring's rate is the chip's to confirm. The sensor's data sheet gives no
   maximum clock rate (`doc/integration.rst`).
-- The grade group rebuilt for release 1.4.1 holds 3 of its 3,050 port registers 0.534 ns from
-  the mean clock arrival at the slow corner, over the 0.5 ns that `signoff` allows, and its
-  registers' skew is 0.82 ns (release 1.4: 0.61 ns). `g_channel[5]`'s format clock gate hangs
-  on the second level of the tree builder's tree. Timing is met with it, and it stands in
-  `signoff/pending` (`runs/top_repairs.rst`).
-- The group's clock skew at the slow corner is 0.57 ns against the 0.30 ns target, and its
-  tree holds 663 buffers against 600. Free registers hang on the tree builder's leaves and
+- Release 1.2's group, which release 1.3.2 keeps, has a clock skew of 0.57 ns at the slow
+  corner against the 0.30 ns target, and its tree holds 663 buffers against 600. The grade
+  group's registers' skew is 0.49 ns. Free registers hang on the tree builder's leaves and
   gated ones one or two buffers below a gate, and the builder reaches the 128 gates over
   0.44 ns. Two attempts to narrow the skew gained 0.05 ns at best; leaving the gates to
   drive up to three leaves alone took the buffers to 591 after the tree but the skew to
@@ -318,8 +344,7 @@ Open:
   through the top's bench (`doc/verification.rst`, "Mutants").
 
 `signoff/pending` holds the grade's rows for the bench fault (`bench`, `gatesim`, `coverage`,
-`mutants` of both levels and the top's `levels`), the grade group's port skew, one project
-row, `group_antenna_inputs` (above), and no row of a check of release 1.3.2's
+`mutants` of both levels and the top's `levels`), one project row, `group_antenna_inputs` (above), and no row of a check of release 1.3.2's
 configurations.
 
 ## Test
@@ -336,12 +361,12 @@ release 1.2's group and top and on the ECO's configuration after applying the pa
 floorplan and scan chain checks and `signoff run --early`, writes the group's views, and
 takes the top through placement with its floorplan and scan chain checks and `signoff run
 --early` on its synthesized netlist, and runs the antenna ECO's self-test. A clean clone of
-52b3f4c, whose code and configurations are 174f2f4's, passed `env HOME= bash .ci/run` in
-822 s (14 minutes) on this machine (15 cores), beside the hand-off runs, and one of 09f4606
-in about 24 minutes beside both release runs.
+57f920d, whose code and configurations are those of the head but for the README and
+documents, passed `env HOME= bash .ci/run` in 1,406 s (23 minutes) on this machine (15
+cores), beside the release 1.4.2 run; one of 0e14edc passed in 917 s.
 
 `make signoff` builds both levels of the 133 MHz grade from a clean checkout to GDS, with both
-levels' post-route repairs, the top's antenna ECO and scan enable hold stage, runs `signoff`
+levels' post-route repairs and antenna ECOs and the top's scan enable hold stage, runs `signoff`
 on the group (beside the top's build) and on the top, and then the project's layout checks,
 flat timing and the netlist simulations on the grade (`flow/signoff.mk`, summary in
 `build/signoff_run`). `make signoff-release-1.3.2` does the same for release 1.3.2 (release
@@ -364,7 +389,7 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
 | `group-final`, `group-eco` | the group to GDS, and its post-route repair in two passes (variants `eco_first` and `eco`) |
 | `group-views`, `group-final-views` | the group's abstract and per-corner Liberty, from placement (estimates) or from the repaired layout |
 | `top-synth`, `top-floorplan`, `top-place`, `top-final`, `top-eco` | the top through placement, with its checks and picture, to GDS, and its post-route repair in two passes |
-| `top-antenna-eco`, `top-antenna-eco-selftest` | with `GRADE=133`: the stricter antenna deck on the repaired top and a diode at every input of each marked net (variant `antenna`), and the stage on bad tables of marks |
+| `group-antenna-eco`, `top-antenna-eco`, `top-antenna-eco-selftest` | with `GRADE=133`: the stricter antenna deck on the repaired group or top and a diode at every input of each marked net (variant `antenna`), and the stage on bad tables of marks at both levels |
 | `top-scan-hold` | a delay cell on each scan enable branch short of hold in `shift`, on the grade's variant `antenna` or the ECO's variant `thermal_peak` (variant `scan_hold`, the shipped top) |
 | `checks`, `checks-flat` | the project's layout checks, clock reports and flat timing on the final layouts, the shipped top by default (`doc/checks.rst`) |
 | `scan-shift-group`, `scan-shift-top`, `xcheck-group`, `xcheck-top` | the netlist simulations |
@@ -373,7 +398,7 @@ command), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with
 | `GRADE=133` | with any target above: the 133 MHz grade's configurations, constraints, layouts and output folders |
 | `signoff` | the 133 MHz grade from a clean checkout, then `signoff` on both levels and the project's checks |
 | `signoff-release-1.3.2` | release 1.3.2 from a clean checkout: release 1.2's levels, the ECO and the hold stage, `signoff` on the group and the changed top, and the project's checks |
-| `signoff-top-signoff` | `signoff` on release 1.2's top, after `make signoff-release-1.3.2` (with `GRADE=133`: the grade's top) |
+| `signoff-top-signoff` | `signoff` on release 1.2's top, the ECO's starting point and not a release, after `make signoff-release-1.3.2` (with `GRADE=133`: the grade's top) |
 | `top-pins-def` | the grade top's frozen start, release 1.2's die, rows, macros and ports, from release 1.2's routed top |
 | `handoff`, `handoff-release-1.3.2`, `handoff-selftest` | the grade's and release 1.3.2's hand-off views with their checks, and each check run on a bad input |
 | `ci` | the checks that CI runs |
